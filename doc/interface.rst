@@ -1,0 +1,215 @@
+.. -----------------------------------------------------------------------------
+.. interface.rst : Capricorn-FBC ports, registers and reset behaviour
+.. -----------------------------------------------------------------------------
+
+=======================================
+Capricorn-FBC interface specification
+=======================================
+
+1 Ports
+=======
+
+The block has the ports given in the following table. Port names use the
+prefix of their interface. Budgets count from the mean clock arrival at the
+port registers, and every minimum delay is 0 ns.
+
+================  =====  ===========================================  =========  ========  ==================
+Interface         Edge   Port                                         Direction  Clock     Budget (ns)
+================  =====  ===========================================  =========  ========  ==================
+Pixel             west   ``px_valid``                                 in         px_clk    input 1.35
+Pixel             west   ``px_data[119:0]``                           in         px_clk    input 1.35
+Pixel             west   ``px_sof``, ``px_eol``                       in         px_clk    input 1.35
+Pixel             west   ``px_ready``                                 out        px_clk    output 1.5
+Frame memory      east   ``fm_valid``, ``fm_addr[23:0]``,             out        fm_clk    output 0.5
+                         ``fm_data[63:0]``
+Frame memory      east   ``fm_grant``                                 in         fm_clk    input 0.45
+APB               south  ``apb_psel``, ``apb_penable``,               in         apb_clk   input 4.0
+                         ``apb_pwrite``, ``apb_paddr[11:0]``,
+                         ``apb_pwdata[31:0]``
+APB               south  ``apb_prdata[31:0]``, ``apb_pready``,        out        apb_clk   output 4.0
+                         ``apb_pslverr``, ``apb_irq``
+Test              south  ``test_mode``, ``scan_en``,                  in         scan_clk  test modes
+                         ``occ_two_pulses``, ``scan_in[15:0]``
+Test              south  ``scan_out[15:0]``                           out        scan_clk  test modes
+Clocks            south  ``core_clk``, ``fm_clk``, ``px_clk``,        in         none      none
+                         ``apb_clk``, ``scan_clk``
+Resets            south  ``px_rst_n``, ``core_rst_n``, ``fm_rst_n``,  in         none      asynchronous
+                         ``apb_rst_n``
+================  =====  ===========================================  =========  ========  ==================
+
+``test_mode`` is 0 in functional operation. The test ports and the
+tester's protocol are specified in the Capricorn-FBC clocking and test
+specification.
+
+2 Protocols
+===========
+
+2.1 Pixel port
+--------------
+
+A beat is transferred at a rising edge of ``px_clk`` at which ``px_valid``
+and ``px_ready`` are both high. The host holds a beat and ``px_valid``
+until the beat is transferred. ``px_ready`` comes from a register and can
+fall in any cycle. The beat's pixel layout is given in the design
+specification, section 3.
+
+Every transferred beat reaches the frame store without further ``px_clk``
+edges, because the FIFO entry and its Gray write pointer are written on
+the edge that transfers the beat. The clock can therefore stop right after
+the last beat of a frame.
+
+``px_ready`` falls when the FIFO is full. This happens at a ``px_sof``
+while the settings for the new frame load (about 80 ns), and whenever the
+engines fall behind the host.
+
+2.2 Frame-memory port
+---------------------
+
+A word is written at a rising edge of ``fm_clk`` at which ``fm_valid`` and
+``fm_grant`` are both high. ``fm_grant`` must be high in at most one cycle
+of any four consecutive cycles. ``fm_grant`` goes to a register only, so
+``fm_valid``, ``fm_addr`` and ``fm_data`` stay unchanged in the cycle after
+a write, which the store never grants. The next word is presented in the
+cycle after that at the earliest. The block never withdraws a word that
+it presents until the word is written.
+
+``fm_addr`` is a 64-bit word address. The frame-store layout is given in
+the design specification, section 7. Each engine writes the words of its
+slice in address order, and the order between engines is free. If
+LINE_PITCH is less than E x L the slices of one row overlap, and which
+stream's word is kept is free as well.
+
+2.3 APB
+-------
+
+The port is an APB slave with 12-bit byte addresses and 32-bit data.
+Every transfer has exactly one wait state: ``apb_pready`` is low in the
+first cycle of the access phase and high in the second, with
+``apb_prdata`` and ``apb_pslverr`` valid in that cycle. A write takes
+effect before the transfer completes. ``apb_pslverr`` is high for an
+address outside the register map and for a refused write. ``apb_irq`` is
+high while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is set.
+
+3 Frame-store layout
+====================
+
+A frame of W x H pixels is stored as H rows. Row y holds E slice lines of
+L = ceil(W / (8E)) words each. At 2,880 x 1,800 and E = 3 a row is 360
+words and a frame 648,000 words (5.2 MB). Frames alternate between BASE0
+and BASE1, starting with BASE0 after each datapath reset, so that the
+panel side can read one frame while the next is written. STATUS.LAST_BUFFER
+gives the buffer of the last completed frame.
+
+4 Registers
+===========
+
+4.1 Register map
+----------------
+
+The registers are given in the following table. Offsets are byte
+addresses, and every register is 32 bits wide. Bits that the table does
+not name read 0 and ignore writes.
+
+======  ============  ======  ===========  =========================================================
+Offset  Name          Access  Reset        Fields
+======  ============  ======  ===========  =========================================================
+0x000   ID            RO      0x46424301   identification
+0x004   CTRL          RW      0x00000003   [0] ENABLE, [1] TEXT_EN
+0x008   FRAME_SIZE    RW      0x07080B40   [11:0] WIDTH, [26:16] HEIGHT
+0x00C   LINE_PITCH    RW      0x00000168   [23:0] words from one row to the next
+0x010   BASE0         RW      0x00000000   [23:0] word address of buffer 0
+0x014   BASE1         RW      0x000A0000   [23:0] word address of buffer 1
+0x018   RC            RW      0x00050000   [15:0] RC_OFFSET (signed), [19:16] RC_SHIFT,
+                                           [27:24] RC_QMIN
+0x020   KR_LO         RW      0x00010000   taps 0 to 7 of KR, tap t in bits 4t+3 to 4t
+0x024   KR_HI         RW      0x00000000   [3:0] tap 8 of KR
+0x028   KG_LO         RW      0x00010000   taps 0 to 7 of KG
+0x02C   KG_HI         RW      0x00000000   [3:0] tap 8 of KG
+0x030   KB_LO         RW      0x00010000   taps 0 to 7 of KB
+0x034   KB_HI         RW      0x00000000   [3:0] tap 8 of KB
+0x040   COMMIT        RW      0x00000000   write [0] = 1 to commit, read [0] COMMIT_PENDING
+0x044   STATUS        RO      0x00000000   [0] COMMIT_PENDING, [1] LAST_BUFFER,
+                                           [15:8] LOAD_COUNT, [31:16] FRAME_COUNT
+0x048   IRQ_STATUS    W1C     0x00000000   [0] FRAME_DONE, [1] SOF_MISSING, [2] SOF_EARLY,
+                                           [3] EOL_ERROR
+0x04C   IRQ_ENABLE    RW      0x00000000   the bits of IRQ_STATUS
+======  ============  ======  ===========  =========================================================
+
+The registers from CTRL to KB_HI form the staged set. They read back as
+written. The committed set has the same fields and the same reset values,
+and is not readable. The reset values code a 2,880 x 1,800 frame with
+identity kernels into two buffers, so the block works without any APB
+access.
+
+4.2 Field rules
+---------------
+
+- A write of FRAME_SIZE whose WIDTH is not a multiple of 4E from 4E to
+  2,880, or whose HEIGHT is not from 2 to 1,800, is refused with
+  ``apb_pslverr`` and leaves the register unchanged.
+- An RC_QMIN above 10 acts as 10.
+- A write of COMMIT with bit 0 set copies the staged set into the
+  committed set in the next ``apb_clk`` cycle, unless a settings load is in
+  progress. It then waits with COMMIT_PENDING set until the load ends, and
+  copies the staged set as it stands at that time. Software should wait for
+  COMMIT_PENDING to clear before it changes the staged set again.
+- LOAD_COUNT counts settings loads modulo 2^8, one for every frame that
+  starts, so software can tell when the set that it committed has been
+  taken. FRAME_COUNT counts completed frames modulo 2^16. FRAME_DONE is set once
+  for every completed frame, after its last word has been written on every
+  slice.
+- SOF_MISSING, SOF_EARLY and EOL_ERROR are set by the input framer as the
+  design specification, section 4, gives.
+
+4.3 Requests that meet
+----------------------
+
+The outcomes where two requests meet on one register or resource are given
+in the following table.
+
+=============================================  ============================================================
+Case                                           Outcome
+=============================================  ============================================================
+IRQ_STATUS write of 1 and an event on the      The bit stays set
+same bit in the same cycle
+Read of STATUS in the cycle that a count      The read returns the value before the change
+or LAST_BUFFER changes
+COMMIT while a settings load is in progress    Deferred until the load ends (section 4.2)
+``px_sof`` at the FIFO head while a COMMIT     The frame takes the set that was committed when the load
+waits or is written                            request reached the APB domain
+Staged write while COMMIT_PENDING is set       The commit takes the staged set as it stands when it runs
+Two streams on the frame-memory port           Round robin, order free
+Two slices on one frame-store address          Order free (LINE_PITCH less than E x L only)
+=============================================  ============================================================
+
+5 Resets
+========
+
+Each reset pin is asserted asynchronously and released synchronously in
+every domain that it clears (design specification, section 10.2). No port
+accepts a transfer while the logic behind it is in reset. What each reset
+does alone is given in the following table.
+
+============  ===================================  ===================================  ===============================  ===========================================
+Reset alone   Pixel port                           Frame-memory port                    APB                              Data and settings
+============  ===================================  ===================================  ===============================  ===========================================
+px_rst_n      ``px_ready`` low from assertion to   unaffected                           unaffected                       FIFO emptied. The frame in progress goes on
+              release                                                                                                    with the next beats. A host that restarts
+                                                                                                                         with ``px_sof`` gets SOF_EARLY and a
+                                                                                                                         zero-filled end of the old frame
+core_rst_n    ``px_ready`` low from assertion to   ``fm_valid`` low from assertion;     unaffected; registers keep       Every frame in flight is lost. The datapath
+              release                              writes resume with the next frame    their values                     waits for a ``px_sof``, and the next frame
+                                                                                                                         goes to BASE0
+fm_rst_n      as core_rst_n                        as core_rst_n                        as core_rst_n                    as core_rst_n
+apb_rst_n     unaffected                           unaffected                           ``apb_pready`` low from          Registers return to their reset values.
+                                                                                        assertion to release             Frames keep their settings. A load that
+                                                                                                                         meets the reset is repeated and takes either
+                                                                                                                         the old or the reset set, never a mix
+============  ===================================  ===================================  ===============================  ===========================================
+
+After a release, ``px_ready`` rises within four ``px_clk`` cycles and a beat
+offered in the first cycle with ``px_ready`` high is accepted. An APB
+transfer whose setup phase is in the first cycle after ``apb_rst_n`` is
+released completes normally. A ``px_rst_n`` pulse with ``px_clk`` stopped
+clears the FIFO pointers at once, and the clock may restart at any time
+after.
