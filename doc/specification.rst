@@ -123,8 +123,14 @@ Frame with ENABLE = 0                   Its W x H / 4 beats are consumed and dis
                                         is written, and it takes no frame-store buffer
 ======================================  ==========================================================  ================
 
-Zero fill runs at the renderer's input rate without reading the FIFO. The
-error bits are in IRQ_STATUS (interface specification, section 4).
+Zero fill supplies input pixels with R = G = B = 0, which are rendered
+like any others, at the renderer's input rate and without reading the FIFO.
+``px_eol`` is checked on every beat that the framer counts into a frame,
+including the beats of a frame with ENABLE = 0, but not on discarded beats.
+A frame with ENABLE = 0 counts one settings load (STATUS.LOAD_COUNT) and
+nothing else: it raises no FRAME_DONE and changes neither FRAME_COUNT nor
+LAST_BUFFER. The error bits are in IRQ_STATUS (interface specification,
+section 4).
 
 5 Subpixel renderer
 ===================
