@@ -59,8 +59,11 @@ the edge that transfers the beat. The clock can therefore stop right after
 the last beat of a frame.
 
 ``px_ready`` falls when the FIFO is full. This happens at a ``px_sof``
-while the settings for the new frame load (about 80 ns), and whenever the
-engines fall behind the host.
+while the settings for the new frame load (about 80 ns), whenever the
+engines fall behind the host, while an early ``px_sof`` waits for the zero
+fill of the frame it cuts short (up to 4.1 ms for a full-size frame), and
+while the APB domain is in reset or ``apb_clk`` is stopped at a
+``px_sof``.
 
 2.2 Frame-memory port
 ---------------------
@@ -96,9 +99,10 @@ high while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is set.
 A frame of W x H pixels is stored as H rows. Row y holds E slice lines of
 L = ceil(W / (8E)) words each. At 2,880 x 1,800 and E = 3 a row is 360
 words and a frame 648,000 words (5.2 MB). Frames alternate between BASE0
-and BASE1, starting with BASE0 after each datapath reset, so that the
-panel side can read one frame while the next is written. STATUS.LAST_BUFFER
-gives the buffer of the last completed frame.
+and BASE1, so that the panel side can read one frame while the next is
+written. STATUS.LAST_BUFFER gives the buffer of the last completed frame,
+and the first frame after a datapath reset goes to the other buffer
+(design specification, section 7).
 
 4 Registers
 ===========
@@ -128,7 +132,7 @@ Offset  Name          Access  Reset        Fields
 0x030   KB_LO         RW      0x00010000   taps 0 to 7 of KB
 0x034   KB_HI         RW      0x00000000   [3:0] tap 8 of KB
 0x040   COMMIT        RW      0x00000000   write [0] = 1 to commit, read [0] COMMIT_PENDING
-0x044   STATUS        RO      0x00000000   [0] COMMIT_PENDING, [1] LAST_BUFFER,
+0x044   STATUS        RO      0x00000002   [0] COMMIT_PENDING, [1] LAST_BUFFER,
                                            [15:8] LOAD_COUNT, [31:16] FRAME_COUNT
 0x048   IRQ_STATUS    W1C     0x00000000   [0] FRAME_DONE, [1] SOF_MISSING, [2] SOF_EARLY,
                                            [3] EOL_ERROR
@@ -175,6 +179,7 @@ same bit in the same cycle
 Read of STATUS in the cycle that a count      The read returns the value before the change
 or LAST_BUFFER changes
 COMMIT while a settings load is in progress    Deferred until the load ends (section 4.2)
+Load request and COMMIT in the same cycle      The request is served first and the COMMIT waits
 ``px_sof`` at the FIFO head while a COMMIT     The frame takes the set that was committed when the load
 waits or is written                            request reached the APB domain
 Staged write while COMMIT_PENDING is set       The commit takes the staged set as it stands when it runs
@@ -193,23 +198,24 @@ does alone is given in the following table.
 ============  ===================================  ===================================  ===============================  ===========================================
 Reset alone   Pixel port                           Frame-memory port                    APB                              Data and settings
 ============  ===================================  ===================================  ===============================  ===========================================
-px_rst_n      ``px_ready`` low from assertion to   unaffected                           unaffected                       FIFO emptied. The frame in progress goes on
-              release                                                                                                    with the next beats. A host that restarts
-                                                                                                                         with ``px_sof`` gets SOF_EARLY and a
-                                                                                                                         zero-filled end of the old frame
-core_rst_n    ``px_ready`` low from assertion to   ``fm_valid`` low from assertion;     unaffected; registers keep       Every frame in flight is lost. The datapath
-              release                              writes resume with the next frame    their values                     waits for a ``px_sof``, and the next frame
-                                                                                                                         goes to BASE0
+px_rst_n      ``px_ready`` low from assertion to   unaffected                           unaffected                       Unaffected. Beats already accepted are
+              release                                                                                                    processed. A host that restarts a frame with
+                                                                                                                         ``px_sof`` gets SOF_EARLY and a zero-filled
+                                                                                                                         end of the old frame
+core_rst_n    ``px_ready`` low from assertion to   ``fm_valid`` low from assertion;     unaffected; registers keep       Every frame in flight is lost, FIFO content
+              release                              writes resume with the next frame    their values and no event is     too. The datapath waits for a ``px_sof``, and
+                                                                                        raised                           the next frame goes to the buffer that
+                                                                                                                         LAST_BUFFER does not name
 fm_rst_n      as core_rst_n                        as core_rst_n                        as core_rst_n                    as core_rst_n
-apb_rst_n     unaffected                           unaffected                           ``apb_pready`` low from          Registers return to their reset values.
-                                                                                        assertion to release             Frames keep their settings. A load that
-                                                                                                                         meets the reset is repeated and takes either
-                                                                                                                         the old or the reset set, never a mix
+apb_rst_n     a ``px_sof`` waits at the FIFO       unaffected                           ``apb_pready`` low from          Registers return to their reset values.
+              head until the release, and                                               assertion to release             Frames keep their settings. A load that
+              ``px_ready`` falls once the FIFO                                                                           meets the reset is repeated and takes either
+              is full                                                                                                    the old or the reset set, never a mix
 ============  ===================================  ===================================  ===============================  ===========================================
 
 After a release, ``px_ready`` rises within four ``px_clk`` cycles and a beat
 offered in the first cycle with ``px_ready`` high is accepted. An APB
 transfer whose setup phase is in the first cycle after ``apb_rst_n`` is
 released completes normally. A ``px_rst_n`` pulse with ``px_clk`` stopped
-clears the FIFO pointers at once, and the clock may restart at any time
-after.
+leaves the FIFO and its pointers as they are, and the clock may restart at
+any time after.

@@ -125,6 +125,8 @@ Frame with ENABLE = 0                   Its W x H / 4 beats are consumed and dis
 
 Zero fill supplies input pixels with R = G = B = 0, which are rendered
 like any others, at the renderer's input rate and without reading the FIFO.
+A frame with ENABLE = 0 that is cut short is not filled: the framer ends it
+at once and takes the new frame.
 ``px_eol`` is checked on every beat that the framer counts into a frame,
 including the beats of a frame with ENABLE = 0, but not on discarded beats.
 A frame with ENABLE = 0 counts one settings load (STATUS.LOAD_COUNT) and
@@ -175,7 +177,7 @@ while input row y arrives. After the last input row of a frame the last
 rendered row is produced from the stored rows with the bottom row repeated.
 The first row of the next frame may be stored meanwhile, over the older
 row, but each of its words only after the last output row has read the
-word that it replaces and the one after it.
+word that it replaces and the one after it, or has finished.
 
 5.3 Output
 ----------
@@ -185,7 +187,8 @@ cycle, on one 40-bit bus shared by the engines, with a valid per engine and
 a frame marker on the first pair that each engine receives in a frame.
 Each slice line is followed by zero pad pairs up to a multiple of 16 pairs
 (32 pixels), so that every slice line starts on a five-word block of the
-engine's ring. At W = 2,880 there are no pad pairs.
+engine's ring. At W = 2,880 and E = 3 there are no pad pairs, and at E = 4
+there are 8 a slice line.
 
 Flow control is by credit. Each engine returns one credit for every pair
 slot it frees in its ring, and the renderer sends a pair only while it
@@ -355,11 +358,18 @@ e goes to the word address
 
     BASE + y x LINE_PITCH + e x L + k        (modulo 2^24)
 
-where BASE is BASE0 for even frames and BASE1 for odd frames. Frames are
-counted from 0 after each datapath reset, and only frames with ENABLE set
-count. Each stream writes its words in address order.
-The order between streams is free (round robin in this design). A frame is
-done when every stream has written its last word of the frame.
+where BASE alternates between BASE0 and BASE1 from one frame to the next,
+counting only frames with ENABLE set. The first frame after a datapath
+reset goes to the buffer that STATUS.LAST_BUFFER does not name, so a reset
+never overwrites the frame on display. LAST_BUFFER resets to 1, so after a
+reset of the whole block the first frame goes to BASE0. Each stream writes its words in address order.
+The order between streams is free (round robin in this design). A stream
+writes the first word of a frame only after the previous frame is done on
+every stream, so that a frame never lands in the buffer of the frame
+before last while that frame is still the last complete one. A frame is
+done when every stream has written its last word of the frame. The wait is
+at most about 1,100 core cycles with full-size frames back to back, and the
+rate buffer absorbs the words that queue meanwhile.
 
 The port protocol is given in the interface specification, section 2.2.
 
@@ -376,7 +386,7 @@ map is given in the interface specification, section 4.
 ============================
 
 A frame marker travels with the pixels from ``px_sof`` through the FIFO,
-the renderer, each engine and the frame writer. Five kinds of unit keep
+the renderer, each engine and the frame writer. Four kinds of unit keep
 their own active copy of the settings that they use, and switch to the
 pending copy when the marker of the next frame reaches them, as the
 following table gives.
@@ -386,7 +396,7 @@ Unit                         Settings                                   Switches
 ===========================  =========================================  ================================================
 Input framer                 ENABLE, WIDTH, HEIGHT                      the ``px_sof`` beat at the FIFO head
 Renderer output              KR, KG, KB, WIDTH, HEIGHT                  its first output row of the frame
-Engine e                     WIDTH, TEXT_EN, RC_OFFSET, RC_SHIFT,       its first pair of the frame
+Engine e                     WIDTH, TEXT_EN, RC_OFFSET, RC_SHIFT,       the first pair of the frame that it codes
                              RC_QMIN
 Frame writer stream e        BASE0 or BASE1, LINE_PITCH, WIDTH,         its first word of the frame
                              HEIGHT
@@ -400,16 +410,29 @@ taken the current pending copy, then requests the committed set from the
 APB domain with a four-phase handshake and loads it as the new pending
 copy. Only then does the framer take the beat. A set with ENABLE = 0 is
 loaded for the framer alone, without a new generation, because no other
-unit sees that frame. The FIFO fills meanwhile and
+unit sees that frame. Each engine keeps the ring position of the next
+frame's first pair beside its ring, since the ring words have no spare
+bit, and switches when its coder reaches that pair. The FIFO fills meanwhile and
 ``px_ready`` falls, so no frame starts with an old set.
 
 The committed set is not changed while a load is in progress. A COMMIT
 written during a load waits, with STATUS.COMMIT_PENDING set, and takes
 effect when the load ends. A frame therefore uses the set that was
-committed when its load request reached the APB domain. The core side
-copies the set only after the acknowledge has been high for three core
-cycles, and drops the copy and asks again if the acknowledge falls in that
-time, so a load that meets an APB reset never takes a mix of two sets.
+committed when its load request reached the APB domain. A load request
+and a COMMIT in the same ``apb_clk`` cycle are ordered request first, so
+the COMMIT waits. Resets on either side of the handshake are handled as
+follows, so that a load never takes a mix of two sets:
+
+- The core side samples the set once the synchronized acknowledge is
+  high, and keeps the sample only if the acknowledge is still high three
+  core cycles later (the synchronizer depth plus one). Otherwise it drops
+  the sample and asks again.
+- After a datapath reset the core side raises a request only once the
+  synchronized acknowledge has been low for three core cycles, so that a
+  handshake left open by the reset has ended on the APB side first.
+- While the APB domain is in reset, or ``apb_clk`` is stopped, no load can
+  complete. A ``px_sof`` then waits at the FIFO head and ``px_ready`` falls
+  when the FIFO is full.
 
 In steady state the load takes about 80 ns at the start of a frame and
 costs no throughput, because all units have taken the previous set long
@@ -452,18 +475,26 @@ The synchronizers are given in the following table.
 =========================  ===========  ======================================  ============================================
 Synchronizer               Clock        Asserted by                             Clears
 =========================  ===========  ======================================  ============================================
-u_px_reset_sync            px_clk       px_rst_n, core_rst_n, fm_rst_n          FIFO write side and its pointer, px_ready
-u_core_fifo_reset_sync     core_clk     px_rst_n, core_rst_n, fm_rst_n          FIFO read side and its pointer
-u_core_reset_sync          core_clk     core_rst_n, fm_rst_n                    framer, renderer, engines, settings loader,
+u_px_reset_sync            px_clk       px_rst_n, core_rst_n, fm_rst_n          px_ready and the FIFO's write control
+u_px_fifo_reset_sync       px_clk       core_rst_n, fm_rst_n                    FIFO write pointer
+u_core_reset_sync          core_clk     core_rst_n, fm_rst_n                    FIFO read side and its pointer, framer,
+                                                                                renderer, engines, settings loader,
                                                                                 rate-buffer write sides
 u_fm_reset_sync            fm_clk       core_rst_n, fm_rst_n                    frame writer, rate-buffer read sides,
                                                                                 fm_valid
+u_core_event_reset_sync    core_clk     apb_rst_n                               error event toggles
+u_fm_event_reset_sync      fm_clk       apb_rst_n                               frame-done toggle and its buffer bit
 u_apb_reset_sync           apb_clk      apb_rst_n                               register file, apb_pready
 =========================  ===========  ======================================  ============================================
 
 The core and frame-memory domains form one datapath and are reset
 together, because the rate buffers and the frame writer's counts must
-agree with the engines. Logic behind the synchronizers uses synchronous
+agree with the engines. ``px_rst_n`` alone only holds ``px_ready`` low: the
+FIFO keeps the beats that it has accepted, and its pointers clear only with
+the datapath, so no accepted beat is lost and no load in progress loses its
+``px_sof`` beat. The toggles that carry events to the register file belong
+to the register file's reset, so a datapath reset raises no event and an
+APB reset restarts both ends of every event crossing together. Logic behind the synchronizers uses synchronous
 reset. Both pointers of every crossing and the handshake outputs
 ``px_ready``, ``fm_valid`` and ``apb_pready`` clear asynchronously, so no
 port accepts a transfer after a reset asserts and no pointer pair is left
