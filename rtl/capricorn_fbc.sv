@@ -95,15 +95,17 @@ module capricorn_fbc
   // Resets
   // ---------------------------------------------------------------------------
 
-  // The FIFO pointers clear on every reset behind them, and the core and
-  // frame-memory domains form one datapath, so resets are combined here and
-  // each result is released on the clock of the flops that it clears.
+  // The core and frame-memory domains form one datapath, and px_ready must
+  // fall on every reset behind the pixel port, so resets are combined here
+  // and each result is released on the clock of the flops that it clears.
   logic px_reset_in_n;
   logic datapath_reset_in_n;
   logic px_reset_n;
-  logic core_fifo_reset_n;
+  logic px_fifo_reset_n;
   logic core_reset_n;
   logic fm_reset_n;
+  logic core_event_reset_n;
+  logic fm_event_reset_n;
   logic apb_reset_n;
 
   assign px_reset_in_n       = px_rst_n & core_rst_n & fm_rst_n;
@@ -116,11 +118,11 @@ module capricorn_fbc
     .rst_out_n (px_reset_n)
   );
 
-  fbc_reset_sync u_core_fifo_reset_sync (
-    .clk       (core_clock),
-    .rst_in_n  (px_reset_in_n),
+  fbc_reset_sync u_px_fifo_reset_sync (
+    .clk       (px_clock),
+    .rst_in_n  (datapath_reset_in_n),
     .test_mode (test_mode),
-    .rst_out_n (core_fifo_reset_n)
+    .rst_out_n (px_fifo_reset_n)
   );
 
   fbc_reset_sync u_core_reset_sync (
@@ -135,6 +137,21 @@ module capricorn_fbc
     .rst_in_n  (datapath_reset_in_n),
     .test_mode (test_mode),
     .rst_out_n (fm_reset_n)
+  );
+
+  // Event toggles to the register file restart with it
+  fbc_reset_sync u_core_event_reset_sync (
+    .clk       (core_clock),
+    .rst_in_n  (apb_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_event_reset_n)
+  );
+
+  fbc_reset_sync u_fm_event_reset_sync (
+    .clk       (fm_clock),
+    .rst_in_n  (apb_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (fm_event_reset_n)
   );
 
   fbc_reset_sync u_apb_reset_sync (
@@ -153,18 +170,19 @@ module capricorn_fbc
   logic         beat_ready;
 
   fbc_pixel_fifo u_pixel_fifo (
-    .px_clk     (px_clock),
-    .px_rst_n   (px_reset_n),
-    .px_valid   (px_valid),
-    .px_data    (px_data),
-    .px_sof     (px_sof),
-    .px_eol     (px_eol),
-    .px_ready   (px_ready),
-    .core_clk   (core_clock),
-    .core_rst_n (core_fifo_reset_n),
-    .beat_valid (beat_valid),
-    .beat_data  (beat_data),
-    .beat_ready (beat_ready)
+    .px_clk        (px_clock),
+    .px_rst_n      (px_reset_n),
+    .px_fifo_rst_n (px_fifo_reset_n),
+    .px_valid      (px_valid),
+    .px_data       (px_data),
+    .px_sof        (px_sof),
+    .px_eol        (px_eol),
+    .px_ready      (px_ready),
+    .core_clk      (core_clock),
+    .core_rst_n    (core_reset_n),
+    .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
+    .beat_ready    (beat_ready)
   );
 
   // ---------------------------------------------------------------------------
@@ -236,6 +254,7 @@ module capricorn_fbc
   fbc_renderer u_renderer (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .event_rst_n        (core_event_reset_n),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
     .beat_ready         (beat_ready),
