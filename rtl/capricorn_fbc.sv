@@ -204,6 +204,7 @@ module capricorn_fbc
   logic [2:0]               error_toggle;
   logic                     frame_done_toggle;
   logic                     last_buffer;
+  logic                     displayed_buffer;
 
   fbc_settings u_settings (
     .clk                (core_clock),
@@ -213,6 +214,7 @@ module capricorn_fbc
     .apb_request        (apb_request),
     .apb_acknowledge    (apb_acknowledge),
     .committed          (committed),
+    .displayed_buffer   (displayed_buffer),
     .framer_generation  (framer_generation),
     .output_generation  (output_generation),
     .engine_generation  (engine_generation),
@@ -235,6 +237,7 @@ module capricorn_fbc
     .apb_pslverr       (apb_pslverr),
     .apb_irq           (apb_irq),
     .committed         (committed),
+    .displayed_buffer  (displayed_buffer),
     .load_request      (apb_request),
     .load_acknowledge  (apb_acknowledge),
     .error_toggle      (error_toggle),
@@ -321,6 +324,7 @@ module capricorn_fbc
   fbc_frame_writer u_frame_writer (
     .clk                (fm_clock),
     .rst_n              (fm_reset_n),
+    .event_rst_n        (fm_event_reset_n),
     .word_valid         (stored_valid),
     .word_data          (stored_data),
     .word_ready         (stored_ready),
