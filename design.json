@@ -86,7 +86,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "capricorn_fbc_tb",
+    "files": [
+      "tb/fbc_tb_pkg.sv",
+      "tb/fbc_tb_grant.sv",
+      "tb/fbc_tb_port_checker.sv",
+      "tb/capricorn_fbc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=frames",
+      "+test=minimum",
+      "+test=malformed",
+      "+test=text",
+      "+test=stress",
+      "+test=reset_datapath",
+      "+test=reset_px",
+      "+test=reset_apb",
+      "+test=px_stop",
+      "+test=grant_starved",
+      "+test=grant_bursty"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "model/fbc_model.py",
   "macros": [
