@@ -19,67 +19,67 @@ last column is a run of the top-level testbench (Capricorn-FBC
 verification plan) unless it says otherwise. "Open" means that no test or
 run covers the finding yet.
 
-=====  ================================================  ========  ==============================================  =============================================
-ID     Failing case                                      Severity  Fix                                             Covered by
-=====  ================================================  ========  ==============================================  =============================================
-R1     Back-to-back frames with a new base address:      high      A frame marker travels with the data and each   frames (settings change between back-to-back
-       the last row of frame N leaves the renderer                 unit switches its own active copy when the      frames), minimum (back-to-back minimum-size
-       after ``px_sof`` of N+1 and is filtered and                 marker reaches it. The FIFO holds the           frames)
+=====  ================================================  ========  ================================================  =============================================
+ID     Failing case                                      Severity  Fix                                               Covered by
+=====  ================================================  ========  ================================================  =============================================
+R1     Back-to-back frames with a new base address:      high      A frame marker travels with the data and each     frames (settings change between back-to-back
+       the last row of frame N leaves the renderer                 unit switches its own active copy when the        frames), minimum (back-to-back minimum-size
+       after ``px_sof`` of N+1 and is filtered and                 marker reaches it. The FIFO holds the             frames)
        written with N+1's settings. A 12 x 2 frame                 ``px_sof`` beat until the pending copy has
        is shorter than one APB handshake                           loaded
-R2     ``core_rst_n`` alone with ``px_valid`` high:      high      Crossing pointers and ``px_ready``,             resets (each reset alone in mid-traffic, with
-       a synchronously reset ``px_ready`` accepts                  ``fm_valid``, ``apb_pready`` clear              port assertions, a first-cycle access after
-       beats that are lost. A ``px_rst_n`` pulse with              asynchronously on every reset behind them       each release, a ``px_rst_n`` pulse with
-       ``px_clk`` stopped leaves a Gray pointer                                                                    ``px_clk`` stopped)
+R2     ``core_rst_n`` alone with ``px_valid`` high:      high      Crossing pointers and ``px_ready``,               reset_datapath, reset_px, reset_apb (each
+       a synchronously reset ``px_ready`` accepts                  ``fm_valid``, ``apb_pready`` clear                reset alone in mid-traffic, port assertions,
+       beats that are lost. A ``px_rst_n`` pulse with              asynchronously on every reset behind them         a first-cycle access after each release, a
+       ``px_clk`` stopped leaves a Gray pointer                                                                      ``px_rst_n`` pulse with ``px_clk`` stopped)
        half reset
-R3     A handshaking switch on ``scan_en`` ahead of      high      The PLL clock is gated first by a counter       OCC simulation (pulse count per capture in
-       the pulse gate gives 0 PLL pulses at capture                started by the synchronized ``scan_en``; a      each domain, no pulse at ``scan_en`` edges,
-       and swallows scan edges in core and fm only                 plain mux follows, switched only while both     narrowest phases)
+R3     A handshaking switch on ``scan_en`` ahead of      high      The PLL clock is gated first by a counter         OCC simulation (pulse count per capture in
+       the pulse gate gives 0 PLL pulses at capture                started by the synchronized ``scan_en``; a        each domain, no pulse at ``scan_en`` edges,
+       and swallows scan edges in core and fm only                 plain mux follows, switched only while both       narrowest phases)
                                                                    inputs are low; the glitch-free switch is
                                                                    selected by ``test_mode`` alone
-R4     Engine logic under its own macros only would      high      Logic regions are sized by cell area, so the    placed run of the first trial netlist:
-       be about 80% dense, the renderer's region 17%               engines start under the eastern renderer        density and congestion maps, per-region
-                                                                   macros                                          utilization
-R5     Macro row and rate-buffer column do not fit       medium    Rate buffers stand south of the last engine     floorplan check in CI (macros inside the
-       at 4 engines; the 3-engine outline was 54.7%                macros as two facing columns; the outline is    core, no overlap, utilization and aspect)
+R4     Engine logic under its own macros only would      high      Logic regions are sized by cell area, so the      placed run of the first trial netlist:
+       be about 80% dense, the renderer's region 17%               engines start under the eastern renderer          density and congestion maps, per-region
+                                                                   macros                                            utilization
+R5     Macro row and rate-buffer column do not fit       medium    Rate buffers stand south of the last engine       floorplan check in CI (macros inside the
+       at 4 engines; the 3-engine outline was 54.7%                macros as two facing columns; the outline is      core, no overlap, utilization and aspect)
        utilization                                                 computed at exactly 56%
-R6     M6 and M8 are both horizontal, so an M8/M9        medium    Narrow vertical M7 straps at the M9 pitch       sign-off grid and ir checks with the bump
-       mesh without M7 does not reach the M6 straps                join M6 to M8                                   positions of the integration notes (open
-                                                                                                                   until the first routed run)
-R7     Every macro pin is on the west edge with the      medium    Macros are mirrored in y, never rotated, so     floorplan check in CI (orientation);
-       clock pins at the top; unmirrored, the macro                the clock and control pins face the logic       insertion-delay script on the first clock
-       clock pins sit farthest from the clock pins                                                                 tree (open)
+R6     M6 and M8 are both horizontal, so an M8/M9        medium    Narrow vertical M7 straps at the M9 pitch         sign-off grid and ir checks with the bump
+       mesh without M7 does not reach the M6 straps                join M6 to M8                                     positions of the integration notes (open
+                                                                                                                     until the first routed run)
+R7     Every macro pin is on the west edge with the      medium    Macros are mirrored in y, never rotated, so       floorplan check in CI (orientation);
+       clock pins at the top; unmirrored, the macro                the clock and control pins face the logic         insertion-delay script on the first clock
+       clock pins sit farthest from the clock pins                                                                   tree (open)
        (about 40 ps of insertion)
-R8     The channel keep-out forbids the read             low       Each channel is a partial placement blockage    floorplan check in CI (channel density)
+R8     The channel keep-out forbids the read             low       Each channel is a partial placement blockage      floorplan check in CI (channel density)
        registers and hold buffers placed there                     that admits read registers, pin buffers, hold
                                                                    buffers and taps
-R9     fakeram_256x128 has no GDS either                 low       Both macro types are black boxes at the merge,  sign-off routing, drc and lvs on the first
-                                                                   DRC and LVS; fill is kept out of them           routed GDS (open)
-R10    Reset synchronizers and asynchronously            low       A scan mux ahead of each resettable flop        scan chain script (chains, balance, list of
-       cleared flops cannot be ASAP7 scan flops                    keeps it on a chain; synchronizers and OCC      excluded flops with reasons; open until
-                                                                   control flops are listed off the chains;        chains are stitched)
+R9     fakeram_256x128 has no GDS either                 low       Both macro types are black boxes at the merge,    sign-off routing, drc and lvs on the first
+                                                                   DRC and LVS; fill is kept out of them             routed GDS (open)
+R10    Reset synchronizers and asynchronously            low       A scan mux ahead of each resettable flop          scan chain script (chains, balance, list of
+       cleared flops cannot be ASAP7 scan flops                    keeps it on a chain; synchronizers and OCC        excluded flops with reasons; open until
+                                                                   control flops are listed off the chains;          chains are stitched)
                                                                    ``test_mode`` holds every clear inactive
-S1     The last beat of a frame is accepted on edge      high      The FIFO entry and its Gray write pointer are   px_stop (``px_clk`` stops right after the
-       E and ``px_clk`` stops: a port register that                written on the accepting edge, so the FIFO      last beat of a frame)
+S1     The last beat of a frame is accepted on edge      high      The FIFO entry and its Gray write pointer are     px_stop (``px_clk`` stops right after the
+       E and ``px_clk`` stops: a port register that                written on the accepting edge, so the FIFO        last beat of a frame)
        needs edge E+1 strands it and the frame never               flops are the port registers
        completes
-S2     A detailed line after flat lines codes above      high      Every slice line has a hard budget of 8 bits    stress (noise that drives the rate control
-       8 bits a pixel and overruns the fixed line                  a pixel: the rate control's safe step bounds    into its safe step); the model's decoder
-       pitch into the next slice                                   the worst case of every remaining group, and    checks every line's budget
+S2     A detailed line after flat lines codes above      high      Every slice line has a hard budget of 8 bits      stress (noise that drives the rate control
+       8 bits a pixel and overruns the fixed line                  a pixel: the rate control's safe step bounds      into its safe step); the model's decoder
+       pitch into the next slice                                   the worst case of every remaining group, and      checks every line's budget
                                                                    the line is padded to exactly L words
-S3     An asynchronous clear from another domain is      medium    Resets are combined per destination clock and   resets; crossing check of the sign-off
-       released on the wrong clock: ``px_ready`` can               released by a synchronizer on that clock        command (reset scheme)
+S3     An asynchronous clear from another domain is      medium    Resets are combined per destination clock and     reset_px, reset_datapath; crossing check of
+       released on the wrong clock: ``px_ready`` can               released by a synchronizer on that clock          the sign-off command (reset scheme)
        go metastable when ``core_rst_n`` ends
-S4     One active copy per unit mixes two                high      The renderer's input and output sides and each  frames
+S4     One active copy per unit mixes two                high      The renderer's input and output sides and each    frames
        back-to-back frames: N's last rows are                      frame-writer stream keep their own active
-       filtered and addressed with N+1's settings                  copy; the pending copy reloads only after every
-                                                                   unit has taken it
-S5     ``px_sof`` between two APB writes applies a       medium    APB writes change a staged set, COMMIT copies   frames (a new set committed while the
-       half-updated configuration                                  it whole into the committed set, and a COMMIT   previous frame streams); a directed COMMIT
-                                                                   during a load is deferred                       during a load (open)
-S6     FIFO pointers kept off the scan chains leave      medium    Every asynchronously cleared functional flop    scan chain script (open until chains are
-       the FIFO untestable                                         gets a scan mux and joins a chain               stitched)
-=====  ================================================  ========  ==============================================  =============================================
+       filtered and addressed with N+1's settings                  copy; the pending copy reloads only after
+                                                                   every unit has taken it
+S5     ``px_sof`` between two APB writes applies a       medium    APB writes change a staged set, COMMIT copies     frames (a new set committed while the
+       half-updated configuration                                  it whole into the committed set, and a COMMIT     previous frame streams); a directed COMMIT
+                                                                   during a load is deferred                         during a load (open)
+S6     FIFO pointers kept off the scan chains leave      medium    Every asynchronously cleared functional flop      scan chain script (open until chains are
+       the FIFO untestable                                         gets a scan mux and joins a chain                 stitched)
+=====  ================================================  ========  ================================================  =============================================
 
 2 Review of the specification
 =============================
@@ -91,46 +91,46 @@ way by a reviewer who had no part in it and was given the statement of
 work, the plan, the first review and the specification. The findings are
 given in the following table, with the fix now in the specification.
 
-=====  ================================================  ========  ==============================================  =============================================
-ID     Failing case                                      Severity  Fix                                             Covered by
-=====  ================================================  ========  ==============================================  =============================================
-C1     A ``px_rst_n`` pulse during a settings load       high      ``px_rst_n`` alone only holds ``px_ready`` low; resets (``px_rst_n`` pulse inside a load)
-       empties the FIFO and takes the ``px_sof``                   the FIFO pointers clear with the datapath only
-       beat, so the new generation is never taken
+=====  ================================================  ========  ================================================  =============================================
+ID     Failing case                                      Severity  Fix                                               Covered by
+=====  ================================================  ========  ================================================  =============================================
+C1     A ``px_rst_n`` pulse during a settings load       high      ``px_rst_n`` alone only holds ``px_ready``        reset_px (``px_rst_n`` pulse inside a load)
+       empties the FIFO and takes the ``px_sof``                   low; the FIFO pointers clear with the datapath
+       beat, so the new generation is never taken                  only
        and the datapath hangs
-C2     With full-size frames back to back, stream 0      medium    A stream writes the first word of a frame only  frames, workload (port check of addresses
-       starts frame N+2 in the buffer of frame N                   after the previous frame is done on every       against the model); open for a directed
-       about 1,000 cycles before frame N+1 is done,                stream                                          back-to-back full-size case
+C2     With full-size frames back to back, stream 0      medium    A stream writes the first word of a frame only    frames, workload (port check of addresses
+       starts frame N+2 in the buffer of frame N                   after the previous frame is done on every         against the model); open for a directed
+       about 1,000 cycles before frame N+1 is done,                stream                                            back-to-back full-size case
        and FRAME_DONE can come out of order
-C3     An APB reset during a load: the core samples      medium    The sample is kept only if the synchronized     resets (``apb_rst_n`` during a load); open
-       the committed set while it changes, because                 acknowledge is still high three cycles later    for a directed timing case
+C3     An APB reset during a load: the core samples      medium    The sample is kept only if the synchronized       reset_apb (``apb_rst_n`` mid-frame); open
+       the committed set while it changes, because                 acknowledge is still high three cycles later      for a directed timing case
        the acknowledge synchronizer lags
-C4     A ``core_rst_n`` pulse during a load leaves       medium    After a datapath reset a request is raised      resets (``core_rst_n`` during a load)
+C4     A ``core_rst_n`` pulse during a load leaves       medium    After a datapath reset a request is raised        reset_datapath (``core_rst_n`` inside a load)
        the APB side mid-handshake, and the next load               only once the acknowledge has been low for
        trusts a stale acknowledge                                  three cycles
-C5     A datapath reset flips the event toggles and      medium    The event toggles and their buffer bit belong   resets (no event after a datapath reset)
-       raises FRAME_DONE without a frame; an APB                   to the register file's reset, released by
+C5     A datapath reset flips the event toggles and      medium    The event toggles and their buffer bit belong     reset_datapath (no event during a datapath
+       raises FRAME_DONE without a frame; an APB                   to the register file's reset, released by         reset)
        reset sees a stale toggle                                   synchronizers on their own clocks
-C6     The first frame after a datapath reset goes       medium    It goes to the buffer that LAST_BUFFER does     resets (buffer of the first frame after a
-       to BASE0, even when BASE0 is on display                     not name; LAST_BUFFER resets to 1               datapath reset)
-C7     ``apb_rst_n`` held across a ``px_sof`` blocks     medium    Stated in the interface specification; a        resets
-       the pixel port, contrary to the reset table                 ``px_sof`` waits for the APB domain
-C8     The throughput pass mark equals the port's        low       The workload measures from its second row, at   workload (FIGURE throughput_mpix_s)
+C6     The first frame after a datapath reset goes       medium    It goes to the buffer that LAST_BUFFER does       reset_datapath (buffer of the first frame
+       to BASE0, even when BASE0 is on display                     not name; LAST_BUFFER resets to 1                 after a datapath reset)
+C7     ``apb_rst_n`` held across a ``px_sof`` blocks     medium    Stated in the interface specification; a          reset_apb (``apb_rst_n`` held across a
+       the pixel port, contrary to the reset table                 ``px_sof`` waits for the APB domain               ``px_sof``)
+C8     The throughput pass mark equals the port's        low       The workload measures from its second row, at     workload (FIGURE throughput_mpix_s)
        maximum of 1,200 Mpix/s                                     a 3.333 ns ``px_clk``, so the pass needs no
                                                                    stall inside the frame after its load
-C9     ``px_rst_n`` with ``px_clk`` stopped empties      low       As C1                                           px_stop, resets
-       beats already accepted
-C10    The first row of a wider next frame waits for     low       The rule ends once the last output row has      frames (widths change between frames)
+C9     ``px_rst_n`` with ``px_clk`` stopped empties      low       As C1                                             px_stop, reset_px (pulse with ``px_clk``
+       beats already accepted                                                                                        stopped while beats wait in the FIFO)
+C10    The first row of a wider next frame waits for     low       The rule ends once the last output row has        frames (widths change between frames)
        a word that the last output row never reads                 finished
-C11    The interface understates how long                low       Stated; a cut-short disabled frame ends at      malformed
+C11    The interface understates how long                low       Stated; a cut-short disabled frame ends at        malformed
        ``px_ready`` can stay low after an early                    once
        ``px_sof``
-C12    Outcome of a load request and a COMMIT in one     low       The request is served first                     open (directed case)
+C12    Outcome of a load request and a COMMIT in one     low       The request is served first                       open (directed case)
        ``apb_clk`` cycle is not stated
-C13    Pad-pair figure at E = 4, unit count, the         low       Corrected; the engine switches at the first     frames
+C13    Pad-pair figure at E = 4, unit count, the         low       Corrected; the engine switches at the first       frames
        engine's switch point and the frame marker in               pair it codes and keeps the marker's ring
        the ring are unstated                                       position beside the ring
-=====  ================================================  ========  ==============================================  =============================================
+=====  ================================================  ========  ================================================  =============================================
 
 3 Checked and found sound
 =========================

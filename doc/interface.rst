@@ -176,7 +176,7 @@ Case                                           Outcome
 =============================================  ============================================================
 IRQ_STATUS write of 1 and an event on the      The bit stays set
 same bit in the same cycle
-Read of STATUS in the cycle that a count      The read returns the value before the change
+Read of STATUS in the cycle that a count       The read returns the value before the change
 or LAST_BUFFER changes
 COMMIT while a settings load is in progress    Deferred until the load ends (section 4.2)
 Load request and COMMIT in the same cycle      The request is served first and the COMMIT waits

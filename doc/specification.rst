@@ -37,7 +37,7 @@ Stage   Unit (module)                                  Clock                    
 5       Frame writer (``fbc_frame_writer``)            fm_clk                      none
 side    Registers (``fbc_registers``)                  apb_clk                     none
 side    Settings loader (``fbc_settings``)             core_clk                    none
-side    Clocking and test (``fbc_occ``, muxes, resets)  all                        none
+side    Clocking and test (``fbc_occ`` and others)     all                         none
 ======  =============================================  ==========================  ==============================
 
 ``ENGINE_COUNT`` (written E below) is the sizing parameter of the package
@@ -119,7 +119,7 @@ Beat with ``px_sof`` inside a frame     Rest of the frame is completed with zero
                                         beat starts the next frame
 ``px_eol`` missing on a last beat,      Flag is ignored, data is used as counted                    EOL_ERROR
 or set on another beat
-Frame with ENABLE = 0                   Its W x H / 4 beats are consumed and discarded, nothing    none
+Frame with ENABLE = 0                   Its W x H / 4 beats are consumed and discarded, nothing     none
                                         is written, and it takes no frame-store buffer
 ======================================  ==========================================================  ================
 
@@ -150,7 +150,7 @@ offset j in -1, 0, +1, so tap 0 is the upper left and tap 4 the centre.
 Each tap is a 4-bit code. Code 0 and code 8 give weight 0. Otherwise bit
 3 is the sign (1 is negative) and bits 2:0 give k from 1 to 7, for a
 weight of 2^(1-k) (1, 1/2 down to 1/64). For channel values C the filter
-computes
+computes::
 
     acc = sum over taps of (+/-) (C(x+j, y+i) << (7 - k))
 
@@ -244,13 +244,13 @@ row y-1 is read before the word of row y that replaces it is written.
 Each component is predicted on its own from reconstructed values of the
 same slice. For slice column x in row y, let P(x) be the reconstructed
 component at column x of row y-1, with P(x) = 512 in row 0 of the frame,
-and let Q(x) be the reconstructed component at column x of row y. Then
+and let Q(x) be the reconstructed component at column x of row y. Then::
 
     a = Q(x-1), b = P(x), c = P(x-1)          for x >= 1
 
     a = b = c = P(0)                          for x = 0
 
-and the prediction is the median-adaptive predictor
+and the prediction is the median-adaptive predictor::
 
     pred = min(a, b)   if c >= max(a, b)
     pred = max(a, b)   if c <= min(a, b)
@@ -260,7 +260,7 @@ and the prediction is the median-adaptive predictor
 -----------------------------------
 
 The residual of a component is e = v - pred, with v the rendered value.
-For the group's quantizer step q from 0 to 10 the quantized residual is
+For the group's quantizer step q from 0 to 10 the quantized residual is::
 
     r = e                                          for q = 0
 
@@ -303,7 +303,7 @@ smax   11  11  10  9   8   7   6   5   4   3   2
 =====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 
 For group g the rate control uses what is known two groups back, so that
-it runs ahead of the loop like the text decision:
+it runs ahead of the loop like the text decision::
 
     P = S(g-2)
 
@@ -354,7 +354,7 @@ in a fakeregfile_128x64 macro, written on ``core_clk`` and read on
 The frame writer drains the rate buffers to the frame-memory port. It
 keeps one stream for each engine with its own word, line and frame counts
 and its own active settings. Word k of the slice line of row y from engine
-e goes to the word address
+e goes to the word address::
 
     BASE + y x LINE_PITCH + e x L + k        (modulo 2^24)
 

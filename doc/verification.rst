@@ -1,0 +1,311 @@
+.. -----------------------------------------------------------------------------
+.. verification.rst : top-level testbench, runs and checks
+.. -----------------------------------------------------------------------------
+
+===================================
+Capricorn-FBC verification plan
+===================================
+
+1 Testbench
+===========
+
+The top-level testbench ``capricorn_fbc_tb`` holds one instance of
+``capricorn_fbc``, named ``dut``, and plays the host on the pixel port, the
+frame store on the frame-memory port and the processor on APB. It is
+written from the Capricorn-FBC design specification, the Capricorn-FBC
+interface specification and the reference model's test cases, and it sees
+the block only at its ports. Every frame-memory write is checked against
+the model's expected writes, and the status and interrupt registers are
+checked at the end of every run.
+
+The testbench files are given in the following table. The macro models of
+``tb/macros`` and the kit's cell models are added by the build.
+
+===============================  ==========================================================
+File                             Content
+===============================  ==========================================================
+``tb/fbc_tb_pkg.sv``             register map, reset values and bench sizes
+``tb/fbc_tb_grant.sv``           frame-store grant generator
+``tb/fbc_tb_port_checker.sv``    port protocol and reset assertions
+``tb/capricorn_fbc_tb.sv``       clocks, host, APB master, scoreboard and runs
+``tb/fbc_xcheck_tb.sv``          four-state check of the outputs after reset (section 7)
+``tb/bench.mk``                  make targets ``bench``, ``sim`` and ``xcheck``
+===============================  ==========================================================
+
+The clocks are applied as given in the following table. ``core_clk`` takes
+its period from the plusarg ``+period_ns``, which the sign-off command adds
+to every run. ``test_mode``, ``scan_en``, ``occ_two_pulses`` and
+``scan_in`` are held at 0.
+
+==========  ===========  ==========================================================
+Clock       Period (ns)  Note
+==========  ===========  ==========================================================
+core_clk    1.176        ``+period_ns``, default 1.176
+fm_clk      1.000
+px_clk      3.333        high 1.666 ns and low 1.667 ns, stops low when stopped
+apb_clk     10.000
+scan_clk    10.000       toggles in every run, unused in functional mode
+==========  ===========  ==========================================================
+
+Every input changes 100 ps after the rising edge of its clock, and every
+output is sampled on the rising edge itself. The timescale is 1 ns / 1 ps.
+The testbench overrides no parameter of the design, reads only the case
+files (with ``$readmemh``) and writes no file.
+
+2 Stimulus and expected results
+===============================
+
+2.1 Case files
+--------------
+
+Each run reads one folder of ``tests/cases``, whose files are specified in
+the Capricorn-FBC test cases document, section 2. The run fails at once when
+a file is missing, when ``meta.hex`` was made for another ENGINE_COUNT than
+``fbc_pkg`` gives, or when the frame sizes of ``settings.hex`` do not add up
+to the write counts of ``meta.hex``. Each frame of a case accounts for
+H x L writes on every engine when ENABLE is set and none otherwise, with
+L = ceil(W / 8E).
+
+2.2 Settings
+------------
+
+The settings of frame 0 are written and committed before any beat is
+offered. The settings of frame k are written and committed after
+STATUS.LOAD_COUNT shows the load of frame k-1, and before the ``px_sof``
+beat of frame k is offered. Each frame therefore takes a known set while the
+frames still follow each other as closely as APB allows. A commit is
+complete when COMMIT_PENDING reads 0. The host lowers ``px_valid`` only
+while it waits for the next frame's settings, and otherwise holds every
+beat until it is transferred.
+
+Runs that reuse the frames of the after_reset case send a frame to a chosen
+buffer. The base of the other buffer is then moved to an address with bit 23
+inverted, which lies outside every expected address, so a frame written to
+the wrong buffer fails at its first word.
+
+2.3 Scoreboard
+--------------
+
+Each engine's expected writes form a queue, filled frame by frame as the
+host starts each frame. A write (``fm_valid`` and ``fm_grant`` high at a
+rising edge of ``fm_clk``) must have the address of the next word of an
+engine's queue and that word's data. The word of a frame may be written
+only after every word of the frame before it has been written, on every
+engine (design specification, section 7). A frame whose end was zero-filled
+after a ``px_rst_n`` is checked by address alone. The queues are emptied
+when a datapath reset loses the frames in flight.
+
+At the end of a run every queue must be empty within the run's drain time,
+STATUS must settle at the expected FRAME_COUNT, LOAD_COUNT and LAST_BUFFER
+with COMMIT_PENDING clear, IRQ_STATUS must hold the expected bits with
+``apb_irq`` high exactly when it is not 0 (IRQ_ENABLE is 0xF), and after
+IRQ_STATUS is cleared by writing 0xF it must read 0 with ``apb_irq`` low.
+No write may follow in the last 300 ns. A case run takes its expected values
+from ``meta.hex``. A reset run counts them itself (section 6).
+
+2.4 Frame-store grant
+---------------------
+
+``fm_grant`` follows one of the patterns given in the following table. Each
+pattern leaves at least three cycles without a grant after every grant.
+
+=========  ============================================================================
+Pattern    Grant
+=========  ============================================================================
+full       one cycle in four, in every run but the two below
+starved    one grant after every gap of 16 to 56 cycles, drawn at random
+bursty     one in four for 64 to 256 cycles, then none for 200 to 1,200 cycles
+=========  ============================================================================
+
+3 Runs
+======
+
+The runs are given in the following table. Each is selected by ``+test=``
+with the name in the first column. All twelve take about 2 s of processor
+time together in Verilator.
+
+==============  ============  =======  ==========================================================
+Run             Case          Grant    Checks
+==============  ============  =======  ==========================================================
+workload        workload      full     a 2,880 x 6 frame at full input rate, the throughput
+                                       figure (section 4) and the activity for power
+frames          frames        full     back-to-back frames in which every register changes
+minimum         minimum       full     eight back-to-back frames of 4E x 2 pixels
+malformed       malformed     full     stray beats, ``px_eol`` errors, a frame with ENABLE = 0,
+                                       a frame cut short by an early ``px_sof``
+text            text          full     text groups and the colour history, TEXT_EN on and off
+stress          stress        full     noise, clamping kernels and the rate control's limits
+reset_datapath  after_reset   full     ``core_rst_n`` and ``fm_rst_n`` alone (section 6)
+reset_px        after_reset   full     ``px_rst_n`` alone, also with ``px_clk`` stopped
+reset_apb       after_reset   full     ``apb_rst_n`` alone, register field rules
+px_stop         minimum       full     ``px_clk`` stopped right after the last beat of every
+                                       frame until the frame is written
+grant_starved   stress        starved  back-pressure from the frame store through the rate
+                                       buffers, engines and FIFO to ``px_ready``
+grant_bursty    text          bursty   long gaps in the grant between bursts at full rate
+==============  ============  =======  ==========================================================
+
+Every run starts in the same way. All four resets are asserted 10 ps after
+time 0. ``apb_rst_n`` is released 1 ns after a rising edge of ``apb_clk``,
+and the first transfer is set up in the first whole cycle after that
+release. Every register is then read back at its reset value, IRQ_ENABLE is
+set to 0xF and frame 0's settings are committed. The host offers the first
+beat while the datapath resets are still asserted, and ``fm_rst_n``,
+``core_rst_n`` and ``px_rst_n`` are released in that order a few ns apart.
+The beat is therefore offered in the first cycle in which ``px_ready`` is
+high.
+
+Each run has a watchdog of 200 us of simulated time and ends after 20
+errors. A run passes when its last line is ``BENCH PASS``. A failing run
+prints ``BENCH FAIL`` with its error count after its first 20 errors.
+
+4 Throughput
+============
+
+The workload run holds ``px_valid`` high from the first beat of its single
+frame to the last, and prints::
+
+    FIGURE throughput_mpix_s N
+
+N is the number of input pixels accepted per microsecond within a window
+that runs from the rising edge that accepts the first beat of the frame's
+second row to the edge that accepts its last beat. With B beats accepted in
+that window, N = 4 (B - 1) / T, with T the window's length in
+microseconds. The first row is left out because the settings load holds
+``px_ready`` low for about 80 ns at the frame's ``px_sof``. The run fails if
+the host lowered ``px_valid`` inside the window, or if the pixels accepted
+differ from the count in ``meta.hex``.
+
+At one beat of four pixels per 3.333 ns the port's maximum is 1,200.1
+Mpix/s. The window of 3,600 beats reaches the specification's 1,200 only if
+no ``px_clk`` cycle inside it passes without a transfer. The run also
+prints ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, the
+window's ends, which can bound the power window.
+
+5 Assertions
+============
+
+The port assertions are checked in every run, as given in the following
+table. Unknown values fail only while the port's domain is out of reset,
+because logic behind the reset synchronizers clears on a clock edge.
+
+=====================================================================  ==================================
+Assertion                                                              Checked
+=====================================================================  ==================================
+``px_ready`` is 0 while ``px_rst_n``, ``core_rst_n`` or ``fm_rst_n``   every ``px_clk`` edge, and 50 ps
+is 0                                                                   after any of them falls
+``px_ready`` is high by the fifth edge after the last of those         ``px_clk`` edges after a release
+resets is released (within four cycles)
+``fm_valid`` is 0 while ``core_rst_n`` or ``fm_rst_n`` is 0            every ``fm_clk`` edge, and 50 ps
+                                                                       after either falls
+``apb_pready`` is 0 while ``apb_rst_n`` is 0                           every ``apb_clk`` edge, and 50 ps
+                                                                       after it falls
+A word that waits keeps ``fm_valid``, ``fm_addr`` and ``fm_data``      every ``fm_clk`` edge
+until it is written
+A written word stays on the port, with ``fm_valid`` high, for the      every ``fm_clk`` edge
+cycle after its write
+No two grants within four cycles (a check of the grant generator)      every ``fm_clk`` edge
+Every APB transfer has exactly one wait state: ``apb_pready`` is 0     every ``apb_clk`` edge of an
+in the first access cycle and 1 in the second                          access phase
+``px_ready``, ``fm_valid``, ``apb_pready`` and ``apb_irq`` are         every edge of their clock
+known, ``fm_addr`` and ``fm_data`` while ``fm_valid`` is high, and
+``apb_pslverr`` at the end of a transfer
+=====================================================================  ==================================
+
+6 Reset runs
+============
+
+The reset runs send the three frames of the after_reset case (48 x 2,
+96 x 2 and 24 x 3) in chosen orders and buffers. Each starts with those
+three frames in buffers 0, 1 and 0, so LAST_BUFFER is 0 before the first
+reset. A datapath reset that failed to clear a frame counter, or that sent
+the next frame to BASE0 regardless of LAST_BUFFER, therefore writes to a
+moved base. The expected outcomes are those of the interface
+specification, section 5. The steps are given in the following table.
+
+==============  =========================================================  ==================================================
+Run             Step                                                       Expected
+==============  =========================================================  ==================================================
+reset_datapath  ``core_rst_n`` at the 24th of 48 beats of a frame          The frame is lost. No IRQ_STATUS bit is set and
+                                                                           FRAME_COUNT and LAST_BUFFER stay as they were.
+                                                                           The next four frames start from the buffer that
+                                                                           LAST_BUFFER does not name.
+reset_datapath  ``fm_rst_n`` after the third write of a frame whose        As above, with three frames following.
+                beats are all accepted
+reset_datapath  ``core_rst_n`` 30 ns after a frame's ``px_sof`` is         As above, with two frames following. LOAD_COUNT
+                accepted, while its settings load runs                     is taken as it reads (section 8).
+reset_px        ``px_rst_n`` at the 24th beat, the host holding the        The frame completes with its exact data.
+                next beat through the reset
+reset_px        ``px_rst_n`` 10 ns after a ``px_sof`` is accepted, during  The frame completes with its exact data.
+                its settings load
+reset_px        ``px_rst_n`` at the 24th beat, the host restarting with    SOF_EARLY is set. The cut frame completes and is
+                the next frame's ``px_sof``                                checked by address, and the next frame goes to
+                                                                           the other buffer.
+reset_px        ``px_rst_n`` pulse with ``px_clk`` stopped right after     The frame completes with its exact data without
+                a frame's last beat                                        ``px_clk``, and two more frames follow once it
+                                                                           restarts.
+reset_apb       ``apb_rst_n`` at the 24th beat of a frame, with a          The transfer does not complete, the registers
+                transfer set up and held during the reset                  read their reset values, the frame keeps its
+                                                                           settings and the counts restart from 0.
+reset_apb       ``apb_rst_n`` held while a frame's ``px_sof`` and          1 to 8 beats are accepted during the reset and
+                following beats are offered                                more after it. The frame loads the reset set
+                                                                           (2,880 x 1,800) and is given up with
+                                                                           ``core_rst_n``, and the next frame goes to BASE0.
+==============  =========================================================  ==================================================
+
+In the datapath and ``px_rst_n`` steps a beat is already offered when the
+reset ends (the next frame's first beat, or the beat that the host holds),
+so it is accepted in the first cycle in which ``px_ready`` is high. The
+first APB transfer after ``apb_rst_n`` is set up in the first whole
+``apb_clk`` cycle after the release. The reset_apb run also checks the
+field rules of the interface specification, section 4.2: refused
+FRAME_SIZE values with ``apb_pslverr``, bits that no field names, and
+addresses outside the register map.
+
+7 Four-state check after reset
+==============================
+
+``fbc_xcheck_tb`` runs in the four-state simulator. It asserts all four
+resets, releases them with every clock running, waits 500 ns, programs a
+4E x 2 frame and sends it. From the release on, ``px_ready``, ``fm_valid``,
+``apb_pready`` and ``apb_irq`` must be known at every edge of their clock,
+``apb_pslverr`` when a transfer completes, and ``fm_addr`` and ``fm_data``
+while ``fm_valid`` is high. The run fails if the frame makes no write within
+6 us, because the data outputs would then be unchecked. It prints
+``XCHECK PASS`` as its last line, or ``XCHECK FAIL`` and exits with a
+non-zero status.
+
+8 Open points
+=============
+
+The following are not checked by these runs.
+
+- A settings load that meets ``apb_rst_n`` (a directed timing case is
+  needed to hit the handshake), a COMMIT written during a load, and a load
+  request and a COMMIT in the same ``apb_clk`` cycle.
+- An IRQ_STATUS write of 1 in the cycle of an event on the same bit, and a
+  STATUS read in the cycle of a count change.
+- Overlapping slices (LINE_PITCH less than E x L), and ENGINE_COUNT = 4.
+- Whether a settings load cut short by ``core_rst_n`` counts in
+  LOAD_COUNT. The specification does not say, so the reset_datapath run
+  accepts either count and prints it.
+
+9 Running
+=========
+
+The make targets of ``tb/bench.mk`` are given in the following table. They
+run from the project's root, use at most two threads and write to
+``build/tb``. The simulator's command is defined in ``tools/``.
+
+=========  ==========================================================================
+Target     Action
+=========  ==========================================================================
+bench      builds the testbench in Verilator (``--binary --timing``) and runs the
+           twelve runs, printing one verdict line each
+sim        runs the twelve runs in the four-state simulator
+xcheck     runs the four-state check of section 7
+=========  ==========================================================================
+
+A run's verdict is its last line, which must be the pass line, with no
+failure line and a zero exit status. A log that grows past 100 MB ends its
+run.

@@ -1,0 +1,1382 @@
+// -----------------------------------------------------------------------------
+// capricorn_fbc_tb.sv : self-checking testbench of the block
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module capricorn_fbc_tb;
+
+  import fbc_tb_pkg::*;
+
+  localparam int ENGINES = fbc_pkg::ENGINE_COUNT;
+
+  // Inputs change 100 ps after their clock's rising edge, because a bench
+  // write on the edge itself races the design's flops. Outputs are sampled
+  // on the edge.
+  localparam real DRIVE_SKEW = 0.1;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  logic core_clk;
+  logic fm_clk;
+  logic px_clk;
+  logic apb_clk;
+  logic scan_clk;
+  real  core_period;
+  bit   px_running;
+
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.176;
+    end
+    #0.1;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    fm_clk = 1'b0;
+    #0.23;
+    forever begin
+      #0.5;
+      fm_clk = ~fm_clk;
+    end
+  end
+
+  // px_clk, stoppable low
+  initial begin
+    px_clk     = 1'b0;
+    px_running = 1'b1;
+    #0.37;
+    forever begin
+      if (!px_running) begin
+        wait (px_running);
+      end
+      px_clk = 1'b1;
+      #1.666;
+      px_clk = 1'b0;
+      #1.667;
+    end
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #0.61;
+    forever begin
+      #5.0;
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    #2.9;
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------------
+
+  logic         px_valid;
+  logic [119:0] px_data;
+  logic         px_sof;
+  logic         px_eol;
+  logic         px_ready;
+
+  logic         fm_valid;
+  logic [23:0]  fm_addr;
+  logic [63:0]  fm_data;
+  logic         fm_grant;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+
+  logic         test_mode;
+  logic         scan_en;
+  logic         occ_two_pulses;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  logic         px_rst_n;
+  logic         core_rst_n;
+  logic         fm_rst_n;
+  logic         apb_rst_n;
+
+  capricorn_fbc dut (.*);
+
+  // Resets fall 10 ps after time 0, so that asynchronous clears see an edge
+  initial begin
+    px_rst_n       = 1'b1;
+    core_rst_n     = 1'b1;
+    fm_rst_n       = 1'b1;
+    apb_rst_n      = 1'b1;
+    test_mode      = 1'b0;
+    scan_en        = 1'b0;
+    occ_two_pulses = 1'b0;
+    scan_in        = '0;
+    px_valid       = 1'b0;
+    px_data        = '0;
+    px_sof         = 1'b0;
+    px_eol         = 1'b0;
+    apb_psel       = 1'b0;
+    apb_penable    = 1'b0;
+    apb_pwrite     = 1'b0;
+    apb_paddr      = '0;
+    apb_pwdata     = '0;
+    #0.01;
+    px_rst_n       = 1'b0;
+    core_rst_n     = 1'b0;
+    fm_rst_n       = 1'b0;
+    apb_rst_n      = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame store and port checks
+  // ---------------------------------------------------------------------------
+
+  int grant_pattern;
+  bit armed;
+  int port_errors;
+
+  initial begin
+    grant_pattern = GRANT_FULL;
+    armed         = 1'b0;
+    #1.0;
+    armed         = 1'b1;
+  end
+
+  fbc_tb_grant u_grant (
+    .fm_clk   (fm_clk),
+    .pattern  (grant_pattern),
+    .fm_grant (fm_grant)
+  );
+
+  fbc_tb_port_checker u_checker (
+    .armed       (armed),
+    .px_clk      (px_clk),
+    .px_valid    (px_valid),
+    .px_ready    (px_ready),
+    .fm_clk      (fm_clk),
+    .fm_valid    (fm_valid),
+    .fm_addr     (fm_addr),
+    .fm_data     (fm_data),
+    .fm_grant    (fm_grant),
+    .apb_clk     (apb_clk),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
+    .px_rst_n    (px_rst_n),
+    .core_rst_n  (core_rst_n),
+    .fm_rst_n    (fm_rst_n),
+    .apb_rst_n   (apb_rst_n),
+    .errors      (port_errors)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Verdict
+  // ---------------------------------------------------------------------------
+
+  int    errors;
+  string test_name;
+
+  initial errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = errors + port_errors;
+    $display("RUN %s ended at %0.1f ns: %0d beats with %0d px_clk cycles waiting for px_ready, %0d writes checked",
+             test_name, $realtime, beats_accepted, ready_waits, writes_seen);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors in run %s", total, test_name);
+    end
+    $finish;
+  endtask
+
+  // Early end after 20 errors
+  always @(errors or port_errors) begin
+    if (errors + port_errors >= 20) begin
+      finish_run();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Case files
+  // ---------------------------------------------------------------------------
+
+  logic [127:0] beat_file     [MAX_BEATS];
+  logic [383:0] settings_file [MAX_FRAMES];
+  logic [31:0]  frame_file    [MAX_FRAMES];
+  logic [87:0]  write_file    [MAX_ENGINES * MAX_WRITES];
+  logic [31:0]  meta_file     [16];
+
+  string case_name;
+  int    case_frames;
+  int    case_beats;
+  int    case_writes       [MAX_ENGINES];
+  int    frame_write_first [MAX_FRAMES][MAX_ENGINES];
+  int    frame_write_count [MAX_FRAMES][MAX_ENGINES];
+
+  function automatic int frame_width(input logic [383:0] line);
+    return int'(set_word(line, REG_FRAME_SIZE) & 32'hFFF);
+  endfunction
+
+  function automatic int frame_height(input logic [383:0] line);
+    return int'((set_word(line, REG_FRAME_SIZE) >> 16) & 32'h7FF);
+  endfunction
+
+  // Slice-line and frame words
+  function automatic int slice_words(input logic [383:0] line);
+    return (frame_width(line) + 8 * ENGINES - 1) / (8 * ENGINES);
+  endfunction
+
+  function automatic int frame_words(input logic [383:0] line);
+    return set_word(line, REG_CTRL) & 32'h1 ? frame_height(line) * slice_words(line) : 0;
+  endfunction
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    int    running [MAX_ENGINES];
+
+    case_name = name;
+    folder    = {"tests/cases/", name};
+
+    foreach (meta_file[i]) meta_file[i] = '1;
+    if (!file_exists({folder, "/meta.hex"})) begin
+      fail({"case file missing: ", folder, "/meta.hex"});
+      finish_run();
+    end
+    $readmemh({folder, "/meta.hex"}, meta_file);
+
+    if (meta_file[0] != ENGINES) begin
+      fail($sformatf("case %s was made for %0d engines, the design has %0d", name, meta_file[0], ENGINES));
+      finish_run();
+    end
+    case_frames = int'(meta_file[1]);
+    case_beats  = int'(meta_file[2]);
+    if (case_frames < 1 || case_frames > MAX_FRAMES || case_beats < 1 || case_beats > MAX_BEATS) begin
+      fail($sformatf("case %s: %0d frames and %0d beats do not fit the bench", name, case_frames, case_beats));
+      finish_run();
+    end
+
+    foreach (running[e]) running[e] = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      case_writes[e] = int'(meta_file[3 + e]);
+      if (case_writes[e] > MAX_WRITES) begin
+        fail($sformatf("case %s: %0d writes of engine %0d do not fit the bench", name, case_writes[e], e));
+        finish_run();
+      end
+    end
+
+    foreach (frame_file[i]) frame_file[i] = '1;
+    foreach (settings_file[i]) settings_file[i] = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!file_exists($sformatf("%s/writes_%0d.hex", folder, e))) begin
+        fail($sformatf("case file missing: %s/writes_%0d.hex", folder, e));
+        finish_run();
+      end
+    end
+    if (!file_exists({folder, "/beats.hex"}) || !file_exists({folder, "/settings.hex"})
+        || !file_exists({folder, "/frames.hex"})) begin
+      fail({"case files missing in ", folder});
+      finish_run();
+    end
+    $readmemh({folder, "/beats.hex"}, beat_file);
+    $readmemh({folder, "/settings.hex"}, settings_file);
+    $readmemh({folder, "/frames.hex"}, frame_file);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (case_writes[e] > 0) begin
+        $readmemh($sformatf("%s/writes_%0d.hex", folder, e), write_file, e * MAX_WRITES);
+      end
+    end
+
+    // Each frame's share of the writes
+    for (int f = 0; f < case_frames; f++) begin
+      if (frame_file[f] >= case_beats || (f > 0 && frame_file[f] <= frame_file[f - 1])) begin
+        fail($sformatf("case %s: frame %0d starts at beat %0d", name, f, frame_file[f]));
+        finish_run();
+      end
+      if (beat_file[frame_file[f]][120] !== 1'b1) begin
+        fail($sformatf("case %s: frame %0d does not start with px_sof", name, f));
+        finish_run();
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        frame_write_first[f][e] = running[e];
+        frame_write_count[f][e] = frame_words(settings_file[f]);
+        running[e] += frame_write_count[f][e];
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (running[e] != case_writes[e]) begin
+        fail($sformatf("case %s: settings give %0d writes for engine %0d, meta.hex %0d",
+                       name, running[e], e, case_writes[e]));
+        finish_run();
+      end
+    end
+
+    $display("CASE %s: %0d frames, %0d beats, %0d writes per engine", name, case_frames, case_beats, case_writes[0]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Expected writes, one queue per engine
+  // ---------------------------------------------------------------------------
+
+  logic [87:0] queue_word  [MAX_ENGINES][QUEUE_DEPTH];
+  bit          queue_check [MAX_ENGINES][QUEUE_DEPTH];
+  int          queue_entry [MAX_ENGINES][QUEUE_DEPTH];
+  int          queue_head  [MAX_ENGINES];
+  int          queue_tail  [MAX_ENGINES];
+  int          writes_seen;
+
+  initial begin
+    foreach (queue_head[e]) queue_head[e] = 0;
+    foreach (queue_tail[e]) queue_tail[e] = 0;
+    writes_seen = 0;
+  end
+
+  function automatic bit queues_empty();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (queue_head[e] != queue_tail[e]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void clear_queues();
+    for (int e = 0; e < ENGINES; e++) begin
+      queue_head[e] = queue_tail[e];
+    end
+  endfunction
+
+  // Address-only checking of what is queued
+  function automatic void forget_queued_data();
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int i = queue_head[e]; i < queue_tail[e]; i++) begin
+        queue_check[e][i % QUEUE_DEPTH] = 1'b0;
+      end
+    end
+  endfunction
+
+  // Scoreboard
+  function automatic void check_write(input logic [23:0] addr, input logic [63:0] data);
+    int          chosen;
+    int          candidates;
+    int          entry;
+    logic [87:0] word;
+    chosen     = -1;
+    candidates = 0;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      if (queue_head[e] != queue_tail[e]) begin
+        word = queue_word[e][queue_head[e] % QUEUE_DEPTH];
+        if (word[87:64] === addr) begin
+          candidates++;
+          if (chosen < 0 || (!queue_check[e][queue_head[e] % QUEUE_DEPTH] || word[63:0] === data)) begin
+            chosen = e;
+          end
+        end
+      end
+    end
+
+    writes_seen++;
+    if (chosen < 0) begin
+      fail($sformatf("write %06h %016h is not the next word of any engine (next: %s)", addr, data, queue_heads()));
+      return;
+    end
+    if (candidates > 1) begin
+      $display("NOTE at %0.3f ns: write %06h is the next word of %0d engines", $realtime, addr, candidates);
+    end
+    word = queue_word[chosen][queue_head[chosen] % QUEUE_DEPTH];
+    if (queue_check[chosen][queue_head[chosen] % QUEUE_DEPTH] && word[63:0] !== data) begin
+      fail($sformatf("write %06h of engine %0d: data %016h, expected %016h", addr, chosen, data, word[63:0]));
+    end
+
+    // Frame order across streams
+    entry = queue_entry[chosen][queue_head[chosen] % QUEUE_DEPTH];
+    if (entry > 0 && entry_pushed[entry - 1] && !entry_done(entry - 1)) begin
+      fail($sformatf("write %06h of engine %0d starts frame entry %0d before entry %0d is done (next:%s)",
+                     addr, chosen, entry, entry - 1, queue_heads()));
+    end
+    queue_head[chosen]++;
+  endfunction
+
+  function automatic string queue_heads();
+    string text;
+    logic [87:0] word;
+    text = "";
+    for (int e = 0; e < ENGINES; e++) begin
+      if (queue_head[e] == queue_tail[e]) begin
+        text = {text, $sformatf(" e%0d none", e)};
+      end
+      else begin
+        word = queue_word[e][queue_head[e] % QUEUE_DEPTH];
+        text = {text, $sformatf(" e%0d %06h", e, word[87:64])};
+      end
+    end
+    return text;
+  endfunction
+
+  always @(posedge fm_clk) begin
+    if (armed && fm_valid === 1'b1 && fm_grant === 1'b1) begin
+      check_write(fm_addr, fm_data);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame entries: the frames that a run sends, in order
+  // ---------------------------------------------------------------------------
+
+  int           entry_count;
+  int           entry_frame      [MAX_ENTRIES];
+  logic [383:0] entry_settings   [MAX_ENTRIES];
+  int           entry_beat_first [MAX_ENTRIES];
+  int           entry_beat_end   [MAX_ENTRIES];
+  bit           entry_ready      [MAX_ENTRIES];
+  bit           entry_stop_px    [MAX_ENTRIES];
+  bit           entry_pushed     [MAX_ENTRIES];
+  int           entry_queue_end  [MAX_ENTRIES][MAX_ENGINES];
+
+  initial begin
+    entry_count = 0;
+    foreach (entry_ready[k]) entry_ready[k] = 1'b0;
+    foreach (entry_stop_px[k]) entry_stop_px[k] = 1'b0;
+    foreach (entry_pushed[k]) entry_pushed[k] = 1'b0;
+  end
+
+  // All frames of the case, stray beats included
+  task automatic add_case_entries();
+    for (int f = 0; f < case_frames; f++) begin
+      entry_frame[f]      = f;
+      entry_settings[f]   = settings_file[f];
+      entry_beat_first[f] = f == 0 ? 0 : int'(frame_file[f]);
+      entry_beat_end[f]   = f == case_frames - 1 ? case_beats : int'(frame_file[f + 1]);
+    end
+    entry_count = case_frames;
+  endtask
+
+  // One frame in a chosen buffer. The other base gets bit 23 inverted, so a
+  // frame in the wrong buffer misses every expected address.
+  function automatic int add_entry(input int frame, input int parity);
+    int          k;
+    logic [31:0] base;
+    k = entry_count;
+    entry_count++;
+    entry_frame[k]      = frame;
+    entry_beat_first[k] = int'(frame_file[frame]);
+    entry_beat_end[k]   = int'(frame_file[frame]) + frame_width(settings_file[frame]) * frame_height(settings_file[frame]) / 4;
+    base                = set_word(settings_file[frame], parity == 0 ? REG_BASE0 : REG_BASE1);
+    entry_settings[k]   = set_with(settings_file[frame], parity == 0 ? REG_BASE1 : REG_BASE0, base ^ 32'h0080_0000);
+    return k;
+  endfunction
+
+  function automatic void push_expected(input int k);
+    int f;
+    f = entry_frame[k];
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int i = 0; i < frame_write_count[f][e]; i++) begin
+        queue_word[e][queue_tail[e] % QUEUE_DEPTH]  = write_file[e * MAX_WRITES + frame_write_first[f][e] + i];
+        queue_check[e][queue_tail[e] % QUEUE_DEPTH] = 1'b1;
+        queue_entry[e][queue_tail[e] % QUEUE_DEPTH] = k;
+        queue_tail[e]++;
+      end
+      entry_queue_end[k][e] = queue_tail[e];
+    end
+    entry_pushed[k] = 1'b1;
+  endfunction
+
+  function automatic bit entry_done(input int k);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (queue_head[e] < entry_queue_end[k][e]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // APB master
+  // ---------------------------------------------------------------------------
+
+  bit  apb_busy;
+  real apb_last_end;
+
+  initial begin
+    apb_busy     = 1'b0;
+    apb_last_end = -1.0;
+  end
+
+  // Back to back when called right after the last transfer
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic slverr);
+    int waited;
+    while (apb_busy) begin
+      @(posedge apb_clk);
+    end
+    apb_busy = 1'b1;
+    if ($realtime != apb_last_end) begin
+      @(posedge apb_clk);
+      #(DRIVE_SKEW);
+    end
+
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    @(posedge apb_clk);
+    #(DRIVE_SKEW);
+    apb_penable = 1'b1;
+    @(posedge apb_clk);
+
+    waited = 0;
+    while (apb_pready !== 1'b1 && waited < 16) begin
+      waited++;
+      @(posedge apb_clk);
+    end
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("APB transfer at %03h never completed", addr));
+    end
+    rdata  = apb_prdata;
+    slverr = apb_pslverr;
+
+    #(DRIVE_SKEW);
+    apb_psel     = 1'b0;
+    apb_penable  = 1'b0;
+    apb_last_end = $realtime;
+    apb_busy     = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] unused;
+    logic        slverr;
+    apb_transfer(1'b1, addr, data, unused, slverr);
+    if (slverr !== expect_error) begin
+      fail($sformatf("APB write of %08h to %03h: pslverr %b, expected %b", data, addr, slverr, expect_error));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 1'b0);
+    logic slverr;
+    apb_transfer(1'b0, addr, 32'h0, data, slverr);
+    if (slverr !== expect_error) begin
+      fail($sformatf("APB read of %03h: pslverr %b, expected %b", addr, slverr, expect_error));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    apb_read(addr, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: %03h reads %08h, expected %08h", what, addr, value, expected));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
+  bit run_abort;
+  initial run_abort = 1'b0;
+
+  task automatic check_reset_values(input string what);
+    apb_expect(ADDR_ID, ID_VALUE, what);
+    for (int i = 0; i < SET_SIZE; i++) begin
+      apb_expect(SET_ADDRESS[i], SET_RESET[i], what);
+    end
+    apb_expect(ADDR_COMMIT, 32'h0, what);
+    apb_expect(ADDR_IRQ_ENABLE, 32'h0, what);
+  endtask
+
+  // Stage a whole set and commit it
+  task automatic program_settings(input logic [383:0] line);
+    logic [31:0] value;
+    for (int i = 0; i < SET_SIZE; i++) begin
+      apb_write(SET_ADDRESS[i], set_word(line, i));
+    end
+    apb_write(ADDR_COMMIT, 32'h1);
+    for (int poll = 0; poll < 40; poll++) begin
+      apb_read(ADDR_COMMIT, value);
+      if (value[0] === 1'b0) begin
+        return;
+      end
+    end
+    fail("COMMIT_PENDING never cleared");
+  endtask
+
+  task automatic wait_load_count(input int target);
+    logic [31:0] status;
+    real         started;
+    started = $realtime;
+    forever begin
+      apb_read(ADDR_STATUS, status);
+      if (int'(status[15:8]) == (target & 255)) begin
+        return;
+      end
+      if ($realtime - started > 30000.0) begin
+        fail($sformatf("LOAD_COUNT stayed at %0d, waiting for %0d", status[15:8], target & 255));
+        finish_run();
+      end
+    end
+  endtask
+
+  // FRAME_COUNT poll, then a settled read
+  task automatic check_status(input int frames, input int last_buffer, input int loads, input string what);
+    logic [31:0] status;
+    real         started;
+    started = $realtime;
+    forever begin
+      apb_read(ADDR_STATUS, status);
+      if (int'(status[31:16]) == (frames & 16'hFFFF) || $realtime - started > 5000.0) begin
+        break;
+      end
+    end
+    #300.0;
+    apb_read(ADDR_STATUS, status);
+    if (int'(status[31:16]) != (frames & 16'hFFFF)) begin
+      fail($sformatf("%s: FRAME_COUNT %0d, expected %0d", what, status[31:16], frames));
+    end
+    if (int'(status[15:8]) != (loads & 255)) begin
+      fail($sformatf("%s: LOAD_COUNT %0d, expected %0d", what, status[15:8], loads & 255));
+    end
+    if (status[1] !== last_buffer[0]) begin
+      fail($sformatf("%s: LAST_BUFFER %b, expected %0d", what, status[1], last_buffer));
+    end
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("%s: COMMIT_PENDING still set", what));
+    end
+    if (status[7:2] !== '0) begin
+      fail($sformatf("%s: STATUS %08h has unnamed bits set", what, status));
+    end
+  endtask
+
+  // Interrupts, then a clear
+  task automatic check_interrupts(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: IRQ_STATUS %08h, expected %08h", what, value, expected));
+    end
+    @(posedge apb_clk);
+    if (apb_irq !== (expected != 0)) begin
+      fail($sformatf("%s: apb_irq %b with IRQ_STATUS %08h enabled", what, apb_irq, expected));
+    end
+    apb_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, {what, ", after clearing"});
+    repeat (2) @(posedge apb_clk);
+    if (apb_irq !== 1'b0) begin
+      fail($sformatf("%s: apb_irq still high after IRQ_STATUS was cleared", what));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pixel host
+  // ---------------------------------------------------------------------------
+
+  bit  host_abort;
+  int  host_entry;
+  int  host_entry_beats;
+  int  beats_accepted;
+  int  ready_waits;
+  bit  px_stop_restart;
+
+  // Throughput window
+  int  window_first_beat;
+  int  window_beats;
+  real window_start;
+  real window_end;
+  bit  window_paused;
+
+  initial begin
+    host_abort        = 1'b0;
+    host_entry        = -1;
+    host_entry_beats  = 0;
+    beats_accepted    = 0;
+    ready_waits       = 0;
+    px_stop_restart   = 1'b0;
+    window_first_beat = -1;
+    window_beats      = 0;
+    window_start      = 0.0;
+    window_end        = 0.0;
+    window_paused     = 1'b0;
+  end
+
+  task automatic wait_entry_done(input int k, input real limit_ns);
+    real started;
+    started = $realtime;
+    while (!entry_done(k) && $realtime - started < limit_ns) begin
+      @(posedge fm_clk);
+    end
+    if (!entry_done(k)) begin
+      fail($sformatf("frame entry %0d not written within %0.0f ns (next:%s)", k, limit_ns, queue_heads()));
+      finish_run();
+    end
+  endtask
+
+  // Frames and their beats
+  task automatic send_entries(input int first, input int last);
+    for (int k = first; k <= last && !host_abort; k++) begin
+      if (!entry_ready[k]) begin
+        px_valid = 1'b0;
+        if (window_beats > 0) begin
+          window_paused = 1'b1;
+        end
+        while (!entry_ready[k] && !host_abort) begin
+          @(posedge px_clk);
+        end
+        #(DRIVE_SKEW);
+      end
+      if (host_abort) begin
+        break;
+      end
+
+      push_expected(k);
+      host_entry       = k;
+      host_entry_beats = 0;
+
+      for (int b = entry_beat_first[k]; b < entry_beat_end[k]; b++) begin
+        px_valid = 1'b1;
+        px_data  = beat_file[b][119:0];
+        px_sof   = beat_file[b][120];
+        px_eol   = beat_file[b][121];
+        @(posedge px_clk);
+        while (px_ready !== 1'b1 && !host_abort) begin
+          ready_waits++;
+          @(posedge px_clk);
+        end
+        if (host_abort) begin
+          break;
+        end
+
+        beats_accepted++;
+        host_entry_beats++;
+        if (b == window_first_beat) begin
+          window_start = $realtime;
+        end
+        if (window_first_beat >= 0 && b >= window_first_beat) begin
+          window_beats++;
+          window_end = $realtime;
+        end
+        #(DRIVE_SKEW);
+      end
+
+      // Stop px_clk right after the frame's last beat
+      if (entry_stop_px[k] && !host_abort) begin
+        px_valid   = 1'b0;
+        px_running = 1'b0;
+        if (px_stop_restart) begin
+          wait_entry_done(k, 20000.0);
+          #50.0;
+          px_running = 1'b1;
+        end
+      end
+    end
+    px_valid = 1'b0;
+  endtask
+
+  // Settings of each frame, after the load of the frame before
+  task automatic send_settings(input int first, input int last, input int loads_before);
+    for (int k = first; k <= last && !host_abort; k++) begin
+      if (k > first) begin
+        wait_load_count(loads_before + k - first);
+      end
+      if (host_abort) begin
+        break;
+      end
+      program_settings(entry_settings[k]);
+      entry_ready[k] = 1'b1;
+    end
+  endtask
+
+  task automatic run_entries(input int first, input int last, input int loads_before);
+    fork
+      send_settings(first, last, loads_before);
+      send_entries(first, last);
+    join
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start of every run
+  // ---------------------------------------------------------------------------
+
+  // Reset release and the first transfers
+  task automatic first_apb_cycle();
+    @(posedge apb_clk);
+    #(DRIVE_SKEW);
+    apb_last_end = $realtime;
+  endtask
+
+  task automatic reset_and_run(input int first, input int last);
+    repeat (4) @(posedge apb_clk);
+    #1.0;
+    apb_rst_n = 1'b1;
+    first_apb_cycle();
+    check_reset_values("after reset");
+    apb_expect(ADDR_STATUS, 32'h2, "after reset");
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, "after reset");
+    apb_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+
+    fork
+      run_entries(first, last, 0);
+      begin
+        wait (px_valid === 1'b1);
+        repeat (2) @(posedge px_clk);
+        #0.7;
+        fm_rst_n = 1'b1;
+        #3.1;
+        core_rst_n = 1'b1;
+        #2.3;
+        px_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // End-of-run checks
+  task automatic finish_checks(input int frames, input int last_buffer, input int loads,
+                               input logic [31:0] irq, input real drain_ns);
+    real started;
+    started = $realtime;
+    while (!queues_empty() && $realtime - started < drain_ns) begin
+      @(posedge fm_clk);
+    end
+    if (!queues_empty()) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (queue_head[e] != queue_tail[e]) begin
+          fail($sformatf("engine %0d: %0d expected writes never came (next:%s)",
+                         e, queue_tail[e] - queue_head[e], queue_heads()));
+        end
+      end
+    end
+    check_status(frames, last_buffer, loads, "at the end");
+    check_interrupts(irq, "at the end");
+    #300.0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs on one case
+  // ---------------------------------------------------------------------------
+
+  task automatic run_case(input string name, input bit stop_px, input bit figure);
+    load_case(name);
+    add_case_entries();
+    if (stop_px) begin
+      foreach (entry_stop_px[k]) entry_stop_px[k] = 1'b1;
+      px_stop_restart = 1'b1;
+    end
+    if (figure) begin
+      window_first_beat = int'(frame_file[0]) + frame_width(settings_file[0]) / 4;
+    end
+
+    reset_and_run(0, entry_count - 1);
+    finish_checks(int'(meta_file[3 + ENGINES]), int'(meta_file[4 + ENGINES]), int'(meta_file[6 + ENGINES]),
+                  meta_file[5 + ENGINES], 60000.0);
+
+    if (figure) begin
+      report_throughput();
+    end
+  endtask
+
+  // Throughput figure
+  task automatic report_throughput();
+    real rate;
+    if (beats_accepted * 4 != int'(meta_file[7 + ENGINES])) begin
+      fail($sformatf("%0d pixels accepted, the case counts %0d", beats_accepted * 4, meta_file[7 + ENGINES]));
+    end
+    if (window_paused || window_beats < 2 || window_end <= window_start) begin
+      fail("the throughput window is not a stretch of px_valid held high");
+      return;
+    end
+    rate = 4.0 * (window_beats - 1) / ((window_end - window_start) / 1000.0);
+    $display("WINDOW %0d beats from %0.3f ns to %0.3f ns", window_beats, window_start, window_end);
+    $display("FIGURE throughput_mpix_s %0.1f", rate);
+    $display("FIGURE workload_start_ns %0.1f", window_start);
+    $display("FIGURE workload_end_ns %0.1f", window_end);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset runs
+  // ---------------------------------------------------------------------------
+
+  // Expected STATUS of a reset run
+  int expected_frames;
+  int expected_loads;
+  int expected_last;
+
+  // Three frames in buffers 0, 1 and 0
+  task automatic reset_run_start();
+    int k;
+    load_case("after_reset");
+    if (case_frames < 3) begin
+      fail("the after_reset case needs three frames");
+      finish_run();
+    end
+    k = add_entry(0, 0);
+    k = add_entry(1, 1);
+    k = add_entry(2, 0);
+    reset_and_run(0, 2);
+    wait_entry_done(2, 20000.0);
+    expected_frames = 3;
+    expected_loads  = 3;
+    expected_last   = 0;
+    check_status(expected_frames, expected_last, expected_loads, "before the reset");
+  endtask
+
+  task automatic set_reset(input string which, input logic level);
+    case (which)
+      "px_rst_n":   px_rst_n   = level;
+      "core_rst_n": core_rst_n = level;
+      "fm_rst_n":   fm_rst_n   = level;
+      default:      apb_rst_n  = level;
+    endcase
+  endtask
+
+  // Datapath reset losing one frame
+  task automatic datapath_reset(input string which, input string trigger, input int lost_frame, input int count);
+    int          lost;
+    int          first;
+    int          writes_before;
+    logic [31:0] value;
+
+    lost          = add_entry(lost_frame, 1 - expected_last);
+    writes_before = writes_seen;
+    fork
+      run_entries(lost, lost, expected_loads);
+      begin
+        case (trigger)
+          "beats":  wait (host_entry == lost && host_entry_beats >= 24);
+          "writes": wait (writes_seen >= writes_before + 3);
+          default:  wait (host_entry == lost && host_entry_beats >= 1);
+        endcase
+        #(trigger == "load" ? 30.4 : 0.4);
+        $display("RESET %s asserted at %0.3f ns (%s), %0d beats and %0d writes of the frame done",
+                 which, $realtime, trigger, host_entry_beats, writes_seen - writes_before);
+        set_reset(which, 1'b0);
+        host_abort = 1'b1;
+        clear_queues();
+      end
+    join
+    host_abort = 1'b0;
+
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, {"during ", which});
+    apb_read(ADDR_STATUS, value);
+    if (int'(value[31:16]) != expected_frames || value[1] !== expected_last[0]) begin
+      fail($sformatf("during %s: STATUS %08h, expected FRAME_COUNT %0d and LAST_BUFFER %0d",
+                     which, value, expected_frames, expected_last));
+    end
+
+    // Whether a load that the reset cut short counts is left open, so
+    // either count is taken and the run goes on from it.
+    if (trigger == "load" && (int'(value[15:8]) == expected_loads || int'(value[15:8]) == ((expected_loads + 1) & 255))) begin
+      expected_loads = int'(value[15:8]);
+      $display("NOTE LOAD_COUNT %0d after a reset during a load", expected_loads);
+    end
+    else if (int'(value[15:8]) != ((expected_loads + 1) & 255)) begin
+      fail($sformatf("during %s: LOAD_COUNT %0d, expected %0d", which, value[15:8], expected_loads + 1));
+    end
+    else begin
+      expected_loads = expected_loads + 1;
+    end
+
+    first = entry_count;
+    for (int i = 0; i < count; i++) begin
+      void'(add_entry((lost_frame + 1 + i) % 3, (1 - expected_last + i) % 2));
+    end
+    fork
+      run_entries(first, first + count - 1, expected_loads);
+      begin
+        wait (host_entry == first && px_valid === 1'b1);
+        repeat (3) @(posedge px_clk);
+        #0.9;
+        set_reset(which, 1'b1);
+      end
+    join
+    wait_entry_done(first + count - 1, 20000.0);
+    expected_frames = expected_frames + count;
+    expected_loads  = expected_loads + count;
+    expected_last   = (1 - expected_last + count - 1) % 2;
+    check_status(expected_frames, expected_last, expected_loads, {"after ", which});
+    check_interrupts(IRQ_FRAME_DONE, {"after ", which});
+  endtask
+
+  task automatic test_reset_datapath();
+    reset_run_start();
+    check_interrupts(IRQ_FRAME_DONE, "before the resets");
+    datapath_reset("core_rst_n", "beats", 1, 4);
+    datapath_reset("fm_rst_n", "writes", 1, 3);
+    datapath_reset("core_rst_n", "load", 2, 2);
+    finish_checks(expected_frames, expected_last, expected_loads, 32'h0, 20000.0);
+  endtask
+
+  // px_rst_n alone
+  task automatic test_reset_px();
+    int k;
+    int first;
+
+    reset_run_start();
+
+    k = add_entry(1, 1);
+    fork
+      run_entries(k, k, expected_loads);
+      begin
+        wait (host_entry == k && host_entry_beats >= 24);
+        #0.4;
+        $display("RESET px_rst_n asserted at %0.3f ns, host holding its beat", $realtime);
+        px_rst_n = 1'b0;
+        repeat (3) @(posedge px_clk);
+        #0.9;
+        px_rst_n = 1'b1;
+      end
+    join
+    wait_entry_done(k, 20000.0);
+
+    k = add_entry(2, 0);
+    fork
+      run_entries(k, k, expected_loads + 1);
+      begin
+        wait (host_entry == k && host_entry_beats >= 1);
+        #10.4;
+        $display("RESET px_rst_n asserted at %0.3f ns, during a settings load", $realtime);
+        px_rst_n = 1'b0;
+        #20.0;
+        px_rst_n = 1'b1;
+      end
+    join
+    wait_entry_done(k, 20000.0);
+    expected_frames = expected_frames + 2;
+    expected_loads  = expected_loads + 2;
+    expected_last   = 0;
+    check_status(expected_frames, expected_last, expected_loads, "after px_rst_n");
+
+    k = add_entry(1, 1);
+    fork
+      run_entries(k, k, expected_loads);
+      begin
+        wait (host_entry == k && host_entry_beats >= 24);
+        #0.4;
+        $display("RESET px_rst_n asserted at %0.3f ns, host restarting with px_sof", $realtime);
+        px_rst_n   = 1'b0;
+        host_abort = 1'b1;
+        forget_queued_data();
+      end
+    join
+    host_abort = 1'b0;
+
+    // Cut frame completes, so buffer 0 is next
+    first = add_entry(2, 0);
+    void'(add_entry(0, 1));
+    void'(add_entry(1, 0));
+    entry_stop_px[first + 2] = 1'b1;
+    fork
+      run_entries(first, first + 2, expected_loads + 1);
+      begin
+        wait (host_entry == first && px_valid === 1'b1);
+        repeat (3) @(posedge px_clk);
+        #0.9;
+        px_rst_n = 1'b1;
+      end
+    join
+
+    // px_clk stopped right after the last beat
+    #2.0;
+    $display("RESET px_rst_n pulsed with px_clk stopped at %0.3f ns", $realtime);
+    px_rst_n = 1'b0;
+    #20.0;
+    px_rst_n = 1'b1;
+    wait_entry_done(first + 2, 20000.0);
+    expected_frames = expected_frames + 4;
+    expected_loads  = expected_loads + 4;
+    expected_last   = 0;
+    check_status(expected_frames, expected_last, expected_loads, "after px_rst_n with px_clk stopped");
+    #40.0;
+    px_running = 1'b1;
+
+    first = add_entry(0, 1);
+    void'(add_entry(2, 0));
+    run_entries(first, first + 1, expected_loads);
+    wait_entry_done(first + 1, 20000.0);
+    expected_frames = expected_frames + 2;
+    expected_loads  = expected_loads + 2;
+    expected_last   = 0;
+
+    finish_checks(expected_frames, expected_last, expected_loads, IRQ_FRAME_DONE | IRQ_SOF_EARLY, 20000.0);
+  endtask
+
+  // Field rules of the register file
+  task automatic check_field_rules();
+    logic [31:0] width_step;
+    width_step = 32'(4 * ENGINES);
+
+    // Refused frame sizes leave the register as it was
+    apb_write(ADDR_FRAME_SIZE, 32'h0708_0B40);
+    apb_write(ADDR_FRAME_SIZE, (32'd1800 << 16) | (width_step + 32'd4), 1'b1);
+    apb_write(ADDR_FRAME_SIZE, (32'd1800 << 16), 1'b1);
+    apb_write(ADDR_FRAME_SIZE, (32'd1800 << 16) | (32'd2880 + width_step), 1'b1);
+    apb_write(ADDR_FRAME_SIZE, (32'd1 << 16) | width_step, 1'b1);
+    apb_write(ADDR_FRAME_SIZE, (32'd1801 << 16) | width_step, 1'b1);
+    apb_expect(ADDR_FRAME_SIZE, 32'h0708_0B40, "refused FRAME_SIZE");
+
+    // Smallest frame, and bits that no field names
+    apb_write(ADDR_FRAME_SIZE, (32'd2 << 16) | width_step);
+    apb_expect(ADDR_FRAME_SIZE, (32'd2 << 16) | width_step, "smallest FRAME_SIZE");
+    apb_write(ADDR_FRAME_SIZE, 32'hFF08_FB40);
+    apb_expect(ADDR_FRAME_SIZE, 32'h0708_0B40, "FRAME_SIZE with unnamed bits");
+    for (int i = 0; i < SET_SIZE; i++) begin
+      if (i != REG_FRAME_SIZE) begin
+        apb_write(SET_ADDRESS[i], 32'hFFFF_FFFF);
+        apb_expect(SET_ADDRESS[i], SET_MASK[i], "all ones");
+      end
+    end
+    apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    apb_expect(ADDR_IRQ_ENABLE, IRQ_ALL, "all ones");
+
+    // Addresses outside the map
+    begin
+      logic [31:0] value;
+      apb_read(12'h01C, value, 1'b1);
+      apb_read(12'h038, value, 1'b1);
+      apb_read(12'h050, value, 1'b1);
+      apb_read(12'hFFC, value, 1'b1);
+      apb_write(12'h03C, 32'h1, 1'b1);
+      apb_write(12'h800, 32'h1, 1'b1);
+    end
+    apb_write(ADDR_ID, 32'h0);
+    apb_expect(ADDR_ID, ID_VALUE, "ID after a write");
+  endtask
+
+  // Beats of a frame that is given up
+  int loose_accepted;
+  initial loose_accepted = 0;
+
+  task automatic offer_loose_beats(input int count);
+    loose_accepted = 0;
+    for (int b = 0; b < count && !host_abort; b++) begin
+      px_valid = 1'b1;
+      px_data  = beat_file[b][119:0];
+      px_sof   = b == 0;
+      px_eol   = 1'b0;
+      @(posedge px_clk);
+      while (px_ready !== 1'b1 && !host_abort) begin
+        @(posedge px_clk);
+      end
+      if (host_abort) begin
+        break;
+      end
+      loose_accepted++;
+      #(DRIVE_SKEW);
+    end
+    px_valid = 1'b0;
+  endtask
+
+  // apb_rst_n alone
+  task automatic test_reset_apb();
+    int  lost;
+    int  first;
+    int  held;
+    bit  flight_done;
+
+    reset_run_start();
+    check_field_rules();
+
+    lost = add_entry(1, 1);
+    fork
+      run_entries(lost, lost, expected_loads);
+      begin
+        logic [31:0] value;
+        wait (host_entry == lost && host_entry_beats >= 24);
+        wait (!apb_busy);
+        apb_busy = 1'b1;
+        @(posedge apb_clk);
+        #2.0;
+        $display("RESET apb_rst_n asserted at %0.3f ns, %0d beats of the frame done", $realtime, host_entry_beats);
+        apb_rst_n = 1'b0;
+
+        // Transfer tried during the reset
+        @(posedge apb_clk);
+        #(DRIVE_SKEW);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b0;
+        apb_paddr   = ADDR_ID;
+        @(posedge apb_clk);
+        #(DRIVE_SKEW);
+        apb_penable = 1'b1;
+        repeat (3) @(posedge apb_clk);
+        #(DRIVE_SKEW);
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        @(posedge apb_clk);
+        #1.0;
+        apb_rst_n   = 1'b1;
+        flight_done = entry_done(lost);
+        first_apb_cycle();
+        apb_busy    = 1'b0;
+
+        // STATUS first, while the frame is in flight
+        apb_expect(ADDR_ID, ID_VALUE, "first transfer after apb_rst_n");
+        apb_read(ADDR_STATUS, value);
+        if (flight_done) begin
+          fail("the frame was written before apb_rst_n ended, so the reset met no frame in flight");
+        end
+        else if (value !== 32'h2 && !(entry_done(lost) && value === 32'h0001_0002)) begin
+          fail($sformatf("STATUS %08h after apb_rst_n, expected its reset value 00000002", value));
+        end
+        if (apb_irq !== 1'b0) begin
+          fail("apb_irq high after apb_rst_n, with IRQ_ENABLE at its reset value");
+        end
+        check_reset_values("after apb_rst_n");
+      end
+    join
+
+    // Counts restart at the reset
+    expected_frames = 1;
+    expected_loads  = 0;
+    wait_entry_done(lost, 20000.0);
+    apb_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+
+    first = add_entry(2, 0);
+    void'(add_entry(0, 1));
+    run_entries(first, first + 1, expected_loads);
+    wait_entry_done(first + 1, 20000.0);
+    expected_frames = expected_frames + 2;
+    expected_loads  = expected_loads + 2;
+    expected_last   = 1;
+    check_status(expected_frames, expected_last, expected_loads, "after apb_rst_n");
+    check_interrupts(IRQ_FRAME_DONE, "after apb_rst_n");
+
+    // apb_rst_n held across a px_sof. After the release the frame loads the
+    // reset set, a full-size frame, so it is given up with core_rst_n.
+    wait (!apb_busy);
+    apb_busy = 1'b1;
+    @(posedge apb_clk);
+    #2.0;
+    $display("RESET apb_rst_n asserted at %0.3f ns, before a px_sof", $realtime);
+    apb_rst_n = 1'b0;
+    fork
+      offer_loose_beats(80);
+      begin
+        #500.0;
+        held = loose_accepted;
+        if (held < 1 || held > 8) begin
+          fail($sformatf("%0d beats accepted while a px_sof waited for apb_rst_n, expected 1 to 8", held));
+        end
+        @(posedge apb_clk);
+        #1.0;
+        apb_rst_n = 1'b1;
+        first_apb_cycle();
+        apb_busy = 1'b0;
+        #500.0;
+        if (loose_accepted <= held) begin
+          fail("no beat accepted after apb_rst_n ended");
+        end
+        #0.4;
+        $display("RESET core_rst_n asserted at %0.3f ns, %0d beats of the given-up frame accepted", $realtime, loose_accepted);
+        core_rst_n = 1'b0;
+        host_abort = 1'b1;
+        #30.0;
+        core_rst_n = 1'b1;
+      end
+    join
+    host_abort = 1'b0;
+
+    // One load since the reset, no frame, and the next frame in buffer 0
+    expected_frames = 0;
+    expected_loads  = 1;
+    expected_last   = 1;
+    check_status(expected_frames, expected_last, expected_loads, "after apb_rst_n across a px_sof");
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, "after apb_rst_n across a px_sof");
+    apb_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+
+    first = add_entry(0, 0);
+    run_entries(first, first, expected_loads);
+    wait_entry_done(first, 20000.0);
+    expected_frames = 1;
+    expected_loads  = 2;
+    expected_last   = 0;
+
+    finish_checks(expected_frames, expected_last, expected_loads, IRQ_FRAME_DONE, 20000.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------
+
+  localparam real WATCHDOG_NS = 200000.0;
+
+  task automatic run_selected();
+    case (test_name)
+      "workload":       run_case("workload", 1'b0, 1'b1);
+      "frames":         run_case("frames", 1'b0, 1'b0);
+      "minimum":        run_case("minimum", 1'b0, 1'b0);
+      "malformed":      run_case("malformed", 1'b0, 1'b0);
+      "text":           run_case("text", 1'b0, 1'b0);
+      "stress":         run_case("stress", 1'b0, 1'b0);
+      "px_stop":        run_case("minimum", 1'b1, 1'b0);
+      "grant_starved": begin
+        grant_pattern = GRANT_STARVED;
+        run_case("stress", 1'b0, 1'b0);
+      end
+      "grant_bursty": begin
+        grant_pattern = GRANT_BURSTY;
+        run_case("text", 1'b0, 1'b0);
+      end
+      "reset_datapath": test_reset_datapath();
+      "reset_px":       test_reset_px();
+      "reset_apb":      test_reset_apb();
+      default:          fail({"unknown run ", test_name});
+    endcase
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    #0.2;
+    $display("RUN %s, %0d engines, core_clk period %0.3f ns", test_name, ENGINES, core_period);
+    run_selected();
+    finish_run();
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, WATCHDOG_NS));
+    finish_run();
+  end
+
+endmodule
