@@ -1,0 +1,140 @@
+# -----------------------------------------------------------------------------
+# common.tcl : kit loading and checks shared by the stages
+# -----------------------------------------------------------------------------
+
+proc read_kit {corner} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+    read_liberties $corner
+}
+
+proc read_liberties {corner} {
+    set libs [expr {$corner eq "fast" ? $::fast_libs : $::slow_libs}]
+    foreach lib [concat $libs $::macro_libs] {
+        read_liberty $lib
+    }
+}
+
+# Reads a mode's constraints and stops if any query in them matched
+# nothing, so that a renamed instance can't drop a constraint silently.
+proc read_mode_sdc {mode} {
+    set ::unmatched {}
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$query ::sdc_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::sdc_QUERY {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                lappend ::unmatched "QUERY [lindex $args end]"
+            }
+            return $found
+        }]
+    }
+    try {
+        read_sdc constraints/$mode.sdc
+    } finally {
+        foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+            rename ::$query {}
+            rename ::sdc_$query ::$query
+        }
+    }
+    if {[llength $::unmatched]} {
+        foreach miss $::unmatched {
+            puts "SDC query matched nothing: $miss"
+        }
+        error "constraints/$mode.sdc: [llength $::unmatched] queries matched nothing"
+    }
+}
+
+# Stops on endpoints that no constraint reaches.
+proc check_constrained {report} {
+    with_output_to_variable text { check_setup -verbose }
+    set out [open $report w]
+    puts $out $text
+    close $out
+    if {[string trim $text] ne ""} {
+        puts $text
+        error "timing setup is incomplete, see $report"
+    }
+}
+
+# Stops on a supply pin left off the grid.
+proc check_supplies {} {
+    set loose 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr loose
+            }
+        }
+    }
+    if {$loose} {
+        error "$loose supply pins are unconnected"
+    }
+}
+
+# Worst paths of every clock, with a summary line each.
+proc report_clock_paths {report clocks} {
+    set out [open $report w]
+    foreach clock $clocks {
+        puts $out "==== $clock"
+        with_output_to_variable text {
+            report_checks -path_delay max -path_group $clock -group_path_count 5 -format end
+            report_checks -path_delay max -path_group $clock -fields {fanout cap slew} -digits 1
+        }
+        puts $out $text
+    }
+    with_output_to_variable text {
+        report_checks -path_delay max -group_path_count 3 -format end
+        report_worst_slack -max
+        report_tns
+    }
+    puts $out "==== summary"
+    puts $out $text
+    close $out
+}
+
+# Instance name without the escapes that the database keeps in front of
+# brackets, for matching against plain patterns.
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+# Stops on a macro that is unplaced, outside the core, off the
+# manufacturing grid or over another macro.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set tech [ord::get_db_tech]
+    set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+    set faults {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {![$inst isPlaced]} {
+            lappend faults "$name is not placed"
+        } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        } elseif {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $box
+    }
+    foreach fault $faults {
+        puts $fault
+    }
+    if {[llength $faults]} {
+        error "[llength $faults] macro placement faults"
+    }
+}

@@ -1,0 +1,89 @@
+# -----------------------------------------------------------------------------
+# place.tcl : timing-driven placement and global route for congestion
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/common.tcl
+
+read_db $flow_build/4_pdn.odb
+read_liberties slow
+read_mode_sdc func
+source $platform_dir/setRC.tcl
+set_thread_count $place_threads
+
+set reports $flow_build/reports
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $layer_adjust {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+check_constrained $reports/place_check_setup.txt
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
+set block [ord::get_db_block]
+buffer_ports
+
+# The first pass keeps each unit's cells in its region, which sets the
+# west-to-east order. The groups are then dropped, because their regions
+# would keep out every cell that joins no unit, and the timing-driven pass
+# goes on from there. The empty regions stay for the record.
+global_placement -density $place_density
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+global_placement -incremental -timing_driven -density $place_density
+
+# =============================================================================
+# Repair and legalization
+# =============================================================================
+
+# The channel keep-outs have done their work in global placement. They
+# stay as soft blockages, which legalization and later repairs may use;
+# DEF allows no blockage that is both soft and partial.
+foreach blockage [$block getBlockages] {
+    $blockage setMaxDensity 0
+    $blockage setSoft
+}
+
+# scan_en and test_mode are constant in every mode, so their nets get a
+# buffer tree only from the router's own repair option, which the tools'
+# make include passes in REPAIR_OPTIONS.
+set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : ""}]
+estimate_parasitics -placement
+repair_design {*}$repair_options
+detailed_placement
+improve_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -placement
+report_clock_paths $reports/place_paths.txt {core_clk fm_clk px_clk apb_clk}
+with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+}
+set out [open $reports/place_checks.txt w]
+puts $out $text
+close $out
+
+write_db $flow_build/5_place.odb
+write_def $flow_build/5_place.def
+write_verilog -remove_cells [list $tap_master] $flow_build/5_place.v
+
+# =============================================================================
+# Global route for the congestion map
+# =============================================================================
+
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+estimate_parasitics -global_routing
+report_clock_paths $reports/place_route_paths.txt {core_clk fm_clk px_clk apb_clk}

@@ -1,0 +1,163 @@
+# -----------------------------------------------------------------------------
+# settings.tcl : implementation settings by flow stage
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Design and kit
+# =============================================================================
+
+set design_top      capricorn_fbc
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set flow_build      [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+
+set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs       [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_names     {fakeram_256x128 fakeregfile_128x64}
+set macro_lefs      [lmap name $macro_names { string cat $platform_dir/lef/$name.lef }]
+set macro_libs      [lmap name $macro_names { string cat $platform_dir/lib/NLDM/$name.lib }]
+
+# Standard cells at one corner, RVT first because the first library sets
+# the units.
+proc corner_libs {corner} {
+    set dir $::platform_dir/lib/NLDM
+    set libs {}
+    foreach vt {RVT LVT SLVT} {
+        lappend libs \
+            $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+            $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    return $libs
+}
+set slow_libs       [corner_libs SS]
+set fast_libs       [corner_libs FF]
+
+set site_name       asap7sc7p5t
+set tap_master      TAPCELL_ASAP7_75t_R
+set row_height      0.270
+set site_width      0.054
+
+# Sub-minimum sizes crowd the pins, DFFHQx4 has no scan twin, and clock
+# gates, latches and scan flops are placed only by name.
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+set synth_threads   8
+set synth_effort    high
+set slvt_share_max  0.28
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_chain_count 16
+set scan_enable_port scan_en
+
+# Plain flops and their scan twins; the Vt suffix is kept.
+set scan_swap_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1
+    DFFLQNx2 SDFLx2
+    DFFLQNx3 SDFLx3
+}
+
+# Asynchronously cleared flops keep their cell and get this mux in front.
+set scan_clear_flop DFFASRHQNx1
+set scan_mux_master AO22x1_ASAP7_75t_R
+set scan_inv_master INVx2_ASAP7_75t_R
+
+# Flops kept off the chains, as instance name patterns with the reason.
+set scan_exclusions {
+    {u_core_occ.*}     "OCC control flops switch the clock that shifts the chain"
+    {u_fm_occ.*}       "OCC control flops switch the clock that shifts the chain"
+    {u_*_reset_sync.*} "reset synchronizers release the resets that test_mode bypasses"
+}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+set core_utilization 0.56
+set core_aspect      1.5
+
+# Die margin around the core, in rows and sites, so that die and core both
+# keep the 1.5 aspect.
+set core_margin_y   [expr {4 * $row_height}]
+set core_margin_x   [expr {$core_aspect * $core_margin_y}]
+
+# Macro row along the north edge
+set channel_shared  12.0
+set channel_single  8.0
+set channel_density 40
+set macro_halo      0.54
+set tap_distance    25
+
+# Rate-buffer columns south of the last engine macros, and the least width
+# of the frame writer's strip between them and the east edge
+set rate_column_gap 12.0
+set writer_strip    12.0
+
+# Share of the logic area left free around each unit's region, so that
+# buffers and repair have room.
+set region_slack    1.25
+
+# Pin placement, as fractions of the die width or height
+set pin_layer_h     M4
+set pin_layer_v     M5
+set pin_sides {
+    west   {px_valid px_data* px_sof px_eol px_ready}
+    east   {fm_valid fm_addr* fm_data* fm_grant}
+}
+set pin_south_slots {
+    px_clk          {0.04 0.08}
+    px_rst_n        {0.08 0.12}
+    apb             {0.30 0.46}
+    core            {0.46 0.50}
+    test            {0.50 0.66}
+    fm_clk          {0.88 0.92}
+    fm_rst_n        {0.92 0.96}
+}
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set rail_width      0.018
+set m5_width        0.120
+set m5_spacing      0.072
+set m5_pitch        5.400
+set m6_width        0.288
+set m6_spacing      0.096
+set m6_pitch        5.400
+set top_width       1.600
+set top_pitch       10.000
+set m7_width        0.288
+set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_m8_m9 0.114
+
+# Bumps of the package, in die coordinates: a checkerboard of VDD and VSS
+# at 40 um in both directions. The first sits 2.5 um east of a VDD strap,
+# so that two M9 straps of its own net lie under every 16 um pad.
+set bump_pitch      40.0
+set bump_first      {21.12 20.0}
+set bump_pad        16.0
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set place_threads   8
+set place_density   0.62
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set layer_adjust    {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.40}
