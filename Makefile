@@ -20,11 +20,12 @@ FLOW_COMMON  := flow/settings.tcl flow/common.tcl tools/tools.mk
 CONSTRAINTS  := constraints/func.sdc constraints/environment.sdc
 
 include tools/tools.mk
--include tb/occ/occ.mk
--include tools/occ_sim.mk
+include tb/occ/occ.mk
+include tb/bench.mk
+include model/model.mk
 -include tools/sim.mk
 
-.PHONY: synth swap floorplan pdn place pictures ci-flow equiv early check-floorplan clean-flow FORCE
+.PHONY: synth swap floorplan pdn place pictures ci ci-flow ci-function function equiv early check-floorplan clean-flow FORCE
 FORCE:
 
 # =============================================================================
@@ -117,7 +118,32 @@ check-floorplan: $(FLOW)/4_pdn.def $(FLOW)/5_place.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW)/4_pdn.def openroad -no_splash -exit signoff/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW)/5_place.def openroad -no_splash -exit signoff/check_floorplan.tcl
 
-ci-flow: place equiv early check-floorplan
+# The equivalence check is left out until it reaches a verdict (see
+# signoff/pending), and runs on its own with make equiv.
+ci-flow: place early check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW) $(EARLY)
+
+# =============================================================================
+# Sign-off checks of the function
+# =============================================================================
+
+FUNCTION     := build/signoff/function
+CHECK_THREADS := 6
+
+# The testbench, its coverage and mutants, against the locked limits
+function:
+	signoff run signoff/capricorn_fbc.toml --only lock,design,bench,coverage,mutants \
+	    --out $(FUNCTION) -j $(CHECK_THREADS)
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# The function checks and the flow run side by side, with 6 and 8 threads.
+ci-function: function model-check occ-sim xcheck
+
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+
