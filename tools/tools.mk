@@ -26,19 +26,6 @@ export REPAIR_OPTIONS = -case_ports
 # Equivalence of the placed netlist with the RTL
 # =============================================================================
 
-# The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real folder with its inputs one folder below.
-EQUIV_DIR   = $(FLOW)/equiv
-EQUIV_LIBS  = $(shell tclsh tools/equiv_prepare.tcl libs)
-EQUIV_WALL  = 600
-
-$(EQUIV_DIR)/pass: $(FLOW)/5_place.v $(FLOW)/1_synth.v tools/equiv_prepare.tcl $(RTL_FILES)
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top capricorn_fbc $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
-	    > $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
-	tclsh tools/equiv_prepare.tcl netlist $(FLOW)/5_place.v $(EQUIV_DIR)/in/net.v
-	cp -r $(FLOW)/stages $(EQUIV_DIR)/in/stages
-	tclsh tools/equiv_prepare.tcl job $(EQUIV_WALL) $(FLOW_THREADS) > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > equiv.log 2>&1 || (tail -30 equiv.log; exit 1)
-	@touch $@
+# Kept apart from this file, which the flow's stage digests read, so that a
+# change to the check does not run the flow again.
+include tools/equiv.mk
