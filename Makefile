@@ -118,9 +118,9 @@ check-floorplan: $(FLOW)/4_pdn.def $(FLOW)/5_place.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW)/4_pdn.def openroad -no_splash -exit signoff/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW)/5_place.def openroad -no_splash -exit signoff/check_floorplan.tcl
 
-# The equivalence check is left out until it reaches a verdict (see
-# signoff/pending), and runs on its own with make equiv.
-ci-flow: place early check-floorplan
+# The flow through placement, its equivalence with the RTL, the early
+# sign-off and the floorplan check
+ci-flow: place equiv early check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW) $(EARLY)
