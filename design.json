@@ -110,8 +110,8 @@
       "+test=reset_px",
       "+test=reset_apb",
       "+test=px_stop",
-      "+test=grant_starved",
-      "+test=grant_bursty"
+      "+test=grant",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

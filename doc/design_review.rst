@@ -34,8 +34,8 @@ R2     ``core_rst_n`` alone with ``px_valid`` high:      high      Crossing poin
        half reset
 R3     A handshaking switch on ``scan_en`` ahead of      high      The PLL clock is gated first by a counter         OCC simulation (pulse count per capture in
        the pulse gate gives 0 PLL pulses at capture                started by the synchronized ``scan_en``; a        each domain, no pulse at ``scan_en`` edges,
-       and swallows scan edges in core and fm only                 plain mux follows, switched only while both       narrowest phases)
-                                                                   inputs are low; the glitch-free switch is
+       and swallows scan edges in core and fm only                 plain mux follows, switched only while both       narrowest phases); test_mode (a frame
+                                                                   inputs are low; the glitch-free switch is         written in captures alone)
                                                                    selected by ``test_mode`` alone
 R4     Engine logic under its own macros only would      high      Logic regions are sized by cell area, so the      placed run of the first trial netlist:
        be about 80% dense, the renderer's region 17%               engines start under the eastern renderer          density and congestion maps, per-region
@@ -75,8 +75,8 @@ S4     One active copy per unit mixes two                high      The renderer'
        filtered and addressed with N+1's settings                  copy; the pending copy reloads only after
                                                                    every unit has taken it
 S5     ``px_sof`` between two APB writes applies a       medium    APB writes change a staged set, COMMIT copies     frames (a new set committed while the
-       half-updated configuration                                  it whole into the committed set, and a COMMIT     previous frame streams); a directed COMMIT
-                                                                   during a load is deferred                         during a load (open)
+       half-updated configuration                                  it whole into the committed set, and a COMMIT     previous frame streams); reset_apb (a
+                                                                   during a load is deferred                         COMMIT during a load, deferred)
 S6     FIFO pointers kept off the scan chains leave      medium    Every asynchronously cleared functional flop      scan chain script (open until chains are
        the FIFO untestable                                         gets a scan mux and joins a chain                 stitched)
 =====  ================================================  ========  ================================================  =============================================
@@ -102,8 +102,8 @@ C2     With full-size frames back to back, stream 0      medium    A stream writ
        starts frame N+2 in the buffer of frame N                   after the previous frame is done on every         against the model); open for a directed
        about 1,000 cycles before frame N+1 is done,                stream                                            back-to-back full-size case
        and FRAME_DONE can come out of order
-C3     An APB reset during a load: the core samples      medium    The sample is kept only if the synchronized       reset_apb (``apb_rst_n`` mid-frame); open
-       the committed set while it changes, because                 acknowledge is still high three cycles later      for a directed timing case
+C3     An APB reset during a load: the core samples      medium    The sample is kept only if the synchronized       reset_apb (``apb_rst_n`` mid-frame, and in
+       the committed set while it changes, because                 acknowledge is still high three cycles later      12 steps through a load)
        the acknowledge synchronizer lags
 C4     A ``core_rst_n`` pulse during a load leaves       medium    After a datapath reset a request is raised        reset_datapath (``core_rst_n`` inside a load)
        the APB side mid-handshake, and the next load               only once the acknowledge has been low for
@@ -125,8 +125,8 @@ C10    The first row of a wider next frame waits for     low       The rule ends
 C11    The interface understates how long                low       Stated; a cut-short disabled frame ends at        malformed
        ``px_ready`` can stay low after an early                    once
        ``px_sof``
-C12    Outcome of a load request and a COMMIT in one     low       The request is served first                       open (directed case)
-       ``apb_clk`` cycle is not stated
+C12    Outcome of a load request and a COMMIT in one     low       The request is served first                       reset_apb (COMMIT in 24 steps across the
+       ``apb_clk`` cycle is not stated                                                                               load request); the exact cycle is open
 C13    Pad-pair figure at E = 4, unit count, the         low       Corrected; the engine switches at the first       frames
        engine's switch point and the frame marker in               pair it codes and keeps the marker's ring
        the ring are unstated                                       position beside the ring

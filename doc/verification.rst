@@ -28,14 +28,14 @@ File                             Content
 ``tb/fbc_tb_grant.sv``           frame-store grant generator
 ``tb/fbc_tb_port_checker.sv``    port protocol and reset assertions
 ``tb/capricorn_fbc_tb.sv``       clocks, host, APB master, scoreboard and runs
-``tb/fbc_xcheck_tb.sv``          four-state check of the outputs after reset (section 7)
+``tb/fbc_xcheck_tb.sv``          four-state check of the outputs after reset (section 8)
 ``tb/bench.mk``                  make targets ``bench``, ``sim`` and ``xcheck``
 ===============================  ==========================================================
 
 The clocks are applied as given in the following table. ``core_clk`` takes
 its period from the plusarg ``+period_ns``, which the sign-off command adds
 to every run. ``test_mode``, ``scan_en``, ``occ_two_pulses`` and
-``scan_in`` are held at 0.
+``scan_in`` are held at 0 in every run but test_mode (section 7).
 
 ==========  ===========  ==========================================================
 Clock       Period (ns)  Note
@@ -44,7 +44,7 @@ core_clk    1.176        ``+period_ns``, default 1.176
 fm_clk      1.000
 px_clk      3.333        high 1.666 ns and low 1.667 ns, stops low when stopped
 apb_clk     10.000
-scan_clk    10.000       toggles in every run, unused in functional mode
+scan_clk    10.000       one pulse in each tester cycle, none in an idle cycle
 ==========  ===========  ==========================================================
 
 Every input changes 100 ps after the rising edge of its clock, and every
@@ -108,21 +108,50 @@ from ``meta.hex``. A reset run counts them itself (section 6).
 
 ``fm_grant`` follows one of the patterns given in the following table. Each
 pattern leaves at least three cycles without a grant after every grant.
+In the test_mode run the tester grants writes from test entry until the
+functional reset after the exit (section 7).
 
 =========  ============================================================================
 Pattern    Grant
 =========  ============================================================================
-full       one cycle in four, in every run but the two below
+full       one cycle in four, in every run but the grant run
 starved    one grant after every gap of 16 to 56 cycles, drawn at random
 bursty     one in four for 64 to 256 cycles, then none for 200 to 1,200 cycles
 =========  ============================================================================
+
+2.5 Requests that meet
+----------------------
+
+The directed cases for requests that meet on one register (interface
+specification, section 4.3) are given in the following table. The two
+settings sets that they use are frames 3 and 4 of the after_reset case,
+one image under two sets of the same geometry with different bases, so the
+first write of a frame names its set and the scoreboard then checks every
+word against that set.
+
+==============================  ===========================================  ==================================================
+Case                            Stimulus                                     Expected
+==============================  ===========================================  ==================================================
+IRQ_STATUS clear against an     SOF_MISSING enabled alone and cleared by     ``apb_irq`` high in at least one cycle of every
+event (malformed)               back-to-back writes of 1 while a stray       trial and IRQ_STATUS 0 after the writes. In one
+                                beat raises it, in 8 trials 3.7 ns apart     trial at least, ``apb_irq`` stays high for the
+                                                                             three cycles to the next clear, which only an
+                                                                             event in the cycle of a clear gives
+COMMIT during a load            COMMIT written once LOAD_COUNT shows the     COMMIT_PENDING reads 1 in COMMIT and STATUS. The
+(reset_apb)                     load, with ``core_clk`` slowed to 20 ns      frame takes the old set, the next frame the new
+                                for the load. KR_LO is staged wrong and      one, whole
+                                mended while the COMMIT waits
+COMMIT near a load request      COMMIT written from 56 ns before to 29 ns    The frame takes one whole set, the old one
+(reset_apb)                     after a ``px_sof`` is offered, in 24 steps   whenever COMMIT_PENDING read 1 after the write.
+                                of 3.7 ns                                    Both outcomes must occur
+==============================  ===========================================  ==================================================
 
 3 Runs
 ======
 
 The runs are given in the following table. Each is selected by ``+test=``
-with the name in the first column. All twelve take about 2 s of processor
-time together in Verilator.
+with the name in the first column. All twelve take about 3.5 s together in
+Verilator.
 
 ==============  ============  =======  ==========================================================
 Run             Case          Grant    Checks
@@ -130,19 +159,24 @@ Run             Case          Grant    Checks
 workload        workload      full     a 2,880 x 6 frame at full input rate, the throughput
                                        figure (section 4) and the activity for power
 frames          frames        full     back-to-back frames in which every register changes
-minimum         minimum       full     eight back-to-back frames of 4E x 2 pixels
+minimum         minimum       full     eight back-to-back frames of 4E x 2 pixels, then a
+                                       4E x 200 frame whose slice lines are mostly pad pairs
 malformed       malformed     full     stray beats, ``px_eol`` errors, a frame with ENABLE = 0,
-                                       a frame cut short by an early ``px_sof``
+                                       a frame cut short by an early ``px_sof``, then an
+                                       IRQ_STATUS clear against an event (section 2.5)
 text            text          full     text groups and the colour history, TEXT_EN on and off
 stress          stress        full     noise, clamping kernels and the rate control's limits
 reset_datapath  after_reset   full     ``core_rst_n`` and ``fm_rst_n`` alone (section 6)
 reset_px        after_reset   full     ``px_rst_n`` alone, also with ``px_clk`` stopped
-reset_apb       after_reset   full     ``apb_rst_n`` alone, register field rules
+reset_apb       after_reset   full     ``apb_rst_n`` alone, register field rules, settings
+                                       loads that meet ``apb_rst_n`` or a COMMIT (section 2.5)
 px_stop         minimum       full     ``px_clk`` stopped right after the last beat of every
                                        frame until the frame is written
-grant_starved   stress        starved  back-pressure from the frame store through the rate
-                                       buffers, engines and FIFO to ``px_ready``
-grant_bursty    text          bursty   long gaps in the grant between bursts at full rate
+grant           stress, then  starved  back-pressure from the frame store through the rate
+                text          bursty   buffers, engines and FIFO to ``px_ready``, then long
+                                       gaps in the grant between bursts at full rate
+test_mode       minimum       tester   shift and capture on the tester's protocol, a frame
+                                       written in captures alone (section 7)
 ==============  ============  =======  ==========================================================
 
 Every run starts in the same way. All four resets are asserted 10 ps after
@@ -153,7 +187,8 @@ set to 0xF and frame 0's settings are committed. The host offers the first
 beat while the datapath resets are still asserted, and ``fm_rst_n``,
 ``core_rst_n`` and ``px_rst_n`` are released in that order a few ns apart.
 The beat is therefore offered in the first cycle in which ``px_ready`` is
-high.
+high. The grant run asserts all four resets again after its first case and
+starts its second case in the same way.
 
 Each run has a watchdog of 200 us of simulated time and ends after 20
 errors. A run passes when its last line is ``BENCH PASS``. A failing run
@@ -233,7 +268,7 @@ reset_datapath  ``core_rst_n`` at the 24th of 48 beats of a frame          The f
 reset_datapath  ``fm_rst_n`` after the third write of a frame whose        As above, with three frames following.
                 beats are all accepted
 reset_datapath  ``core_rst_n`` 30 ns after a frame's ``px_sof`` is         As above, with two frames following. LOAD_COUNT
-                accepted, while its settings load runs                     is taken as it reads (section 8).
+                accepted, while its settings load runs                     is taken as it reads (section 9).
 reset_px        ``px_rst_n`` at the 24th beat, the host holding the        The frame completes with its exact data.
                 next beat through the reset
 reset_px        ``px_rst_n`` 10 ns after a ``px_sof`` is accepted, during  The frame completes with its exact data.
@@ -251,6 +286,11 @@ reset_apb       ``apb_rst_n`` held while a frame's ``px_sof`` and          1 to 
                 following beats are offered                                more after it. The frame loads the reset set
                                                                            (2,880 x 1,800) and is given up with
                                                                            ``core_rst_n``, and the next frame goes to BASE0.
+reset_apb       ``apb_rst_n`` for two ``apb_clk`` cycles 0 to 91 ns after  The frame takes the old set and completes, and two
+                a ``px_sof`` is accepted, in 12 steps of 8.3 ns            stray beats then set SOF_MISSING, or it takes the
+                                                                           reset set, whose ``px_eol`` flags are misplaced
+                                                                           (EOL_ERROR), writes nothing and is given up with
+                                                                           ``core_rst_n``. Both outcomes must occur.
 ==============  =========================================================  ==================================================
 
 In the datapath and ``px_rst_n`` steps a beat is already offered when the
@@ -262,7 +302,48 @@ field rules of the interface specification, section 4.2: refused
 FRAME_SIZE values with ``apb_pslverr``, bits that no field names, and
 addresses outside the register map.
 
-7 Four-state check after reset
+7 Test mode
+===========
+
+The test_mode run follows the tester protocol of the Capricorn-FBC clocking
+and test specification, section 6. The tester cycle is 10 ns long and
+starts 7.9 ns after time 0, and ``scan_en`` and ``test_mode`` change 7.5 ns
+into an idle cycle. The RTL has no scan chains yet, so shift pulses clock
+the functional logic and no pattern is shifted. The steps are given in the
+following table.
+
+=====  ==================================================================  ==================================================
+Step   Stimulus                                                            Expected
+=====  ==================================================================  ==================================================
+1      Functional start as in every run, frame 0 of the minimum case       Frame written to buffer 0
+2      ``test_mode`` and ``scan_en`` rise, one idle cycle, four pulse      Preamble, with no check of its own
+       cycles
+3      Captures back to back, five tester cycles each: ``scan_en`` falls   APB transfers complete with one wait state, frame
+       in cycle 1, ``scan_clk`` pulses in cycle 3 and ``scan_en`` rises    1's staged set reads back, and frame 1 is written
+       in cycle 4. ``occ_two_pulses`` is 1 in odd captures. APB and the    to buffer 1 with its exact data
+       host run on ``scan_clk``, and frame 1 is programmed and sent
+4      In every eighth capture, which has one PLL pulse, the tester        The word that ``fm_valid`` showed before the
+       holds ``fm_grant`` high from cycle 1 to cycle 4                     capture is written, and no other
+5      All four pin resets held low for 400 ns during frame 1              No effect: registers keep their values and the
+                                                                           frame completes
+6      Shift cycles alone after frame 1                                    STATUS and IRQ_STATUS show frame 1, and every APB
+                                                                           transfer has one wait state
+7      Exit with ``scan_en`` high and four pulse cycles, then              The block restarts as in every run, and frame 0
+       ``scan_en`` low and all four pin resets asserted                    goes to BASE0
+=====  ==================================================================  ==================================================
+
+``px_clk`` and ``apb_clk`` keep running through the test session. A
+capture that gives the core or frame-memory domain no PLL pulse stops
+frame 1, and one that gives the frame-memory domain more than one pulse
+while the grant is held writes more than one word, which the scoreboard
+fails. An APB transfer in shift loses its wait state if ``apb_clk`` reaches
+the APB flops in test mode. From entry until the pin resets after the exit
+the tester owns ``fm_grant``, and of the assertions of section 5 only those
+on APB and on unknown values of ``px_ready`` are checked. The pulse count
+of each capture at the OCC outputs is checked by the OCC simulation
+(Capricorn-FBC clocking and test specification, section 8).
+
+8 Four-state check after reset
 ==============================
 
 ``fbc_xcheck_tb`` runs in the four-state simulator. It asserts all four
@@ -275,23 +356,22 @@ while ``fm_valid`` is high. The run fails if the frame makes no write within
 ``XCHECK PASS`` as its last line, or ``XCHECK FAIL`` and exits with a
 non-zero status.
 
-8 Open points
+9 Open points
 =============
 
 The following are not checked by these runs.
 
-- A settings load that meets ``apb_rst_n`` (a directed timing case is
-  needed to hit the handshake), a COMMIT written during a load, and a load
-  request and a COMMIT in the same ``apb_clk`` cycle.
-- An IRQ_STATUS write of 1 in the cycle of an event on the same bit, and a
-  STATUS read in the cycle of a count change.
+- A load request and a COMMIT in exactly the same ``apb_clk`` cycle. The
+  steps of section 2.5 cross that cycle, but from the ports it cannot be
+  told apart from the cycle before it, where the COMMIT rightly wins.
+- A STATUS read in the cycle of a count change.
 - Overlapping slices (LINE_PITCH less than E x L), and ENGINE_COUNT = 4.
 - Whether a settings load cut short by ``core_rst_n`` counts in
   LOAD_COUNT. The specification does not say, so the reset_datapath run
   accepts either count and prints it.
 
-9 Running
-=========
+10 Running
+==========
 
 The make targets of ``tb/bench.mk`` are given in the following table. They
 run from the project's root, use at most two threads and write to
@@ -303,7 +383,7 @@ Target     Action
 bench      builds the testbench in Verilator (``--binary --timing``) and runs the
            twelve runs, printing one verdict line each
 sim        runs the twelve runs in the four-state simulator
-xcheck     runs the four-state check of section 7
+xcheck     runs the four-state check of section 8
 =========  ==========================================================================
 
 A run's verdict is its last line, which must be the pass line, with no

@@ -102,6 +102,9 @@ def case_frames(engine_count):
     return plan, beats
 
 
+TALL_HEIGHT = 200
+
+
 def case_minimum(engine_count):
     rng = images.seeded(303)
     width = frame_width(1, engine_count)
@@ -118,6 +121,13 @@ def case_minimum(engine_count):
                                  kernel_b=kernels[(index + 5) % 8])
         plan.append(settings)
         beats += image_beats(images.mixed(width, 2, rng))
+
+    # Tall frame: every slice line is 2 pairs and 14 pad pairs, whose
+    # credits return in bursts, so a credit lost per line starves an engine.
+    tall = FrameSettings(width=width, height=TALL_HEIGHT, line_pitch=engine_count,
+                         base0=0x600000, base1=0x680000, kernel_g=SPR_GREEN)
+    plan.append(tall)
+    beats += image_beats(images.mixed(width, TALL_HEIGHT, rng))
     return plan, beats
 
 
@@ -219,6 +229,16 @@ def case_after_reset(engine_count):
     beats = []
     for settings in plan:
         beats += image_beats(images.mixed(settings.width, settings.height, rng))
+
+    # One image under two whole sets, for the commit and load cases
+    first = frame(engine_count, 2, 2, base0=0x050000, base1=0x050000, kernel_r=SPR_RED,
+                  kernel_g=SPR_GREEN, kernel_b=SPR_BLUE, rc_offset=-16, rc_shift=4, rc_qmin=1)
+    second = frame(engine_count, 2, 2, base0=0x058000, base1=0x058000, text_enable=0,
+                   kernel_r=SOFT, kernel_g=SHARPEN, kernel_b=VERTICAL, rc_offset=40,
+                   rc_shift=6, rc_qmin=2)
+    image = images.mixed(first.width, first.height, rng)
+    plan += [first, second]
+    beats += image_beats(image) * 2
     return plan, beats
 
 

@@ -73,12 +73,25 @@ module capricorn_fbc_tb;
     end
   end
 
+  // scan_clk, one tester cycle every 10 ns from 7.9 ns. A cycle carries a
+  // pulse unless the tester asks for an idle cycle before it starts.
+  event tester_cycle;
+  bit   scan_pulse_next;
+
   initial begin
-    scan_clk = 1'b0;
-    #2.9;
+    scan_clk        = 1'b0;
+    scan_pulse_next = 1'b1;
+    #7.9;
     forever begin
+      bit pulse;
+      pulse = scan_pulse_next;
+      -> tester_cycle;
+      if (pulse) begin
+        scan_clk = 1'b1;
+      end
       #5.0;
-      scan_clk = ~scan_clk;
+      scan_clk = 1'b0;
+      #5.0;
     end
   end
 
@@ -120,6 +133,13 @@ module capricorn_fbc_tb;
 
   capricorn_fbc dut (.*);
 
+  // Clocks at the px and apb flops, as the clock muxes select them
+  logic px_bus_clk;
+  logic apb_bus_clk;
+
+  assign px_bus_clk  = test_mode ? scan_clk : px_clk;
+  assign apb_bus_clk = test_mode ? scan_clk : apb_clk;
+
   // Resets fall 10 ps after time 0, so that asynchronous clears see an edge
   initial begin
     px_rst_n       = 1'b1;
@@ -129,6 +149,7 @@ module capricorn_fbc_tb;
     test_mode      = 1'b0;
     scan_en        = 1'b0;
     occ_two_pulses = 1'b0;
+    test_grant     = 1'b0;
     scan_in        = '0;
     px_valid       = 1'b0;
     px_data        = '0;
@@ -150,13 +171,21 @@ module capricorn_fbc_tb;
   // Frame store and port checks
   // ---------------------------------------------------------------------------
 
-  int grant_pattern;
-  bit armed;
-  int port_errors;
+  int   grant_pattern;
+  bit   armed;
+  int   port_errors;
+  logic store_grant;
+  logic test_grant;
+  bit   test_session;
+
+  // The tester grants frame-memory writes from test entry until the
+  // functional reset that follows the exit
+  assign fm_grant = test_session ? test_grant : store_grant;
 
   initial begin
     grant_pattern = GRANT_FULL;
     armed         = 1'b0;
+    test_session  = 1'b0;
     #1.0;
     armed         = 1'b1;
   end
@@ -164,12 +193,13 @@ module capricorn_fbc_tb;
   fbc_tb_grant u_grant (
     .fm_clk   (fm_clk),
     .pattern  (grant_pattern),
-    .fm_grant (fm_grant)
+    .fm_grant (store_grant)
   );
 
   fbc_tb_port_checker u_checker (
     .armed       (armed),
-    .px_clk      (px_clk),
+    .test_session(test_session),
+    .px_clk      (px_bus_clk),
     .px_valid    (px_valid),
     .px_ready    (px_ready),
     .fm_clk      (fm_clk),
@@ -177,7 +207,7 @@ module capricorn_fbc_tb;
     .fm_addr     (fm_addr),
     .fm_data     (fm_data),
     .fm_grant    (fm_grant),
-    .apb_clk     (apb_clk),
+    .apb_clk     (apb_bus_clk),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pready  (apb_pready),
@@ -418,6 +448,9 @@ module capricorn_fbc_tb;
 
     writes_seen++;
     if (chosen < 0) begin
+      chosen = resolve_alternative(addr);
+    end
+    if (chosen < 0) begin
       fail($sformatf("write %06h %016h is not the next word of any engine (next: %s)", addr, data, queue_heads()));
       return;
     end
@@ -431,6 +464,7 @@ module capricorn_fbc_tb;
 
     // Frame order across streams
     entry = queue_entry[chosen][queue_head[chosen] % QUEUE_DEPTH];
+    entry_resolved[entry] = 1'b1;
     if (entry > 0 && entry_pushed[entry - 1] && !entry_done(entry - 1)) begin
       fail($sformatf("write %06h of engine %0d starts frame entry %0d before entry %0d is done (next:%s)",
                      addr, chosen, entry, entry - 1, queue_heads()));
@@ -455,7 +489,7 @@ module capricorn_fbc_tb;
   endfunction
 
   always @(posedge fm_clk) begin
-    if (armed && fm_valid === 1'b1 && fm_grant === 1'b1) begin
+    if (armed && !test_session && fm_valid === 1'b1 && fm_grant === 1'b1) begin
       check_write(fm_addr, fm_data);
     end
   end
@@ -472,13 +506,18 @@ module capricorn_fbc_tb;
   bit           entry_ready      [MAX_ENTRIES];
   bit           entry_stop_px    [MAX_ENTRIES];
   bit           entry_pushed     [MAX_ENTRIES];
+  int           entry_queue_first[MAX_ENTRIES][MAX_ENGINES];
   int           entry_queue_end  [MAX_ENTRIES][MAX_ENGINES];
+  int           entry_alternative[MAX_ENTRIES];
+  bit           entry_resolved   [MAX_ENTRIES];
 
   initial begin
     entry_count = 0;
     foreach (entry_ready[k]) entry_ready[k] = 1'b0;
     foreach (entry_stop_px[k]) entry_stop_px[k] = 1'b0;
     foreach (entry_pushed[k]) entry_pushed[k] = 1'b0;
+    foreach (entry_alternative[k]) entry_alternative[k] = -1;
+    foreach (entry_resolved[k]) entry_resolved[k] = 1'b0;
   end
 
   // All frames of the case, stray beats included
@@ -511,6 +550,7 @@ module capricorn_fbc_tb;
     int f;
     f = entry_frame[k];
     for (int e = 0; e < ENGINES; e++) begin
+      entry_queue_first[k][e] = queue_tail[e];
       for (int i = 0; i < frame_write_count[f][e]; i++) begin
         queue_word[e][queue_tail[e] % QUEUE_DEPTH]  = write_file[e * MAX_WRITES + frame_write_first[f][e] + i];
         queue_check[e][queue_tail[e] % QUEUE_DEPTH] = 1'b1;
@@ -520,6 +560,50 @@ module capricorn_fbc_tb;
       entry_queue_end[k][e] = queue_tail[e];
     end
     entry_pushed[k] = 1'b1;
+  endfunction
+
+  // Frame in the case with the settings of its own line
+  function automatic int add_plain_entry(input int frame);
+    int k;
+    k = entry_count;
+    entry_count++;
+    entry_frame[k]      = frame;
+    entry_beat_first[k] = int'(frame_file[frame]);
+    entry_beat_end[k]   = int'(frame_file[frame]) + frame_width(settings_file[frame]) * frame_height(settings_file[frame]) / 4;
+    entry_settings[k]   = settings_file[frame];
+    return k;
+  endfunction
+
+  // An entry that may take either of two sets of the same geometry is
+  // queued with the first and switched to its alternative when its first
+  // write is the alternative's.
+  function automatic int resolve_alternative(input logic [23:0] addr);
+    int          k;
+    int          f;
+    int          index;
+    logic [87:0] word;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (queue_head[e] != queue_tail[e]) begin
+        k = queue_entry[e][queue_head[e] % QUEUE_DEPTH];
+        f = entry_alternative[k];
+        if (f >= 0 && !entry_resolved[k]) begin
+          index = queue_head[e] - entry_queue_first[k][e];
+          word  = write_file[e * MAX_WRITES + frame_write_first[f][e] + index];
+          if (word[87:64] === addr) begin
+            for (int other = 0; other < ENGINES; other++) begin
+              for (int i = entry_queue_first[k][other]; i < entry_queue_end[k][other]; i++) begin
+                queue_word[other][i % QUEUE_DEPTH] =
+                  write_file[other * MAX_WRITES + frame_write_first[f][other] + i - entry_queue_first[k][other]];
+              end
+            end
+            entry_frame[k]    = f;
+            entry_resolved[k] = 1'b1;
+            return e;
+          end
+        end
+      end
+    end
+    return -1;
   endfunction
 
   function automatic bit entry_done(input int k);
@@ -548,11 +632,11 @@ module capricorn_fbc_tb;
                               output logic [31:0] rdata, output logic slverr);
     int waited;
     while (apb_busy) begin
-      @(posedge apb_clk);
+      @(posedge apb_bus_clk);
     end
     apb_busy = 1'b1;
     if ($realtime != apb_last_end) begin
-      @(posedge apb_clk);
+      @(posedge apb_bus_clk);
       #(DRIVE_SKEW);
     end
 
@@ -561,15 +645,15 @@ module capricorn_fbc_tb;
     apb_pwrite  = write;
     apb_paddr   = addr;
     apb_pwdata  = wdata;
-    @(posedge apb_clk);
+    @(posedge apb_bus_clk);
     #(DRIVE_SKEW);
     apb_penable = 1'b1;
-    @(posedge apb_clk);
+    @(posedge apb_bus_clk);
 
     waited = 0;
     while (apb_pready !== 1'b1 && waited < 16) begin
       waited++;
-      @(posedge apb_clk);
+      @(posedge apb_bus_clk);
     end
     if (apb_pready !== 1'b1) begin
       fail($sformatf("APB transfer at %03h never completed", addr));
@@ -694,13 +778,13 @@ module capricorn_fbc_tb;
     if (value !== expected) begin
       fail($sformatf("%s: IRQ_STATUS %08h, expected %08h", what, value, expected));
     end
-    @(posedge apb_clk);
+    @(posedge apb_bus_clk);
     if (apb_irq !== (expected != 0)) begin
       fail($sformatf("%s: apb_irq %b with IRQ_STATUS %08h enabled", what, apb_irq, expected));
     end
     apb_write(ADDR_IRQ_STATUS, IRQ_ALL);
     apb_expect(ADDR_IRQ_STATUS, 32'h0, {what, ", after clearing"});
-    repeat (2) @(posedge apb_clk);
+    repeat (2) @(posedge apb_bus_clk);
     if (apb_irq !== 1'b0) begin
       fail($sformatf("%s: apb_irq still high after IRQ_STATUS was cleared", what));
     end
@@ -759,7 +843,7 @@ module capricorn_fbc_tb;
           window_paused = 1'b1;
         end
         while (!entry_ready[k] && !host_abort) begin
-          @(posedge px_clk);
+          @(posedge px_bus_clk);
         end
         #(DRIVE_SKEW);
       end
@@ -776,10 +860,10 @@ module capricorn_fbc_tb;
         px_data  = beat_file[b][119:0];
         px_sof   = beat_file[b][120];
         px_eol   = beat_file[b][121];
-        @(posedge px_clk);
+        @(posedge px_bus_clk);
         while (px_ready !== 1'b1 && !host_abort) begin
           ready_waits++;
-          @(posedge px_clk);
+          @(posedge px_bus_clk);
         end
         if (host_abort) begin
           break;
@@ -838,13 +922,13 @@ module capricorn_fbc_tb;
 
   // Reset release and the first transfers
   task automatic first_apb_cycle();
-    @(posedge apb_clk);
+    @(posedge apb_bus_clk);
     #(DRIVE_SKEW);
     apb_last_end = $realtime;
   endtask
 
   task automatic reset_and_run(input int first, input int last);
-    repeat (4) @(posedge apb_clk);
+    repeat (4) @(posedge apb_bus_clk);
     #1.0;
     apb_rst_n = 1'b1;
     first_apb_cycle();
@@ -857,7 +941,7 @@ module capricorn_fbc_tb;
       run_entries(first, last, 0);
       begin
         wait (px_valid === 1'b1);
-        repeat (2) @(posedge px_clk);
+        repeat (2) @(posedge px_bus_clk);
         #0.7;
         fm_rst_n = 1'b1;
         #3.1;
@@ -887,6 +971,30 @@ module capricorn_fbc_tb;
     check_status(frames, last_buffer, loads, "at the end");
     check_interrupts(irq, "at the end");
     #300.0;
+  endtask
+
+  // All four resets asserted and the frame entries forgotten, so that a
+  // second case can follow in the same run
+  task automatic restart_bench();
+    @(posedge apb_bus_clk);
+    #(DRIVE_SKEW);
+    $display("RESTART at %0.3f ns", $realtime);
+    px_rst_n   = 1'b0;
+    core_rst_n = 1'b0;
+    fm_rst_n   = 1'b0;
+    apb_rst_n  = 1'b0;
+    clear_queues();
+    entry_count      = 0;
+    host_entry       = -1;
+    host_entry_beats = 0;
+    apb_last_end     = -1.0;
+    foreach (entry_ready[k]) begin
+      entry_ready[k]       = 1'b0;
+      entry_stop_px[k]     = 1'b0;
+      entry_pushed[k]      = 1'b0;
+      entry_alternative[k] = -1;
+      entry_resolved[k]    = 1'b0;
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1022,7 +1130,7 @@ module capricorn_fbc_tb;
       run_entries(first, first + count - 1, expected_loads);
       begin
         wait (host_entry == first && px_valid === 1'b1);
-        repeat (3) @(posedge px_clk);
+        repeat (3) @(posedge px_bus_clk);
         #0.9;
         set_reset(which, 1'b1);
       end
@@ -1059,7 +1167,7 @@ module capricorn_fbc_tb;
         #0.4;
         $display("RESET px_rst_n asserted at %0.3f ns, host holding its beat", $realtime);
         px_rst_n = 1'b0;
-        repeat (3) @(posedge px_clk);
+        repeat (3) @(posedge px_bus_clk);
         #0.9;
         px_rst_n = 1'b1;
       end
@@ -1107,7 +1215,7 @@ module capricorn_fbc_tb;
       run_entries(first, first + 2, expected_loads + 1);
       begin
         wait (host_entry == first && px_valid === 1'b1);
-        repeat (3) @(posedge px_clk);
+        repeat (3) @(posedge px_bus_clk);
         #0.9;
         px_rst_n = 1'b1;
       end
@@ -1191,9 +1299,9 @@ module capricorn_fbc_tb;
       px_data  = beat_file[b][119:0];
       px_sof   = b == 0;
       px_eol   = 1'b0;
-      @(posedge px_clk);
+      @(posedge px_bus_clk);
       while (px_ready !== 1'b1 && !host_abort) begin
-        @(posedge px_clk);
+        @(posedge px_bus_clk);
       end
       if (host_abort) begin
         break;
@@ -1222,26 +1330,26 @@ module capricorn_fbc_tb;
         wait (host_entry == lost && host_entry_beats >= 24);
         wait (!apb_busy);
         apb_busy = 1'b1;
-        @(posedge apb_clk);
+        @(posedge apb_bus_clk);
         #2.0;
         $display("RESET apb_rst_n asserted at %0.3f ns, %0d beats of the frame done", $realtime, host_entry_beats);
         apb_rst_n = 1'b0;
 
         // Transfer tried during the reset
-        @(posedge apb_clk);
+        @(posedge apb_bus_clk);
         #(DRIVE_SKEW);
         apb_psel    = 1'b1;
         apb_penable = 1'b0;
         apb_pwrite  = 1'b0;
         apb_paddr   = ADDR_ID;
-        @(posedge apb_clk);
+        @(posedge apb_bus_clk);
         #(DRIVE_SKEW);
         apb_penable = 1'b1;
-        repeat (3) @(posedge apb_clk);
+        repeat (3) @(posedge apb_bus_clk);
         #(DRIVE_SKEW);
         apb_psel    = 1'b0;
         apb_penable = 1'b0;
-        @(posedge apb_clk);
+        @(posedge apb_bus_clk);
         #1.0;
         apb_rst_n   = 1'b1;
         flight_done = entry_done(lost);
@@ -1284,7 +1392,7 @@ module capricorn_fbc_tb;
     // reset set, a full-size frame, so it is given up with core_rst_n.
     wait (!apb_busy);
     apb_busy = 1'b1;
-    @(posedge apb_clk);
+    @(posedge apb_bus_clk);
     #2.0;
     $display("RESET apb_rst_n asserted at %0.3f ns, before a px_sof", $realtime);
     apb_rst_n = 1'b0;
@@ -1296,7 +1404,7 @@ module capricorn_fbc_tb;
         if (held < 1 || held > 8) begin
           fail($sformatf("%0d beats accepted while a px_sof waited for apb_rst_n, expected 1 to 8", held));
         end
-        @(posedge apb_clk);
+        @(posedge apb_bus_clk);
         #1.0;
         apb_rst_n = 1'b1;
         first_apb_cycle();
@@ -1329,8 +1437,520 @@ module capricorn_fbc_tb;
     expected_frames = 1;
     expected_loads  = 2;
     expected_last   = 0;
+    check_status(expected_frames, expected_last, expected_loads, "before the load cases");
+    check_interrupts(IRQ_FRAME_DONE, "before the load cases");
+
+    load_meets_apb_reset();
+    commit_during_load();
+    commit_meets_load();
 
     finish_checks(expected_frames, expected_last, expected_loads, IRQ_FRAME_DONE, 20000.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Settings loads that meet an APB reset or a COMMIT
+  // ---------------------------------------------------------------------------
+
+  // Frames 3 and 4 of the after_reset case hold one image under two whole
+  // sets of the same geometry, called the old and the new set below.
+  localparam int  OLD_SET_FRAME    = 3;
+  localparam int  NEW_SET_FRAME    = 4;
+  localparam real SLOW_CORE_PERIOD = 20.0;
+
+  // Staged set without a commit
+  task automatic stage_settings(input logic [383:0] line);
+    for (int i = 0; i < SET_SIZE; i++) begin
+      apb_write(SET_ADDRESS[i], set_word(line, i));
+    end
+  endtask
+
+  task automatic wait_commit_done(input string what);
+    logic [31:0] value;
+    real         started;
+    started = $realtime;
+    forever begin
+      apb_read(ADDR_COMMIT, value);
+      if (value[0] === 1'b0) begin
+        return;
+      end
+      if ($realtime - started > 5000.0) begin
+        fail({what, ": COMMIT_PENDING never cleared"});
+        return;
+      end
+    end
+  endtask
+
+  // Beats without px_sof
+  task automatic offer_stray_beats(input int count);
+    for (int b = 0; b < count; b++) begin
+      px_valid = 1'b1;
+      px_data  = beat_file[b][119:0];
+      px_sof   = 1'b0;
+      px_eol   = 1'b0;
+      @(posedge px_bus_clk);
+      while (px_ready !== 1'b1) begin
+        @(posedge px_bus_clk);
+      end
+      #(DRIVE_SKEW);
+    end
+    px_valid = 1'b0;
+  endtask
+
+  // One frame on the current set, counted
+  task automatic send_counted(input int k);
+    entry_ready[k] = 1'b1;
+    send_entries(k, k);
+    wait_entry_done(k, 20000.0);
+    expected_frames = expected_frames + 1;
+    expected_loads  = expected_loads + 1;
+    expected_last   = 1 - expected_last;
+  endtask
+
+  // apb_rst_n a chosen time after px_sof is accepted. The frame takes either
+  // the old set, and then completes and discards two stray beats
+  // (SOF_MISSING), or the reset set, a 2,880 x 1,800 frame in which the
+  // image's px_eol flags are misplaced (EOL_ERROR) and which writes nothing
+  // before it is given up with core_rst_n. A mix of the two sets fails the
+  // scoreboard or shows neither outcome.
+  task automatic apb_reset_meets_load(input real offset, inout int old_count, inout int reset_count);
+    int          k;
+    int          writes_before;
+    logic [31:0] irq;
+    logic [31:0] status;
+    real         started;
+
+    k = add_plain_entry(OLD_SET_FRAME);
+    program_settings(entry_settings[k]);
+    entry_ready[k] = 1'b1;
+    writes_before  = writes_seen;
+    fork
+      send_entries(k, k);
+      begin
+        wait (host_entry == k && host_entry_beats >= 1);
+        #(offset);
+        wait (!apb_busy);
+        apb_busy  = 1'b1;
+        apb_rst_n = 1'b0;
+        repeat (2) @(posedge apb_bus_clk);
+        #1.0;
+        apb_rst_n = 1'b1;
+        first_apb_cycle();
+        apb_busy  = 1'b0;
+      end
+    join
+
+    // Stray beats well after the release, so that their event is kept
+    #300.0;
+    offer_stray_beats(2);
+    started = $realtime;
+    irq     = 32'h0;
+    while ((irq & (IRQ_SOF_MISSING | IRQ_EOL_ERROR)) == 0 && $realtime - started < 3000.0) begin
+      apb_read(ADDR_IRQ_STATUS, irq);
+    end
+
+    if (irq[1] === 1'b1 && irq[3] === 1'b0) begin
+      old_count++;
+      wait_entry_done(k, 5000.0);
+      expected_last = 1 - expected_last;
+      started       = $realtime;
+      do begin
+        apb_read(ADDR_STATUS, status);
+      end while (status[31:16] != 16'd1 && $realtime - started < 5000.0);
+      if (status[31:16] != 16'd1 || status[1] !== expected_last[0] || status[15:8] > 8'd1) begin
+        fail($sformatf("old set after apb_rst_n %0.1f ns into a load: STATUS %08h, expected FRAME_COUNT 1, LAST_BUFFER %0d and LOAD_COUNT 0 or 1",
+                       offset, status, expected_last));
+      end
+      expected_frames = 1;
+      expected_loads  = int'(status[15:8]);
+      apb_expect(ADDR_IRQ_STATUS, IRQ_FRAME_DONE | IRQ_SOF_MISSING, "old set after apb_rst_n during a load");
+    end
+    else if (irq[3] === 1'b1 && irq[1] === 1'b0) begin
+      reset_count++;
+      if (writes_seen != writes_before) begin
+        fail($sformatf("reset set after apb_rst_n %0.1f ns into a load, but the frame wrote %0d words",
+                       offset, writes_seen - writes_before));
+      end
+      #0.4;
+      core_rst_n = 1'b0;
+      clear_queues();
+      #30.0;
+      core_rst_n = 1'b1;
+      expected_frames = 0;
+      expected_loads  = 1;
+      expected_last   = 1;
+      check_status(expected_frames, expected_last, expected_loads, "reset set after apb_rst_n during a load");
+      apb_expect(ADDR_IRQ_STATUS, IRQ_EOL_ERROR, "reset set after apb_rst_n during a load");
+    end
+    else begin
+      fail($sformatf("apb_rst_n %0.1f ns after px_sof: IRQ_STATUS %08h shows neither the old set nor the reset set",
+                     offset, irq));
+    end
+    $display("NOTE apb_rst_n %0.1f ns after px_sof: %s", offset,
+             irq[1] === 1'b1 ? "old set" : irq[3] === 1'b1 ? "reset set" : "neither");
+  endtask
+
+  task automatic load_meets_apb_reset();
+    int old_count;
+    int reset_count;
+    old_count   = 0;
+    reset_count = 0;
+    for (int step = 0; step < 12; step++) begin
+      apb_reset_meets_load(8.3 * step, old_count, reset_count);
+    end
+    $display("NOTE apb_rst_n during a load: %0d frames took the old set, %0d the reset set", old_count, reset_count);
+    if (old_count == 0 || reset_count == 0) begin
+      fail("the apb_rst_n steps never met a load in progress");
+    end
+    apb_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    apb_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+  endtask
+
+  // COMMIT while a load is in progress. core_clk runs at 20 ns during the
+  // load, so that the load outlasts the three transfers that follow the
+  // LOAD_COUNT change. The staged KR_LO is wrong when COMMIT is written and
+  // is mended while the commit waits, so the new set is whole only if the
+  // commit takes the staged set as it stands when it runs.
+  task automatic commit_during_load();
+    int           k;
+    logic [31:0]  value;
+    logic [383:0] new_set;
+    real          nominal;
+    real          started;
+
+    new_set = settings_file[NEW_SET_FRAME];
+    k       = add_plain_entry(OLD_SET_FRAME);
+    program_settings(entry_settings[k]);
+    stage_settings(set_with(new_set, REG_KR_LO, set_word(new_set, REG_KR_LO) ^ 32'h0000_0001));
+    entry_ready[k] = 1'b1;
+    nominal        = core_period;
+    core_period    = SLOW_CORE_PERIOD;
+    fork
+      send_entries(k, k);
+      begin
+        started = $realtime;
+        do begin
+          apb_read(ADDR_STATUS, value);
+        end while (int'(value[15:8]) != ((expected_loads + 1) & 255) && $realtime - started < 5000.0);
+        apb_write(ADDR_COMMIT, 32'h1);
+        apb_read(ADDR_COMMIT, value);
+        if (value[0] !== 1'b1) begin
+          fail("COMMIT written during a load: COMMIT_PENDING reads 0");
+        end
+        apb_read(ADDR_STATUS, value);
+        if (value[0] !== 1'b1) begin
+          fail("COMMIT written during a load: STATUS.COMMIT_PENDING reads 0");
+        end
+        apb_write(ADDR_KR_LO, set_word(new_set, REG_KR_LO));
+        apb_read(ADDR_COMMIT, value);
+        if (value[0] !== 1'b1) begin
+          fail("the load ended before KR_LO was mended, so the step missed its aim");
+        end
+        wait_commit_done("COMMIT during a load");
+        core_period = nominal;
+      end
+    join
+    wait_entry_done(k, 20000.0);
+    expected_frames = expected_frames + 1;
+    expected_loads  = expected_loads + 1;
+    expected_last   = 1 - expected_last;
+
+    send_counted(add_plain_entry(NEW_SET_FRAME));
+    check_status(expected_frames, expected_last, expected_loads, "after a COMMIT during a load");
+  endtask
+
+  // COMMIT written a chosen time before or after px_sof is offered, so that
+  // one step puts it in the cycle in which the load request arrives. The
+  // frame takes one whole set, the old one whenever COMMIT_PENDING read 1
+  // after the write, and the next frame takes the new set.
+  task automatic commit_meets_request(input real offset, inout int deferred, inout int took_new,
+                                      inout int took_old);
+    int          k;
+    logic [31:0] value;
+    bit          pending;
+
+    k = add_plain_entry(OLD_SET_FRAME);
+    entry_alternative[k] = NEW_SET_FRAME;
+    program_settings(entry_settings[k]);
+    stage_settings(settings_file[NEW_SET_FRAME]);
+    pending = 1'b0;
+    @(posedge px_bus_clk);
+    #(DRIVE_SKEW);
+    fork
+      begin
+        if (offset > 0.0) begin
+          #(offset);
+        end
+        entry_ready[k] = 1'b1;
+        send_entries(k, k);
+      end
+      begin
+        if (offset < 0.0) begin
+          #(-offset);
+        end
+        apb_write(ADDR_COMMIT, 32'h1);
+        apb_read(ADDR_COMMIT, value);
+        pending = value[0];
+      end
+    join
+    wait_commit_done("COMMIT near a load request");
+    wait_entry_done(k, 20000.0);
+    expected_frames = expected_frames + 1;
+    expected_loads  = expected_loads + 1;
+    expected_last   = 1 - expected_last;
+
+    if (pending) begin
+      deferred++;
+      if (entry_frame[k] != OLD_SET_FRAME) begin
+        fail($sformatf("COMMIT %0.1f ns after px_sof was offered was deferred, but the frame took the new set",
+                       -offset));
+      end
+    end
+    else if (entry_frame[k] == NEW_SET_FRAME) begin
+      took_new++;
+    end
+    else begin
+      took_old++;
+    end
+    $display("NOTE COMMIT %0.1f ns after px_sof was offered: %s, frame took the %s set", -offset,
+             pending ? "deferred" : "not pending", entry_frame[k] == NEW_SET_FRAME ? "new" : "old");
+
+    send_counted(add_plain_entry(NEW_SET_FRAME));
+  endtask
+
+  task automatic commit_meets_load();
+    int deferred;
+    int took_new;
+    int took_old;
+    deferred = 0;
+    took_new = 0;
+    took_old = 0;
+    for (int step = 0; step < 24; step++) begin
+      commit_meets_request(56.0 - 3.7 * step, deferred, took_new, took_old);
+    end
+    $display("NOTE COMMIT near a load request: %0d deferred, %0d frames on the new set, %0d on the old set without a deferral",
+             deferred, took_new, took_old);
+    if (deferred == 0 || took_new == 0) begin
+      fail("the COMMIT steps never met the load request");
+    end
+    check_status(expected_frames, expected_last, expected_loads, "after COMMIT near a load request");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Interrupt clear that meets an event
+  // ---------------------------------------------------------------------------
+
+  // IRQ_STATUS is cleared in every third apb_clk cycle while a stray beat
+  // raises SOF_MISSING. An event wins over a clear in its cycle, so apb_irq
+  // must be high for at least one cycle whichever cycle the event takes.
+  // The trials shift the beat against the writes to reach all three phases.
+  // Only an event in the cycle of a clear keeps apb_irq high for the whole
+  // three cycles up to the next clear, so one trial must show that.
+  task automatic clear_meets_event();
+    int          high_samples;
+    int          most_samples;
+    bit          clearing;
+    logic [31:0] value;
+
+    most_samples = 0;
+    apb_write(ADDR_IRQ_ENABLE, IRQ_SOF_MISSING);
+    for (int trial = 0; trial < 8; trial++) begin
+      apb_expect(ADDR_IRQ_STATUS, 32'h0, "before a clear meets an event");
+      high_samples = 0;
+      clearing     = 1'b1;
+      fork
+        begin
+          if (trial % 2 == 1) begin
+            @(posedge apb_bus_clk);
+          end
+          repeat (24) apb_write(ADDR_IRQ_STATUS, IRQ_SOF_MISSING);
+          clearing = 1'b0;
+        end
+        begin
+          #(120.0 + 3.7 * trial);
+          offer_stray_beats(1);
+        end
+        begin
+          while (clearing) begin
+            @(posedge apb_bus_clk);
+            if (apb_irq === 1'b1) begin
+              high_samples++;
+            end
+          end
+        end
+      join
+      apb_read(ADDR_IRQ_STATUS, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("clear meets event, trial %0d: SOF_MISSING came after the clearing writes", trial));
+      end
+      else if (high_samples == 0) begin
+        fail($sformatf("clear meets event, trial %0d: SOF_MISSING was lost to a clear in its cycle", trial));
+      end
+      $display("NOTE clear meets event, trial %0d: apb_irq high in %0d cycles", trial, high_samples);
+      most_samples = high_samples > most_samples ? high_samples : most_samples;
+    end
+    if (most_samples < 3) begin
+      fail("clear meets event: no trial put the event in the cycle of a clear");
+    end
+    apb_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, "after the clears");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test mode
+  // ---------------------------------------------------------------------------
+
+  // One tester cycle, returning at its start
+  task automatic tester_step(input bit pulse);
+    scan_pulse_next = pulse;
+    @(tester_cycle);
+  endtask
+
+  bit capture_running;
+  int capture_count;
+
+  initial begin
+    capture_running = 1'b0;
+    capture_count   = 0;
+  end
+
+  // Captures follow each other with no shift cycle between them, so every
+  // px and apb flop takes one scan_clk pulse a capture and every core and fm
+  // flop one PLL pulse, or two in odd captures. Every eighth capture grants
+  // a frame-memory write. It has one pulse, so the word that fm_valid
+  // showed before it is written.
+  task automatic capture_loop();
+    bit          grant;
+    bit          waiting;
+    logic [23:0] waiting_addr;
+    logic [63:0] waiting_data;
+
+    capture_count  = 0;
+    occ_two_pulses = 1'b0;
+    while (capture_running) begin
+      grant = capture_count % 8 == 4;
+
+      // Cycle 1, scan_en falls
+      tester_step(1'b0);
+      waiting      = fm_valid === 1'b1;
+      waiting_addr = fm_addr;
+      waiting_data = fm_data;
+      #(DRIVE_SKEW);
+      test_grant = grant;
+      #7.4;
+      scan_en = 1'b0;
+
+      // Cycles 2 and 3, PLL pulses and the scan_clk pulse
+      tester_step(1'b0);
+      tester_step(1'b1);
+
+      // Cycle 4, scan_en rises
+      tester_step(1'b0);
+      #(DRIVE_SKEW);
+      test_grant = 1'b0;
+      if (grant && waiting) begin
+        check_write(waiting_addr, waiting_data);
+      end
+      #7.4;
+      scan_en = 1'b1;
+
+      // Cycle 5, pulse count of the next capture
+      tester_step(1'b0);
+      #(DRIVE_SKEW);
+      capture_count++;
+      occ_two_pulses = capture_count % 2 == 1;
+    end
+  endtask
+
+  // A functional frame, entry, one frame in captures alone, pin resets that
+  // must have no effect, exit and a functional reset. The RTL has no scan
+  // chains, so the logic keeps its state through the preamble and captures
+  // functional data. Frames 0 and 1 of the minimum case go to buffers 0
+  // and 1.
+  task automatic test_scan_mode();
+    int k;
+
+    load_case("minimum");
+    k = add_entry(0, 0);
+    reset_and_run(k, k);
+    wait_entry_done(k, 20000.0);
+    check_status(1, 0, 1, "before test entry");
+    check_interrupts(IRQ_FRAME_DONE, "before test entry");
+
+    // Entry and preamble
+    tester_step(1'b0);
+    #7.5;
+    $display("TEST entry at %0.3f ns", $realtime);
+    test_session = 1'b1;
+    test_mode    = 1'b1;
+    scan_en      = 1'b1;
+    tester_step(1'b0);
+    repeat (4) tester_step(1'b1);
+
+    capture_running = 1'b1;
+    fork
+      capture_loop();
+      begin
+        apb_expect(ADDR_ID, ID_VALUE, "in capture");
+        k = add_entry(1, 1);
+        program_settings(entry_settings[k]);
+        for (int i = 0; i < SET_SIZE; i++) begin
+          apb_expect(SET_ADDRESS[i], set_word(entry_settings[k], i) & SET_MASK[i], "staged set in capture");
+        end
+        entry_ready[k] = 1'b1;
+
+        fork
+          send_entries(k, k);
+          begin
+            wait (host_entry == k && host_entry_beats >= 2);
+            $display("TEST pin resets asserted at %0.3f ns in capture", $realtime);
+            px_rst_n   = 1'b0;
+            core_rst_n = 1'b0;
+            fm_rst_n   = 1'b0;
+            apb_rst_n  = 1'b0;
+            #400.0;
+            apb_expect(ADDR_ID, ID_VALUE, "with the pin resets low in capture");
+            apb_expect(SET_ADDRESS[REG_FRAME_SIZE], set_word(entry_settings[k], REG_FRAME_SIZE),
+                       "with the pin resets low in capture");
+            px_rst_n   = 1'b1;
+            core_rst_n = 1'b1;
+            fm_rst_n   = 1'b1;
+            apb_rst_n  = 1'b1;
+          end
+        join
+        wait_entry_done(k, 60000.0);
+        $display("TEST frame done in %0d captures", capture_count);
+        capture_running = 1'b0;
+      end
+    join
+
+    // Shift cycles alone, in which the APB flops take every scan_clk pulse
+    tester_step(1'b1);
+    check_status(2, 1, 2, "in shift");
+    check_interrupts(IRQ_FRAME_DONE, "in shift");
+
+    // Clocked exit, then every domain reset through its pin
+    tester_step(1'b0);
+    #7.5;
+    $display("TEST exit at %0.3f ns", $realtime);
+    test_mode = 1'b0;
+    tester_step(1'b0);
+    repeat (4) tester_step(1'b1);
+    tester_step(1'b0);
+    #7.5;
+    scan_en = 1'b0;
+    tester_step(1'b0);
+    scan_pulse_next = 1'b1;
+    px_rst_n     = 1'b0;
+    core_rst_n   = 1'b0;
+    fm_rst_n     = 1'b0;
+    apb_rst_n    = 1'b0;
+    test_session = 1'b0;
+
+    // After the reset the first frame goes to BASE0
+    k = add_entry(0, 0);
+    reset_and_run(k, k);
+    wait_entry_done(k, 20000.0);
+    finish_checks(1, 0, 1, IRQ_FRAME_DONE, 20000.0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1344,18 +1964,21 @@ module capricorn_fbc_tb;
       "workload":       run_case("workload", 1'b0, 1'b1);
       "frames":         run_case("frames", 1'b0, 1'b0);
       "minimum":        run_case("minimum", 1'b0, 1'b0);
-      "malformed":      run_case("malformed", 1'b0, 1'b0);
+      "malformed": begin
+        run_case("malformed", 1'b0, 1'b0);
+        clear_meets_event();
+      end
       "text":           run_case("text", 1'b0, 1'b0);
       "stress":         run_case("stress", 1'b0, 1'b0);
       "px_stop":        run_case("minimum", 1'b1, 1'b0);
-      "grant_starved": begin
+      "grant": begin
         grant_pattern = GRANT_STARVED;
         run_case("stress", 1'b0, 1'b0);
-      end
-      "grant_bursty": begin
+        restart_bench();
         grant_pattern = GRANT_BURSTY;
         run_case("text", 1'b0, 1'b0);
       end
+      "test_mode":      test_scan_mode();
       "reset_datapath": test_reset_datapath();
       "reset_px":       test_reset_px();
       "reset_apb":      test_reset_apb();

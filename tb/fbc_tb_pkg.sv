@@ -10,6 +10,7 @@ package fbc_tb_pkg;
 
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_FRAME_SIZE = 12'h008;
+  localparam logic [11:0] ADDR_KR_LO      = 12'h020;
   localparam logic [11:0] ADDR_COMMIT     = 12'h040;
   localparam logic [11:0] ADDR_STATUS     = 12'h044;
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h048;
@@ -42,10 +43,13 @@ package fbc_tb_pkg;
   localparam int REG_FRAME_SIZE = 1;
   localparam int REG_BASE0      = 3;
   localparam int REG_BASE1      = 4;
+  localparam int REG_KR_LO      = 6;
 
   // IRQ_STATUS bits
   localparam logic [31:0] IRQ_FRAME_DONE  = 32'h1;
+  localparam logic [31:0] IRQ_SOF_MISSING = 32'h2;
   localparam logic [31:0] IRQ_SOF_EARLY   = 32'h4;
+  localparam logic [31:0] IRQ_EOL_ERROR   = 32'h8;
   localparam logic [31:0] IRQ_ALL         = 32'hF;
 
   // ---------------------------------------------------------------------------
@@ -56,7 +60,7 @@ package fbc_tb_pkg;
   localparam int MAX_BEATS   = 8192;
   localparam int MAX_FRAMES  = 64;
   localparam int MAX_WRITES  = 4096;
-  localparam int MAX_ENTRIES = 64;
+  localparam int MAX_ENTRIES = 128;
   localparam int QUEUE_DEPTH = 8192;
 
   // Frame-memory grant patterns

@@ -4,6 +4,7 @@
 
 module fbc_tb_port_checker (
   input  logic         armed,
+  input  logic         test_session,
 
   input  logic         px_clk,
   input  logic         px_valid,
@@ -41,7 +42,9 @@ module fbc_tb_port_checker (
 
   // Unknown values fail only outside reset, because logic behind the reset
   // synchronizers clears on a clock edge. The handshake outputs must be 0
-  // throughout a reset, which an unknown value fails too.
+  // throughout a reset, which an unknown value fails too. In a test session
+  // the pin resets have no effect and the tester owns fm_grant, so only the
+  // APB transfers and the unknown values of px_ready and APB are checked.
   logic px_side_reset_n;
   logic datapath_reset_n;
 
@@ -62,8 +65,10 @@ module fbc_tb_port_checker (
   end
 
   always @(posedge px_side_reset_n) begin
-    px_edges_since_release = 0;
-    px_ready_seen          = 1'b0;
+    if (!test_session) begin
+      px_edges_since_release = 0;
+      px_ready_seen          = 1'b0;
+    end
   end
 
   always @(posedge px_clk) begin
@@ -71,7 +76,7 @@ module fbc_tb_port_checker (
       if (px_side_reset_n && $isunknown(px_ready)) begin
         fail("px_ready is unknown");
       end
-      if (!px_side_reset_n && px_ready !== 1'b0) begin
+      if (!px_side_reset_n && !test_session && px_ready !== 1'b0) begin
         fail($sformatf("px_ready high while in reset (px_rst_n %b core_rst_n %b fm_rst_n %b)",
                        px_rst_n, core_rst_n, fm_rst_n));
       end
@@ -122,7 +127,7 @@ module fbc_tb_port_checker (
     repeat_cycle = 1'b0;
     written      = 1'b0;
 
-    if (armed) begin
+    if (armed && !test_session) begin
       if (datapath_reset_n && $isunknown(fm_valid)) begin
         fail("fm_valid is unknown");
       end
@@ -164,6 +169,9 @@ module fbc_tb_port_checker (
         fail("the store granted the cycle after a write");
       end
     end
+    else begin
+      cycles_since_grant = 3;
+    end
 
     last_valid          = fm_valid === 1'b1;
     last_grant          = fm_grant === 1'b1;
@@ -187,7 +195,7 @@ module fbc_tb_port_checker (
         fail("apb_pready or apb_irq is unknown");
       end
 
-      if (!apb_rst_n) begin
+      if (!apb_rst_n && !test_session) begin
         if (apb_pready !== 1'b0) begin
           fail("apb_pready high while apb_rst_n is low");
         end
@@ -219,21 +227,21 @@ module fbc_tb_port_checker (
   // the reset falls, with its clock possibly stopped.
   always @(negedge px_side_reset_n) begin
     #0.05;
-    if (armed && !px_side_reset_n && px_ready !== 1'b0) begin
+    if (armed && !test_session && !px_side_reset_n && px_ready !== 1'b0) begin
       fail("px_ready still high 50 ps after a reset asserted");
     end
   end
 
   always @(negedge datapath_reset_n) begin
     #0.05;
-    if (armed && !datapath_reset_n && fm_valid !== 1'b0) begin
+    if (armed && !test_session && !datapath_reset_n && fm_valid !== 1'b0) begin
       fail("fm_valid still high 50 ps after a reset asserted");
     end
   end
 
   always @(negedge apb_rst_n) begin
     #0.05;
-    if (armed && !apb_rst_n && apb_pready !== 1'b0) begin
+    if (armed && !test_session && !apb_rst_n && apb_pready !== 1'b0) begin
       fail("apb_pready still high 50 ps after apb_rst_n asserted");
     end
   end
