@@ -25,7 +25,7 @@ include tb/bench.mk
 include model/model.mk
 -include tools/sim.mk
 
-.PHONY: synth swap floorplan pdn place pictures ci ci-flow ci-function function equiv early check-floorplan clean-flow FORCE
+.PHONY: synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final equiv-final pictures ci ci-flow ci-function function equiv early check-floorplan clean-flow FORCE
 FORCE:
 
 # =============================================================================
@@ -54,7 +54,19 @@ $(FLOW)/digest/pdn: $(FLOW)/3_floorplan.odb FORCE
 	$(call digest,$< flow/pdn.tcl $(FLOW_COMMON))
 
 $(FLOW)/digest/place: $(FLOW)/4_pdn.odb FORCE
-	$(call digest,$< flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call digest,$< flow/place.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FLOW)/digest/cts: $(FLOW)/5_place.odb FORCE
+	$(call digest,$< flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FLOW)/digest/route: $(FLOW)/6_cts.odb FORCE
+	$(call digest,$< flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FLOW)/digest/eco: $(FLOW)/7_route.odb FORCE
+	$(call digest,$< flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(FLOW)/digest/final: $(FLOW)/8_eco.odb FORCE
+	$(call digest,$< flow/final.tcl $(FLOW_COMMON))
 
 # =============================================================================
 # Implementation stages
@@ -84,11 +96,39 @@ $(FLOW)/4_pdn.odb $(FLOW)/4_pdn.def &: $(FLOW)/digest/pdn
 $(FLOW)/5_place.odb $(FLOW)/5_place.def $(FLOW)/5_place.v &: $(FLOW)/digest/place
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
 
+$(FLOW)/6_cts.odb $(FLOW)/6_cts.def &: $(FLOW)/digest/cts
+	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
+
+$(FLOW)/7_route.odb $(FLOW)/7_route.def &: $(FLOW)/digest/route
+	$(call run_stage,route,$(LAYOUT) flow/route.tcl)
+
+$(FLOW)/8_eco.odb $(FLOW)/8_eco.def &: $(FLOW)/digest/eco
+	$(call run_stage,eco,$(LAYOUT) flow/eco.tcl)
+
+$(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.odb &: $(FLOW)/digest/final
+	$(call run_stage,final,$(LAYOUT) flow/final.tcl)
+
+# Layout of the routed design with the kit's cell layouts; both memory
+# types stay black boxes.
+setting = $(shell echo 'source flow/settings.tcl; puts [set $(1)]' | tclsh)
+
+$(FLOW)/final.gds: $(FLOW)/final.def flow/gds_merge.py
+	GDS_LEFS="$(call setting,tech_lef) $(call setting,cell_lefs) $(call setting,macro_lefs)" \
+	GDS_CELLS="$(call setting,cell_gds)" GDS_BLACK_BOXES="$(call setting,macro_names)" \
+	    python3 flow/gds_merge.py $< $@ $(call setting,layer_tech) > $(FLOW)/logs/gds.log 2>&1 \
+	    || (tail -20 $(FLOW)/logs/gds.log; exit 1)
+	@cat $(FLOW)/logs/gds.log
+
 synth:     $(FLOW)/1_synth.v
 swap:      $(FLOW)/2_scan_swap.odb
 floorplan: $(FLOW)/3_floorplan.odb
 pdn:       $(FLOW)/4_pdn.odb
 place:     $(FLOW)/5_place.odb
+cts:       $(FLOW)/6_cts.odb
+route:     $(FLOW)/7_route.odb
+eco:       $(FLOW)/8_eco.odb
+final:     $(FLOW)/final.def
+gds:       $(FLOW)/final.gds
 
 # =============================================================================
 # Pictures and maps
@@ -147,3 +187,63 @@ ci-function: function model-check occ-sim xcheck
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
 
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+HANDOFF       := build/handoff
+HANDOFF_VIEWS := slow fast func shift capture
+
+$(HANDOFF)/%.done: $(FLOW)/final.odb flow/handoff.tcl $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc
+	@mkdir -p $(HANDOFF)
+	HANDOFF_VIEW=$* HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 \
+	    || (tail -20 $(HANDOFF)/$*.log; exit 1)
+	@touch $@
+
+handoff: $(addprefix $(HANDOFF)/,$(addsuffix .done,$(HANDOFF_VIEWS))) $(FLOW)/final.gds
+	cp $(FLOW)/final.gds $(HANDOFF)/capricorn_fbc.gds
+	cp $(FLOW)/final.v $(HANDOFF)/capricorn_fbc.v
+	@ls $(HANDOFF)
+
+# =============================================================================
+# Sign-off of the routed design
+# =============================================================================
+
+SIGNOFF_OUT    := build/signoff/full
+CHECKS         := build/checks
+CLOCK_CHECKS   := func_slow func_fast capture_slow capture_fast
+
+# Skew and insertion delay of the PLL trees, one mode and corner a session
+$(CHECKS)/clocks_%.txt: $(FLOW)/final.def signoff/check_clocks.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$< CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_REPORT=$@.new \
+	    openroad -no_splash -threads 4 -exit signoff/check_clocks.tcl > $(CHECKS)/clocks_$*.log 2>&1 \
+	    || (grep -E 'PASS|FAIL|Error' $(CHECKS)/clocks_$*.log; exit 1)
+	@mv $@.new $@
+	@grep -E 'PASS|FAIL' $@
+
+check-clocks: $(addprefix $(CHECKS)/clocks_,$(addsuffix .txt,$(CLOCK_CHECKS)))
+
+# Outline, utilization, SLVT share, macros, pins and chains of the routed layout
+check-final: $(FLOW)/final.def
+	CHECK_STAGE=stitched CHECK_DEF=$< openroad -no_splash -exit signoff/check_floorplan.tcl
+
+# The project's own checks run on after a failure, so that every result
+# is known; the target fails if any of them did.
+own-checks:
+	@failed=""; \
+	for check in check-clocks check-final scan-sim xcheck-netlist; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# The routed netlist against the synthesized one, as the placed one in CI
+equiv-final: $(FLOW)/final.v
+	$(MAKE) --no-print-directory equiv EQUIV_PLACED=$(FLOW)/final.v EQUIV_DIR=build/equiv-final
+
+# Every result from the RTL, then the whole sign-off and the own checks
+signoff: $(FLOW)/final.gds equiv equiv-final
+	signoff run signoff/capricorn_fbc.toml --out $(SIGNOFF_OUT) -j 4; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

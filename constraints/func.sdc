@@ -132,3 +132,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Frame-done toggle and last buffer to the register file
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks fm_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks fm_clk] -to [get_clocks apb_clk]
+
+# Scan lockup latches join the fm_clk tree to the px_clk tree and that one
+# to the apb_clk tree on scan data alone, which scan_en = 0 deselects. These
+# crossings get the faster clock's period as a bound and no hold check.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks fm_clk] -to [get_clocks px_clk]
+set_false_path -hold -from [get_clocks fm_clk] -to [get_clocks px_clk]
+set_max_delay -ignore_clock_latency 3333 -from [get_clocks px_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks px_clk] -to [get_clocks apb_clk]

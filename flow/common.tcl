@@ -138,3 +138,70 @@ proc check_macros {} {
         error "[llength $faults] macro placement faults"
     }
 }
+
+# Both corners of the kit, for repair at setup and hold
+proc read_corner_liberties {} {
+    define_corners slow fast
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::fast_libs $::macro_libs] {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc write_lines {file lines} {
+    set out [open $file w]
+    puts $out [join $lines "\n"]
+    close $out
+}
+
+# Latency and skew of every tree at each corner
+proc report_clock_tree_summary {report} {
+    set out [open $report w]
+    foreach corner {slow fast} {
+        with_output_to_variable text {
+            report_clock_latency -corner $corner -digits 1
+            report_clock_skew -setup -corner $corner -digits 1
+            report_clock_skew -hold -corner $corner -digits 1
+        }
+        puts $out "==== $corner"
+        puts $out $text
+    }
+    close $out
+}
+
+# Worst hold paths at the fast corner
+proc report_hold_paths {report} {
+    with_output_to_variable text {
+        report_checks -path_delay min -corner fast -group_path_count 10 -format end
+        report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1
+        report_worst_slack -min
+        report_tns -min
+    }
+    write_lines $report [list $text]
+}
+
+# Puts a new cell at the centre of a box, for the placer to legalize.
+proc place_near {inst box} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Extracted parasitics reach the timer through a SPEF, read once for each
+# corner of the session.
+proc extract_for_timing {spef {corners {}}} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    if {[llength $corners] == 0} {
+        read_spef $spef
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}

@@ -86,6 +86,25 @@ proc core_size {used_area} {
 # Outline, macros, blockages and taps
 # =============================================================================
 
+# Places a macro with its pins on the tracks. The snap can carry it past
+# the core edge, and then it steps back into the core a track at a time.
+proc place_macro_on_tracks {inst x y orient} {
+    set core [$::block getCoreArea]
+    for {set tries 0} {$tries < 20} {incr tries} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        set box [$inst getBBox]
+        if {[$box yMax] > [$core yMax]} {
+            set y [expr {$y - $::macro_track_step}]
+        } elseif {[$box yMin] < [$core yMin]} {
+            set y [expr {$y + $::macro_track_step}]
+        } else {
+            return
+        }
+    }
+    error "[$inst getName] finds no place on the tracks inside the core"
+}
+
 proc build_floorplan {core_width core_height} {
     global block dbu
     set core_x0 $::core_margin_x
@@ -112,7 +131,7 @@ proc build_floorplan {core_width core_height} {
             set last_unit_x $x
         }
         set orient [expr {$first ? "MX" : "R180"}]
-        place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation $orient -exact
+        place_macro_on_tracks $inst $x $row_y $orient
         $inst setPlacementStatus FIRM
         set x [expr {$x + $::ram_width}]
         if {!$first && $index < $count - 1} {
@@ -147,9 +166,9 @@ proc build_floorplan {core_width core_height} {
         set level  [expr {1 - $index % 2}]
         set y [expr {$core_y0 + $level * $::rate_height}]
         if {$column == 0} {
-            place_macro -macro_name [$inst getName] -location [list $column_west $y] -orientation R180 -exact
+            place_macro_on_tracks $inst $column_west $y R180
         } else {
-            place_macro -macro_name [$inst getName] -location [list [expr {$column_east - $::rate_width}] $y] -orientation MX -exact
+            place_macro_on_tracks $inst [expr {$column_east - $::rate_width}] $y MX
         }
         $inst setPlacementStatus FIRM
         incr index

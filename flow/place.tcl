@@ -32,6 +32,12 @@ buffer_ports
 # would keep out every cell that joins no unit, and the timing-driven pass
 # goes on from there. The empty regions stay for the record.
 global_placement -density $place_density
+
+# Scan chains by the first placement, so that the timing-driven pass sees
+# the chain wires, lockup latches and port buffers.
+source flow/scan_chains.tcl
+stitch_scan_chains $reports/scan_chains.txt
+
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }

@@ -100,11 +100,12 @@ set channel_shared  12.0
 set channel_single  8.0
 set channel_density 40
 set macro_halo      0.54
+set macro_track_step 0.270
 set tap_distance    25
 
 # Rate-buffer columns south of the last engine macros, and the least width
 # of the frame writer's strip between them and the east edge
-set rate_column_gap 12.0
+set rate_column_gap 16.0
 set writer_strip    12.0
 
 # Share of the logic area left free around each unit's region, so that
@@ -161,3 +162,47 @@ set place_density   0.62
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set layer_adjust    {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.40}
+
+# =============================================================================
+# Clock trees
+# =============================================================================
+
+# Clock buffers in SLVT, because the 350 ps insertion limit includes the
+# OCC and the tree spans the whole die at SS. Trees estimated on M5.
+set clock_estimate_layer M5
+set clock_root_buffer    BUFx12f_ASAP7_75t_SL
+set clock_buffers        {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set memory_clock_pins    {clk wclk rclk}
+set memory_clock_buffer  BUFx12f_ASAP7_75t_SL
+
+# Margins of the repairs after the tree, in ps
+set setup_margin    10
+set hold_margin     5
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set route_iterations 64
+set route_calls      3
+
+# The ECO repairs only below these slacks on extracted wires, in ps.
+set eco_setup_floor 0
+set eco_hold_floor  0
+
+# =============================================================================
+# Fill and GDS
+# =============================================================================
+
+# Fill in each threshold flavour, so that every gap gets the implant of
+# its neighbours
+set filler_cells    {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set cell_gds        [list $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+                          $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+                          $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layer_tech      $platform_dir/KLayout/asap7.lyt

@@ -143,3 +143,79 @@ sources.VSS = [
     ["M9", 213.620, 100.000], ["M9", 223.620, 100.000], ["M9", 13.620, 140.000], ["M9", 23.620, 140.000],
     ["M9", 93.620, 140.000], ["M9", 103.620, 140.000], ["M9", 173.620, 140.000], ["M9", 183.620, 140.000],
 ]
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+# Scan muxes, chains, lockup latches and the scan port buffers are put in
+# by the flow after synthesis. The RTL ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, clear-flop scan muxes and the chains are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+
+# In capture the tester holds every input static across the PLL pulses and
+# strobes the outputs only once the pulses have ended, so these ports do
+# not cross between running clocks.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["fm_grant", "u_frame_writer.fm_valid", "u_frame_writer.fm_data", "u_frame_writer.fm_addr", "*"]
+to = ["u_frame_writer.grant_q", "fm_valid", "fm_data", "fm_addr", "scan_out"]
+reason = "tester inputs static and outputs strobed after the capture pulses"
+
+# The OCC's control flops are cleared by the raw pin reset because the
+# domain's own synchronizer needs the clock that they pass. In func mode
+# test_mode and scan_en are low, so each of them holds its reset value at
+# release and cannot go metastable.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fm_rst_n"]
+to = ["u_core_occ.*", "u_fm_occ.*"]
+reason = "OCC control flops hold their reset value at release in func mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["px_rst_n", "core_rst_n", "fm_rst_n", "apb_rst_n"]
+reason = "each reset is released through a synchronizer of the destination clock"
+
+[[crossing]]
+scheme = "static"
+from = ["occ_two_pulses"]
+reason = "set by the tester before shift and held through capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_engine[*].u_rate_buffer.read_gray", "g_engine[*].u_rate_buffer.write_gray", "u_pixel_fifo.read_gray", "u_pixel_fifo.write_gray"]
+reason = "Gray pointers of the pixel FIFO and the rate buffers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_writer.frame_done_toggle", "u_frame_writer.last_buffer", "u_renderer.u_framer.error_toggle", "u_frame_writer.g_stream[*].u_stream.generation", "u_settings.pending_generation", "u_settings.apb_request", "u_registers.load_acknowledge"]
+reason = "event toggles, stream generations and the settings handshake; the buffer bit is held until its toggle has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_fifo.entries"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.committed", "u_registers.last_buffer_q"]
+reason = "committed settings, held while the synchronized load acknowledge lets the loader sample them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.pending", "u_settings.pending_buffer"]
+reason = "pending settings, held until the frame writer's synchronized generation takes them"

@@ -1,10 +1,9 @@
 # -----------------------------------------------------------------------------
 # check_floorplan.tcl : floorplan, pin, macro and scan targets
 # -----------------------------------------------------------------------------
-# openroad -exit signoff/check_floorplan.tcl, with CHECK_DEF naming the DEF
-# and CHECK_STAGE one of floorplan (the grid's DEF: starting utilization and
-# keep-outs), placed (channel and region densities) or stitched (chains
-# required). Ends with status 1 on any failed item.
+# CHECK_STAGE is floorplan (the grid's DEF: starting utilization and
+# keep-outs), placed (channel and region densities) or stitched (the routed
+# layout, chains required).
 
 source flow/settings.tcl
 
@@ -82,6 +81,12 @@ foreach inst [$block getInsts] {
             fakeram_256x128    { lappend ram_macros $inst }
             fakeregfile_128x64 { lappend rate_macros $inst }
         }
+        continue
+    }
+
+    # Fill and decap cells take the rows' free space, so they count
+    # toward neither utilization nor the cell count.
+    if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
         continue
     }
     set cell_area [expr {$cell_area + $area}]

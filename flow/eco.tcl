@@ -1,0 +1,88 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : timing ECO on the routed database
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/common.tcl
+
+read_db $flow_build/7_route.odb
+read_corner_liberties
+set ::clock_tree_built 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_thread_count $place_threads
+
+set reports $flow_build/reports
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+extract_for_timing $flow_build/8_eco.spef {slow fast}
+set setup_before [sta::worst_slack -max]
+set hold_before  [sta::worst_slack -min]
+set lines [list [format "before  setup %8.2f ps  hold %8.2f ps" $setup_before $hold_before]]
+
+# =============================================================================
+# Repair, when the extracted timing misses
+# =============================================================================
+
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+if {$setup_before < $eco_setup_floor || $hold_before < $eco_hold_floor} {
+    set before [cell_states]
+    global_route -start_incremental
+    if {$hold_before < $eco_hold_floor} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    if {$setup_before < $eco_setup_floor} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    detailed_placement
+
+    # Nets on a new, resized or moved cell lose their wires, so that the
+    # router joins them again.
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    global_connect
+    check_supplies
+    lappend lines "repaired: [dict size $touched] nets rerouted"
+
+    extract_for_timing $flow_build/8_eco.spef {slow fast}
+    lappend lines [format "after   setup %8.2f ps  hold %8.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+} else {
+    lappend lines "timing met on extracted wires, nothing to repair"
+}
+
+write_lines $reports/eco.txt $lines
+puts [join $lines "\n"]
+report_clock_paths $reports/eco_paths.txt {core_clk fm_clk px_clk apb_clk}
+report_hold_paths $reports/eco_hold.txt
+
+write_db $flow_build/8_eco.odb
+write_def $flow_build/8_eco.def
