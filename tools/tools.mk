@@ -22,6 +22,11 @@ LAYOUT = laypnr -no_splash -threads $(FLOW_THREADS) -exit
 # with this option of laypnr's own.
 export REPAIR_OPTIONS = -case_ports
 
+# The tree builder spends skew on timing unless a limit bounds it. The
+# limit holds the tree's own skew and a reserve for routing, against the
+# 80 ps of the specification.
+export CTS_OPTIONS = -max_skew 60
+
 # =============================================================================
 # Equivalence of the placed netlist with the RTL
 # =============================================================================
