@@ -22,6 +22,7 @@ CONSTRAINTS  := constraints/func.sdc constraints/environment.sdc
 include tools/tools.mk
 include tb/occ/occ.mk
 include tb/bench.mk
+include tb/scan/scan.mk
 include model/model.mk
 -include tools/sim.mk
 
@@ -135,11 +136,13 @@ gds:       $(FLOW)/final.gds
 # =============================================================================
 
 $(FLOW)/reports/place.png: $(FLOW)/5_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_DIR=$(FLOW)/reports \
-	    openroad -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1 \
-	    || (tail -20 $(FLOW)/logs/picture.log; exit 1)
+$(FLOW)/reports/final.png: $(FLOW)/final.def flow/picture.tcl
+$(FLOW)/reports/%.png:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_DIR=$(FLOW)/reports PICTURE_NAME=$* \
+	    openroad -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW)/logs/picture_$*.log 2>&1 \
+	    || (tail -20 $(FLOW)/logs/picture_$*.log; exit 1)
 
-pictures: $(FLOW)/reports/place.png
+pictures: $(FLOW)/reports/place.png $(FLOW)/reports/final.png
 
 # =============================================================================
 # Checks

@@ -412,3 +412,41 @@ The simulation does not model cell delays or metastability. Distortion of
 the pulse width through the OCC cells is covered by the minimum pulse
 width checks of the timing analysis, and a late synchronizer is covered by
 the extra PLL period in the rules of section 6.5.
+
+9 Scan chains
+=============
+
+9.1 Chains
+----------
+
+The flow stitches sixteen chains by location after the first global
+placement. Scan flops are ordered tree by tree (core, fm, px, apb) in a
+serpentine over stripes of ten rows, and the order is cut into sixteen
+chains of equal length, so at most three chains pass from one tree to the
+next. A lockup latch (``DLLx1``, open while the launching clock is low) is
+placed at each such passage. A chain that would end on a synchronizer's
+first stage has its last two flops swapped. The flow writes each chain's
+length, lockup latches and trees to its scan chain report.
+
+ASAP7's scan flop has only an inverted output, so the data inverts at
+every flop. A chain's output is therefore its input inverted once for each
+flop and each inverter that repair put on the chain.
+
+9.2 Shift simulation
+--------------------
+
+``make scan-sim`` checks the chains of the routed netlist in two steps. A
+script traces every chain backwards from its ``scan_out`` through buffers,
+inverters, lockup latches and scan muxes to its ``scan_in``, checks its
+length and lockup latches against the scan chain report, and finds that no
+scan flop is on two chains or on none. A zero-delay simulation of the
+netlist with the kit's cell models then follows the tester protocol of
+section 6: functional reset, entry, preamble, and 2,355 shift cycles on all
+chains at once with a 0011 flush as long as the longest chain followed by
+random data. Every chain must return its input, with the inversion that the
+trace found, after exactly its length, and an unknown value fails. The pin
+resets are held low for 100 shift cycles, which test mode must ignore.
+
+``make xcheck-netlist`` runs the four-state reset check of the RTL on the
+routed netlist. Capture is not simulated on the netlist, and lockup latch
+timing and shift hold are left to the timing analysis in shift mode.

@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
 # picture.tcl : layout picture, density and congestion maps
 # -----------------------------------------------------------------------------
-# Runs in the open router with QT_QPA_PLATFORM=offscreen. PICTURE_DEF names
-# the placed DEF and PICTURE_DIR the folder for the images and maps.
+# Runs in the open router with QT_QPA_PLATFORM=offscreen, because the
+# layout tool draws no pictures.
 
 source flow/settings.tcl
 
@@ -21,19 +21,20 @@ foreach {layer share} $layer_adjust {
 global_route -allow_congestion
 
 set out $::env(PICTURE_DIR)
+set name $::env(PICTURE_NAME)
 set view {
     foreach layer {M7 V7 M8 V8 M9} {
         gui::set_display_controls "Layers/$layer" visible false
     }
-    save_image -width 1800 OUT/place.png
+    save_image -width 1800 OUT/NAME.png
 
     gui::set_display_controls "Heat Maps/Placement Density" visible true
-    gui::dump_heatmap Placement OUT/density.csv
-    save_image -width 1800 OUT/density.png
+    gui::dump_heatmap Placement OUT/NAME_density.csv
+    save_image -width 1800 OUT/NAME_density.png
     gui::set_display_controls "Heat Maps/Placement Density" visible false
 
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-    gui::dump_heatmap Routing OUT/congestion.csv
-    save_image -width 1800 OUT/congestion.png
+    gui::dump_heatmap Routing OUT/NAME_congestion.csv
+    save_image -width 1800 OUT/NAME_congestion.png
 }
-gui::show [string map [list OUT $out] $view] false
+gui::show [string map [list OUT $out NAME $name] $view] false

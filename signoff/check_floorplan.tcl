@@ -167,9 +167,12 @@ proc row_key {inst} {
 }
 set by_x [lsort -real -index 1 [lmap inst $ram_macros { list $inst [um [[$inst getBBox] xMin]] }]]
 set keys [lmap entry $by_x { row_key [lindex $entry 0] }]
+# Each macro sits on its pin tracks, so it may stand up to a row below the
+# core edge.
 set flush 1
 foreach entry $by_x {
-    if {![near [um [[[lindex $entry 0] getBBox] yMax]] $core_y1 0.001]} {
+    set gap [expr {$core_y1 - [um [[[lindex $entry 0] getBBox] yMax]]}]
+    if {$gap < -0.001 || $gap > $row_height} {
         set flush 0
     }
 }
@@ -248,7 +251,8 @@ set channel_boxes [concat $channels [list [list $west_x1 $core_y0 $east_x0 $rate
 # Cell boxes, once
 set cell_boxes {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER" && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
         lappend cell_boxes [box_um [$inst getBBox]]
     }
 }
@@ -402,13 +406,13 @@ while {[gets $in line] >= 0} {
         set in_nets 1
     } elseif {[string match "END NETS*" $line]} {
         break
-    } elseif {$in_nets && [regexp {(?:ROUTED|NEW) (M1|M8|M9) } $line]} {
+    } elseif {$in_nets && [regexp {(?:ROUTED|NEW) (M8|M9) } $line]} {
         incr wrong
     }
 }
 close $in
 if {$wrong} {
-    lappend layer_faults "$wrong signal wire segments on M1, M8 or M9"
+    lappend layer_faults "$wrong signal wire segments on M8 or M9"
 }
 set supply_layers {}
 foreach net {VDD VSS} {

@@ -259,13 +259,17 @@ module fbc_xcheck_tb;
   end
 
   task automatic verdict();
+    // Verilator goes on past $finish to the end of the task, so the
+    // failing branch needs its own else.
     if (unknowns == 0) begin
       $display("%0d writes, no unknown control output", writes);
       $display("XCHECK PASS");
       $finish;
     end
-    $display("XCHECK FAIL: %0d unknown control outputs", unknowns);
-    $fatal(1, "unknown control outputs after reset");
+    else begin
+      $display("XCHECK FAIL: %0d unknown control outputs", unknowns);
+      $fatal(1, "unknown control outputs after reset");
+    end
   endtask
 
 endmodule
