@@ -108,8 +108,8 @@ from ``meta.hex``. A reset run counts them itself (section 6).
 
 ``fm_grant`` follows one of the patterns given in the following table. Each
 pattern leaves at least three cycles without a grant after every grant.
-In the test_mode run the tester grants writes from test entry until the
-functional reset after the exit (section 7).
+In the test_mode run the tester grants writes from each test entry until
+the functional reset after the exit (section 7).
 
 =========  ============================================================================
 Pattern    Grant
@@ -175,8 +175,9 @@ px_stop         minimum       full     ``px_clk`` stopped right after the last b
 grant           stress, then  starved  back-pressure from the frame store through the rate
                 text          bursty   buffers, engines and FIFO to ``px_ready``, then long
                                        gaps in the grant between bursts at full rate
-test_mode       minimum       tester   shift and capture on the tester's protocol, a frame
-                                       written in captures alone (section 7)
+test_mode       minimum       tester   a frame written in captures alone, then shift and
+                                       capture on the tester's protocol, with a restart
+                                       after each form of exit (section 7)
 ==============  ============  =======  ==========================================================
 
 Every run starts in the same way. All four resets are asserted 10 ps after
@@ -308,40 +309,86 @@ addresses outside the register map.
 The test_mode run follows the tester protocol of the Capricorn-FBC clocking
 and test specification, section 6. The tester cycle is 10 ns long and
 starts 7.9 ns after time 0, and ``scan_en`` and ``test_mode`` change 7.5 ns
-into an idle cycle. The RTL has no scan chains yet, so shift pulses clock
-the functional logic and no pattern is shifted. The steps are given in the
-following table.
+into an idle cycle that is followed by another idle cycle. The run holds a
+capture session and a scan session. Each ends with one of the two exits of
+that specification, section 6.4, and is followed by a functional restart.
+
+In a netlist every flop is a scan flop, and any clock edge that reaches it
+while ``scan_en`` is high shifts the chains, so the state of the block
+becomes chain data. The RTL has no scan and keeps its state. In the capture
+session no clock edge meets ``scan_en`` high until the exit, so the session
+behaves alike in the RTL and in every netlist. In the scan session nothing
+that depends on the state of the block is checked from its entry until the
+functional reset after its exit. The testbench marks the time from the
+first clock edge with ``scan_en`` high until the functional reset, and none
+of the assertions of section 5 is checked in it.
+
+7.1 Capture session
+-------------------
+
+The protocol raises ``scan_en`` with ``test_mode``, and the PLL clocks
+still reach the core and frame-memory flops for up to four PLL periods
+after that (Capricorn-FBC clocking and test specification, section 2.3),
+which would shift a netlist. The capture session therefore raises
+``test_mode`` with ``scan_en`` low, and raises ``scan_en`` one idle cycle
+later, once both OCCs have left their PLLs. No preamble is given. The PLL
+pulses of the first captures open the OCCs' test side in its place and do
+not reach the domains. The steps are given in the following table.
 
 =====  ==================================================================  ==================================================
 Step   Stimulus                                                            Expected
 =====  ==================================================================  ==================================================
 1      Functional start as in every run, frame 0 of the minimum case       Frame written to buffer 0
-2      ``test_mode`` and ``scan_en`` rise, one idle cycle, four pulse      Preamble, with no check of its own
-       cycles
+2      ``test_mode`` rises with ``scan_en`` low, ``scan_en`` rises in      No check of its own
+       the next idle cycle
 3      Captures back to back, five tester cycles each: ``scan_en`` falls   APB transfers complete with one wait state, frame
        in cycle 1, ``scan_clk`` pulses in cycle 3 and ``scan_en`` rises    1's staged set reads back, and frame 1 is written
-       in cycle 4. ``occ_two_pulses`` is 1 in odd captures. APB and the    to buffer 1 with its exact data
-       host run on ``scan_clk``, and frame 1 is programmed and sent
+       in cycle 4. Odd captures have two PLL pulses and a sixth, idle      to buffer 1 with its exact data
+       cycle. APB and the host run on ``scan_clk``, and frame 1 is
+       programmed and sent
 4      In every eighth capture, which has one PLL pulse, the tester        The word that ``fm_valid`` showed before the
        holds ``fm_grant`` high from cycle 1 to cycle 4                     capture is written, and no other
 5      All four pin resets held low for 400 ns during frame 1              No effect: registers keep their values and the
                                                                            frame completes
-6      Shift cycles alone after frame 1                                    STATUS and IRQ_STATUS show frame 1, and every APB
-                                                                           transfer has one wait state
-7      Exit with ``scan_en`` high and four pulse cycles, then              The block restarts as in every run, and frame 0
-       ``scan_en`` low and all four pin resets asserted                    goes to BASE0
+6      Further captures after frame 1                                      STATUS and IRQ_STATUS show frame 1
+7      Clocked exit: ``test_mode`` falls with ``scan_en`` high, four       The block restarts as in every run, and frame 0
+       pulse cycles follow, then ``scan_en`` falls and all four pin        goes to BASE0
+       resets are asserted
 =====  ==================================================================  ==================================================
 
-``px_clk`` and ``apb_clk`` keep running through the test session. A
-capture that gives the core or frame-memory domain no PLL pulse stops
-frame 1, and one that gives the frame-memory domain more than one pulse
-while the grant is held writes more than one word, which the scoreboard
-fails. An APB transfer in shift loses its wait state if ``apb_clk`` reaches
-the APB flops in test mode. From entry until the pin resets after the exit
-the tester owns ``fm_grant``, and of the assertions of section 5 only those
-on APB and on unknown values of ``px_ready`` are checked. The pulse count
-of each capture at the OCC outputs is checked by the OCC simulation
-(Capricorn-FBC clocking and test specification, section 8).
+``px_clk`` and ``apb_clk`` keep running through the session. A capture
+that gives the core or frame-memory domain no PLL pulse stops frame 1, and
+one that gives the frame-memory domain more than one pulse while the grant
+is held writes more than one word, which the scoreboard fails. The sixth
+cycle of odd captures makes the time between ``scan_clk`` pulses alternate
+between 50 and 60 ns. If ``apb_clk`` reached the APB flops in test mode,
+every transfer would then lose its wait state or take a second one. With
+captures of equal length the leaked edges can reproduce the wait state by
+chance. Of the assertions of section 5, only those on APB and on unknown
+values of ``px_ready`` are checked until the exit.
+
+7.2 Scan session
+----------------
+
+The steps of the scan session are given in the following table. Shift and
+capture follow the Capricorn-FBC clocking and test specification, sections
+6.2 and 6.3, with random ``scan_in`` data.
+
+=====  ==================================================================  ==================================================
+Step   Stimulus                                                            Expected
+=====  ==================================================================  ==================================================
+8      ``test_mode`` and ``scan_en`` rise, one idle cycle, four pulse      No check
+       cycles
+9      Three patterns of 16 shift cycles, each followed by a capture of    No check
+       five cycles with one or two PLL pulses in turn
+10     The pin resets fall in an idle cycle, ``test_mode`` falls 7.4 ns    The block restarts as in every run, frame 0 goes
+       later, and ``scan_en`` falls in the next idle cycle                 to BASE0, and the end-of-run checks pass
+=====  ==================================================================  ==================================================
+
+From each entry until the functional reset after its exit the tester owns
+``fm_grant``. The pulse count of each capture at the OCC outputs is checked
+by the OCC simulation, and the chains by the shift simulation
+(Capricorn-FBC clocking and test specification, sections 8 and 9.2).
 
 8 Four-state check after reset
 ==============================
@@ -369,6 +416,10 @@ The following are not checked by these runs.
 - Whether a settings load cut short by ``core_rst_n`` counts in
   LOAD_COUNT. The specification does not say, so the reset_datapath run
   accepts either count and prints it.
+- Function across the test entry of the Capricorn-FBC clocking and test
+  specification, section 6.2. That entry shifts the core and frame-memory flops of a
+  netlist, so the capture session enters with ``scan_en`` low, which the
+  section does not describe.
 
 10 Running
 ==========

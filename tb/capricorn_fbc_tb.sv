@@ -177,6 +177,7 @@ module capricorn_fbc_tb;
   logic store_grant;
   logic test_grant;
   bit   test_session;
+  bit   chain_state;
 
   // The tester grants frame-memory writes from test entry until the
   // functional reset that follows the exit
@@ -186,8 +187,19 @@ module capricorn_fbc_tb;
     grant_pattern = GRANT_FULL;
     armed         = 1'b0;
     test_session  = 1'b0;
+    chain_state   = 1'b0;
     #1.0;
     armed         = 1'b1;
+  end
+
+  // Any clock edge with scan_en high shifts the chains of a netlist, after
+  // which the flops hold chain data until the next functional reset, and no
+  // port is checked. The test-mode run also sets chain_state where PLL or
+  // port clock edges meet scan_en high.
+  always @(posedge scan_clk) begin
+    if (scan_en === 1'b1) begin
+      chain_state = 1'b1;
+    end
   end
 
   fbc_tb_grant u_grant (
@@ -197,7 +209,7 @@ module capricorn_fbc_tb;
   );
 
   fbc_tb_port_checker u_checker (
-    .armed       (armed),
+    .armed       (armed && !chain_state),
     .test_session(test_session),
     .px_clk      (px_bus_clk),
     .px_valid    (px_valid),
@@ -1815,9 +1827,11 @@ module capricorn_fbc_tb;
 
   // Captures follow each other with no shift cycle between them, so every
   // px and apb flop takes one scan_clk pulse a capture and every core and fm
-  // flop one PLL pulse, or two in odd captures. Every eighth capture grants
-  // a frame-memory write. It has one pulse, so the word that fm_valid
-  // showed before it is written.
+  // flop one PLL pulse, or two in odd captures. Odd captures take a sixth,
+  // idle cycle, so that apb_clk edges leaking into the APB flops would break
+  // the wait state of every transfer. Every eighth capture grants a
+  // frame-memory write. It has one pulse, so the word that fm_valid showed
+  // before it is written.
   task automatic capture_loop();
     bit          grant;
     bit          waiting;
@@ -1853,38 +1867,34 @@ module capricorn_fbc_tb;
       #7.4;
       scan_en = 1'b1;
 
-      // Cycle 5, pulse count of the next capture
+      // Cycle 5, then the sixth cycle of odd captures
       tester_step(1'b0);
+      if (capture_count % 2 == 1) begin
+        tester_step(1'b0);
+      end
       #(DRIVE_SKEW);
       capture_count++;
       occ_two_pulses = capture_count % 2 == 1;
     end
   endtask
 
-  // A functional frame, entry, one frame in captures alone, pin resets that
-  // must have no effect, exit and a functional reset. The RTL has no scan
-  // chains, so the logic keeps its state through the preamble and captures
-  // functional data. Frames 0 and 1 of the minimum case go to buffers 0
-  // and 1.
-  task automatic test_scan_mode();
+  // Frame 1 of the minimum case in captures alone, to buffer 1. A clock
+  // edge with scan_en high would shift a netlist's flops, so test_mode rises
+  // with scan_en low and scan_en rises once the OCCs have left their PLLs.
+  // The first PLL pulses open the OCCs' test side in place of a preamble.
+  task automatic capture_session();
     int k;
 
-    load_case("minimum");
-    k = add_entry(0, 0);
-    reset_and_run(k, k);
-    wait_entry_done(k, 20000.0);
-    check_status(1, 0, 1, "before test entry");
-    check_interrupts(IRQ_FRAME_DONE, "before test entry");
-
-    // Entry and preamble
+    // Entry
     tester_step(1'b0);
     #7.5;
-    $display("TEST entry at %0.3f ns", $realtime);
+    $display("TEST capture entry at %0.3f ns", $realtime);
     test_session = 1'b1;
     test_mode    = 1'b1;
-    scan_en      = 1'b1;
     tester_step(1'b0);
-    repeat (4) tester_step(1'b1);
+    #7.5;
+    scan_en = 1'b1;
+    tester_step(1'b0);
 
     capture_running = 1'b1;
     fork
@@ -1919,34 +1929,118 @@ module capricorn_fbc_tb;
         join
         wait_entry_done(k, 60000.0);
         $display("TEST frame done in %0d captures", capture_count);
+
+        check_status(2, 1, 2, "in capture");
+        check_interrupts(IRQ_FRAME_DONE, "in capture");
         capture_running = 1'b0;
       end
     join
 
-    // Shift cycles alone, in which the APB flops take every scan_clk pulse
-    tester_step(1'b1);
-    check_status(2, 1, 2, "in shift");
-    check_interrupts(IRQ_FRAME_DONE, "in shift");
-
-    // Clocked exit, then every domain reset through its pin
+    // Clocked exit. The exit pulses and the port clocks meet scan_en high.
     tester_step(1'b0);
     #7.5;
-    $display("TEST exit at %0.3f ns", $realtime);
-    test_mode = 1'b0;
+    $display("TEST clocked exit at %0.3f ns", $realtime);
+    chain_state = 1'b1;
+    test_mode   = 1'b0;
     tester_step(1'b0);
     repeat (4) tester_step(1'b1);
     tester_step(1'b0);
     #7.5;
     scan_en = 1'b0;
     tester_step(1'b0);
-    scan_pulse_next = 1'b1;
-    px_rst_n     = 1'b0;
-    core_rst_n   = 1'b0;
-    fm_rst_n     = 1'b0;
-    apb_rst_n    = 1'b0;
-    test_session = 1'b0;
+    functional_reset();
+  endtask
 
-    // After the reset the first frame goes to BASE0
+  localparam int SCAN_PATTERNS = 3;
+  localparam int SHIFT_CYCLES  = 16;
+
+  // Entry and preamble as the tester gives them, patterns of random shift
+  // data with a capture each, and the exit with the pin resets held low.
+  // From entry on the flops of a netlist hold chain data, so nothing here
+  // is checked until the functional reset.
+  task automatic scan_session();
+    // Entry and preamble
+    tester_step(1'b0);
+    #7.5;
+    $display("TEST scan entry at %0.3f ns", $realtime);
+    test_session = 1'b1;
+    chain_state  = 1'b1;
+    test_mode    = 1'b1;
+    scan_en      = 1'b1;
+    tester_step(1'b0);
+    repeat (4) tester_step(1'b1);
+
+    // Patterns
+    for (int p = 0; p < SCAN_PATTERNS; p++) begin
+      for (int c = 0; c < SHIFT_CYCLES; c++) begin
+        tester_step(1'b1);
+        #(DRIVE_SKEW);
+        scan_in = 16'($urandom);
+      end
+      occ_two_pulses = p % 2 == 1;
+
+      tester_step(1'b0);
+      #7.5;
+      scan_en = 1'b0;
+      tester_step(1'b0);
+      tester_step(1'b1);
+      tester_step(1'b0);
+      #7.5;
+      scan_en = 1'b1;
+      tester_step(1'b0);
+    end
+
+    // Exit with the pin resets low
+    tester_step(1'b0);
+    #(DRIVE_SKEW);
+    px_rst_n   = 1'b0;
+    core_rst_n = 1'b0;
+    fm_rst_n   = 1'b0;
+    apb_rst_n  = 1'b0;
+    #7.4;
+    $display("TEST exit with the pin resets low at %0.3f ns", $realtime);
+    test_mode = 1'b0;
+    tester_step(1'b0);
+    #7.5;
+    scan_en = 1'b0;
+    tester_step(1'b0);
+    scan_in        = '0;
+    occ_two_pulses = 1'b0;
+    functional_reset();
+  endtask
+
+  // Every domain reset through its pin, which ends the test session
+  task automatic functional_reset();
+    scan_pulse_next = 1'b1;
+    px_rst_n        = 1'b0;
+    core_rst_n      = 1'b0;
+    fm_rst_n        = 1'b0;
+    apb_rst_n       = 1'b0;
+    test_session    = 1'b0;
+    chain_state     = 1'b0;
+  endtask
+
+  // A functional frame, a frame in captures alone, a scan session, and a
+  // functional restart after each exit in which the first frame goes to
+  // BASE0. Frames 0 and 1 of the minimum case go to buffers 0 and 1.
+  task automatic test_scan_mode();
+    int k;
+
+    load_case("minimum");
+    k = add_entry(0, 0);
+    reset_and_run(k, k);
+    wait_entry_done(k, 20000.0);
+    check_status(1, 0, 1, "before test entry");
+    check_interrupts(IRQ_FRAME_DONE, "before test entry");
+
+    capture_session();
+    k = add_entry(0, 0);
+    reset_and_run(k, k);
+    wait_entry_done(k, 20000.0);
+    check_status(1, 0, 1, "after the clocked exit");
+    check_interrupts(IRQ_FRAME_DONE, "after the clocked exit");
+
+    scan_session();
     k = add_entry(0, 0);
     reset_and_run(k, k);
     wait_entry_done(k, 20000.0);
