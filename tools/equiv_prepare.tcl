@@ -67,15 +67,17 @@ switch [lindex $argv 0] {
     }
 
     layout {
-        # Synthesized against placed netlist, register by register. Layout
-        # keeps every flop name and polarity, so a strict pairing holds.
+        # Synthesized against placed or routed netlist. The scan chains'
+        # lockup latches have no partner in the synthesized netlist, so a
+        # one-to-one pairing stays undecided; registers are matched freely
+        # after the settling ticks instead.
         lassign [lrange $argv 1 2] wall threads
         puts "input_paths:"
         puts "  - 'in/synth.v'"
         puts "  - 'in/place.v'"
         common_keys $wall $threads
-        puts "mode: strict"
-        puts "registers: paired"
+        puts "mode: settled"
+        puts "registers: free"
     }
 
     default {
