@@ -240,6 +240,14 @@ not reach ``core_clk`` and ``fm_clk`` (section 2.3), and the other two
 leave a margin of two pulses for late synchronizers. The pin resets have
 no effect while ``test_mode`` is 1.
 
+Up to four PLL periods of edges can reach the core and frame-memory flops
+after ``test_mode`` rises, so with ``scan_en`` high they shift the chains.
+This is harmless before a shift, which loads every flop. A session of
+captures alone, which keeps the functional state, must enter with
+``scan_en`` low, raise it one idle cycle later once both OCCs have left
+their PLLs, and never pulse ``scan_clk`` while ``scan_en`` is high. Its
+first capture pulses take the place of the preamble.
+
 6.3 Shift and capture
 ---------------------
 
