@@ -60,11 +60,14 @@ $(FLOW)/digest/place: $(FLOW)/4_pdn.odb FORCE
 $(FLOW)/digest/cts: $(FLOW)/5_place.odb FORCE
 	$(call digest,$< flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
-$(FLOW)/digest/route: $(FLOW)/6_cts.odb FORCE
+$(FLOW)/digest/test_hold: $(FLOW)/6_cts.odb FORCE
+	$(call digest,$< flow/test_hold.tcl $(FLOW_COMMON) constraints/shift.sdc constraints/capture.sdc constraints/environment.sdc)
+
+$(FLOW)/digest/route: $(FLOW)/6_test_hold.odb FORCE
 	$(call digest,$< flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FLOW)/digest/eco: $(FLOW)/7_route.odb FORCE
-	$(call digest,$< flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call digest,$< flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc)
 
 $(FLOW)/digest/final: $(FLOW)/8_eco.odb FORCE
 	$(call digest,$< flow/final.tcl $(FLOW_COMMON))
@@ -100,11 +103,19 @@ $(FLOW)/5_place.odb $(FLOW)/5_place.def $(FLOW)/5_place.v &: $(FLOW)/digest/plac
 $(FLOW)/6_cts.odb $(FLOW)/6_cts.def &: $(FLOW)/digest/cts
 	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
 
+# Hold in shift, then in capture, on the database of the clock trees
+$(FLOW)/6_test_hold.odb: $(FLOW)/digest/test_hold
+	$(call run_stage,test_hold_shift,TEST_HOLD_MODE=shift TEST_HOLD_FROM=6_cts TEST_HOLD_TO=6_shift_hold $(LAYOUT) flow/test_hold.tcl)
+	$(call run_stage,test_hold_capture,TEST_HOLD_MODE=capture TEST_HOLD_FROM=6_shift_hold TEST_HOLD_TO=6_test_hold $(LAYOUT) flow/test_hold.tcl)
+
 $(FLOW)/7_route.odb $(FLOW)/7_route.def &: $(FLOW)/digest/route
 	$(call run_stage,route,$(LAYOUT) flow/route.tcl)
 
+# Timing ECO in func, then hold in shift and in capture
 $(FLOW)/8_eco.odb $(FLOW)/8_eco.def &: $(FLOW)/digest/eco
-	$(call run_stage,eco,$(LAYOUT) flow/eco.tcl)
+	$(call run_stage,eco_func,ECO_MODE=func ECO_FROM=7_route ECO_TO=8_eco_func $(LAYOUT) flow/eco.tcl)
+	$(call run_stage,eco_shift,ECO_MODE=shift ECO_FROM=8_eco_func ECO_TO=8_eco_shift $(LAYOUT) flow/eco.tcl)
+	$(call run_stage,eco_capture,ECO_MODE=capture ECO_FROM=8_eco_shift ECO_TO=8_eco $(LAYOUT) flow/eco.tcl)
 
 $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.odb &: $(FLOW)/digest/final
 	$(call run_stage,final,$(LAYOUT) flow/final.tcl)
@@ -250,3 +261,7 @@ signoff: $(FLOW)/final.gds equiv equiv-final
 	signoff run signoff/capricorn_fbc.toml --out $(SIGNOFF_OUT) -j 4; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# IR-drop feed points of the sign-off configuration, from the grid's bumps
+bump-sources: $(FLOW)/4_pdn.odb
+	python3 signoff/write_bump_sources.py $(FLOW)/reports/bumps.txt signoff/capricorn_fbc.toml

@@ -93,15 +93,21 @@ set_output_delay {*}$apb_timing -min 0    $apb_outputs
 # Test and resets
 # =============================================================================
 
-# scan_in reaches only the scan flops' SI pins, which scan_en = 0 deselects.
-set_input_delay 0 [get_ports {scan_in[*]}]
+# scan_en = 0 deselects every SI pin, and the tester strobes scan_out only
+# in shift, so the scan ports carry nothing here. They are timed against
+# core_clk with no delay only to keep them constrained.
+set scan_clock [at_mean_arrival core_clk]
+set_input_delay  {*}$scan_clock 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_clock 0 [get_ports {scan_out[*]}]
 
 # The resets assert asynchronously and are released through synchronizers,
 # and occ_two_pulses is static while the clocks run. Each is bounded to the
 # fastest clock period and has no hold check.
 set async_inputs [get_ports {px_rst_n core_rst_n fm_rst_n apb_rst_n occ_two_pulses}]
 set_input_delay 0 $async_inputs
+# Bounded to the fastest clock period
 set_max_delay -ignore_clock_latency 1000 -from $async_inputs
+# No hold check across this bound
 set_false_path -hold -from $async_inputs
 
 # =============================================================================
@@ -110,33 +116,43 @@ set_false_path -hold -from $async_inputs
 
 # The pixel FIFO carries beats and Gray pointers between px_clk and core_clk.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks px_clk] -to [get_clocks core_clk]
+# No hold check across this bound
 set_false_path -hold -from [get_clocks px_clk] -to [get_clocks core_clk]
 # FIFO read pointer back to the write side
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks px_clk]
+# No hold check across this bound
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks px_clk]
 
 # The rate buffers and the settings handshake cross between core_clk and fm_clk.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks fm_clk]
+# No hold check across this bound
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fm_clk]
 # Rate-buffer read pointers and frame-writer generations
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks fm_clk] -to [get_clocks core_clk]
+# No hold check across this bound
 set_false_path -hold -from [get_clocks fm_clk] -to [get_clocks core_clk]
 
 # The committed settings and load handshake cross from apb_clk to core_clk.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# No hold check across this bound
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Load request and error toggles
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# No hold check across this bound
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # Frame-done toggle and last buffer to the register file
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks fm_clk] -to [get_clocks apb_clk]
+# No hold check across this bound
 set_false_path -hold -from [get_clocks fm_clk] -to [get_clocks apb_clk]
 
 # Scan lockup latches join the fm_clk tree to the px_clk tree and that one
 # to the apb_clk tree on scan data alone, which scan_en = 0 deselects. These
 # crossings get the faster clock's period as a bound and no hold check.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks fm_clk] -to [get_clocks px_clk]
+# No hold check across this bound
 set_false_path -hold -from [get_clocks fm_clk] -to [get_clocks px_clk]
+# Lockup latch from the px_clk tree to the apb_clk tree
 set_max_delay -ignore_clock_latency 3333 -from [get_clocks px_clk] -to [get_clocks apb_clk]
+# No hold check across this bound
 set_false_path -hold -from [get_clocks px_clk] -to [get_clocks apb_clk]

@@ -78,7 +78,9 @@ set_output_delay {*}$tester_timing -min 0    $functional_outputs
 # no hold check.
 set async_inputs [get_ports {px_rst_n core_rst_n fm_rst_n apb_rst_n occ_two_pulses}]
 set_input_delay 0 $async_inputs
+# Bounded to the fastest clock period
 set_max_delay -ignore_clock_latency 1000 -from $async_inputs
+# No hold check across this bound
 set_false_path -hold -from $async_inputs
 
 # =============================================================================
@@ -88,4 +90,5 @@ set_false_path -hold -from $async_inputs
 # Each OCC's func_enable, on its PLL clock, reaches the test side's
 # synchronizer, which scan_clk clocks in shift.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks {core_clk fm_clk}] -to [get_clocks scan_clk]
+# No hold check across this bound
 set_false_path -hold -from [get_clocks {core_clk fm_clk}] -to [get_clocks scan_clk]

@@ -205,3 +205,35 @@ proc extract_for_timing {spef {corners {}}} {
         read_spef -corner $corner $spef
     }
 }
+
+# Repairs slew, capacitance and fanout with the test pins free. Under the
+# functional case analysis their nets are constant, and repair would leave
+# them as they are, while sign-off holds them to the limits in every mode.
+proc repair_design_all_modes {options} {
+    set test_pins [get_ports {test_mode scan_en}]
+    unset_case_analysis $test_pins
+    repair_design {*}$options
+    set_case_analysis 0 $test_pins
+}
+
+# Marks the cell between each port and its logic, which buffer_ports put
+# there, so that repair keeps it.
+proc keep_port_buffers {} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} {
+            continue
+        }
+        set inst [[lindex $iterms 0] getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    return $kept
+}

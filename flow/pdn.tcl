@@ -50,10 +50,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Macro grids
 # =============================================================================
 
-# Both memories bring VDD and VSS as M4 bars across their width, which the
-# core's M5 straps cross.
+# Both memories bring VDD and VSS as M4 bars across their width. The
+# core's M5 straps alone cross a rate buffer once for each net, and that
+# one strap carried all of its current, so each memory gets M5 straps of
+# its own at a fifth of the core pitch, joined to the core's M6 straps.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
@@ -90,9 +94,13 @@ for {set row 0} {$first_y + $row * $bump_pitch < $core_y1 - $bump_pad / 2} {incr
     for {set column 0} {$first_x + $column * $bump_pitch < $core_x1 - $bump_pad / 2} {incr column} {
         set x [expr {$first_x + $column * $bump_pitch}]
         set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+        # The pad touches each strap of its net along the whole width of
+        # the pad, so the feed points lie along the strap under it.
         foreach centre [dict get $straps $net] {
             if {abs($centre - $x) < $bump_pad / 2} {
-                puts $bumps [format "%s M9 %.3f %.3f" $net $centre $y]
+                for {set along [expr {($bump_point_step - $bump_pad) / 2}]} {$along < $bump_pad / 2} {set along [expr {$along + $bump_point_step}]} {
+                    puts $bumps [format "%s M9 %.3f %.3f" $net $centre [expr {$y + $along}]]
+                }
             }
         }
     }

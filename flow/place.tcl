@@ -26,6 +26,7 @@ check_constrained $reports/place_check_setup.txt
 
 set block [ord::get_db_block]
 buffer_ports
+puts "port buffers kept: [keep_port_buffers]"
 
 # The first pass keeps each unit's cells in its region, which sets the
 # west-to-east order. The groups are then dropped, because their regions
@@ -60,7 +61,7 @@ foreach blockage [$block getBlockages] {
 # make include passes in REPAIR_OPTIONS.
 set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : ""}]
 estimate_parasitics -placement
-repair_design {*}$repair_options
+repair_design_all_modes $repair_options
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-read_db $flow_build/6_cts.odb
+read_db $flow_build/6_test_hold.odb
 read_corner_liberties
 set ::clock_tree_built 1
 read_mode_sdc func
@@ -32,7 +32,7 @@ report_clock_paths $reports/route_global_paths.txt {core_clk fm_clk px_clk apb_c
 
 set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : ""}]
 global_route -start_incremental
-repair_design {*}$repair_options
+repair_design_all_modes $repair_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

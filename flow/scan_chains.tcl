@@ -87,7 +87,8 @@ proc stitch_scan_chains {report} {
             lset order [expr {$last - 1}] $swap
         }
 
-        # Scan input port through its buffer
+        # Scan input port through its buffer, which repair must keep,
+        # because every port that switches needs a cell of its own.
         set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set head [lindex $order $first]
         set buffer [odb::dbInst_create $block [$tech_db findMaster $::scan_port_buffer] "u_scan_in_buffer_$chain"]
@@ -97,6 +98,7 @@ proc stitch_scan_chains {report} {
         [scan_input $head] disconnect
         [scan_input $head] connect $chain_net
         place_near $buffer [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+        $buffer setDoNotTouch 1
 
         set trees [list [lindex $order_tree $first]]
         set chain_lockups 0
@@ -126,6 +128,7 @@ proc stitch_scan_chains {report} {
         set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
         foreach iterm [$port_net getITerms] {
             set tie [$iterm getInst]
+            $tie setDoNotTouch 0
             $iterm disconnect
             set used 0
             foreach other [$tie getITerms] {
@@ -142,6 +145,7 @@ proc stitch_scan_chains {report} {
         [$buffer findITerm A] connect [[$tail findITerm QN] getNet]
         [$buffer findITerm Y] connect $port_net
         place_near $buffer [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+        $buffer setDoNotTouch 1
 
         puts $out [format "%-6d %-7d %-8d %s" $chain $length $chain_lockups [join $trees " > "]]
         incr lockups $chain_lockups

@@ -137,6 +137,8 @@ set rail_width      0.018
 set m5_width        0.120
 set m5_spacing      0.072
 set m5_pitch        5.400
+set macro_m5_pitch  1.080
+set macro_m5_offset 0.300
 set m6_width        0.288
 set m6_spacing      0.096
 set m6_pitch        5.400
@@ -152,6 +154,7 @@ set cut_pitch_m8_m9 0.114
 set bump_pitch      40.0
 set bump_first      {21.12 20.0}
 set bump_pad        16.0
+set bump_point_step 2.0
 
 # =============================================================================
 # Placement
@@ -186,9 +189,12 @@ set hold_margin     5
 set route_iterations 64
 set route_calls      3
 
-# The ECO repairs only below these slacks on extracted wires, in ps.
+# The ECO repairs only below these slacks on extracted wires, in ps, and
+# aims hold further, because sign-off extracts afresh and read a few ps
+# less than the flow.
 set eco_setup_floor 0
-set eco_hold_floor  0
+set eco_hold_floor  5
+set eco_hold_margin 10
 
 # =============================================================================
 # Fill and GDS
