@@ -66,11 +66,13 @@ set_output_delay {*}$tester_timing -min 0    $tester_outputs
 
 # scan_en is low in capture, so scan_in reaches only deselected SI pins
 # and scan_out shows a chain's last flop, which the tester strobes only in
-# shift. They are timed against core_clk with no delay only to keep them
-# constrained.
+# shift. They are timed against core_clk with a nominal 100 ps only to
+# keep them constrained.
 set scan_clock [at_mean_arrival core_clk]
-set_input_delay  {*}$scan_clock 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_clock 0 [get_ports {scan_out[*]}]
+set_input_delay  {*}$scan_clock -max 100 [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_clock -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_clock -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_clock -min 0   [get_ports {scan_out[*]}]
 
 # =============================================================================
 # Static test pin and resets

@@ -95,10 +95,12 @@ set_output_delay {*}$apb_timing -min 0    $apb_outputs
 
 # scan_en = 0 deselects every SI pin, and the tester strobes scan_out only
 # in shift, so the scan ports carry nothing here. They are timed against
-# core_clk with no delay only to keep them constrained.
+# core_clk with a nominal 100 ps only to keep them constrained.
 set scan_clock [at_mean_arrival core_clk]
-set_input_delay  {*}$scan_clock 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_clock 0 [get_ports {scan_out[*]}]
+set_input_delay  {*}$scan_clock -max 100 [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_clock -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_clock -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_clock -min 0   [get_ports {scan_out[*]}]
 
 # The resets assert asynchronously and are released through synchronizers,
 # and occ_two_pulses is static while the clocks run. Each is bounded to the

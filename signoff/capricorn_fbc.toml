@@ -71,16 +71,16 @@ modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 # Outside shift the scan ports carry nothing and are timed against core_clk
-# with no delay, only to keep them constrained.
+# with a nominal budget, only to keep them constrained.
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func", "capture"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 # =============================================================================
 # Port drivers and loads, as in constraints/environment.sdc
