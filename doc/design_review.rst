@@ -44,21 +44,21 @@ R5     Macro row and rate-buffer column do not fit       medium    Rate buffers 
        at 4 engines; the 3-engine outline was 54.7%                macros as two facing columns; the outline is      core, no overlap, utilization and aspect)
        utilization                                                 computed at exactly 56%
 R6     M6 and M8 are both horizontal, so an M8/M9        medium    Narrow vertical M7 straps at the M9 pitch         sign-off grid and ir checks with the bump
-       mesh without M7 does not reach the M6 straps                join M6 to M8                                     positions of the integration notes (open
-                                                                                                                     until the first routed run)
+       mesh without M7 does not reach the M6 straps                join M6 to M8                                     feed points of the integration notes (R05:
+                                                                                                                     ir passes)
 R7     Every macro pin is on the west edge with the      medium    Macros are mirrored in y, never rotated, so       floorplan check in CI (orientation);
-       clock pins at the top; unmirrored, the macro                the clock and control pins face the logic         insertion-delay script on the first clock
-       clock pins sit farthest from the clock pins                                                                   tree (open)
+       clock pins at the top; unmirrored, the macro                the clock and control pins face the logic         clock script on the routed layout (R05: core
+       clock pins sit farthest from the clock pins                                                                   insertion under 202 ps, skew under 25 ps)
        (about 40 ps of insertion)
 R8     The channel keep-out forbids the read             low       Each channel is a partial placement blockage      floorplan check in CI (channel density)
        registers and hold buffers placed there                     that admits read registers, pin buffers, hold
                                                                    buffers and taps
-R9     fakeram_256x128 has no GDS either                 low       Both macro types are black boxes at the merge,    sign-off routing, drc and lvs on the first
-                                                                   DRC and LVS; fill is kept out of them             routed GDS (open)
-R10    Reset synchronizers and asynchronously            low       A scan mux ahead of each resettable flop          scan chain script (chains, balance, list of
-       cleared flops cannot be ASAP7 scan flops                    keeps it on a chain; synchronizers and OCC        excluded flops with reasons; open until
-                                                                   control flops are listed off the chains;          chains are stitched)
-                                                                   ``test_mode`` holds every clear inactive
+R9     fakeram_256x128 has no GDS either                 low       Both macro types are black boxes at the merge,    sign-off routing, drc and lvs on the routed
+                                                                   DRC and LVS; fill is kept out of them             GDS (R05, lvs without device extraction)
+R10    Reset synchronizers and asynchronously            low       A scan mux ahead of each resettable flop          scan chain check of the routed layout, and
+       cleared flops cannot be ASAP7 scan flops                    keeps it on a chain; synchronizers and OCC        the scan shift simulation of its netlist
+                                                                   control flops are listed off the chains;          (chains, balance; excluded flops listed by
+                                                                   ``test_mode`` holds every clear inactive          the scan swap stage)
 S1     The last beat of a frame is accepted on edge      high      The FIFO entry and its Gray write pointer are     px_stop (``px_clk`` stops right after the
        E and ``px_clk`` stops: a port register that                written on the accepting edge, so the FIFO        last beat of a frame)
        needs edge E+1 strands it and the frame never               flops are the port registers
@@ -77,8 +77,8 @@ S4     One active copy per unit mixes two                high      The renderer'
 S5     ``px_sof`` between two APB writes applies a       medium    APB writes change a staged set, COMMIT copies     frames (a new set committed while the
        half-updated configuration                                  it whole into the committed set, and a COMMIT     previous frame streams); reset_apb (a
                                                                    during a load is deferred                         COMMIT during a load, deferred)
-S6     FIFO pointers kept off the scan chains leave      medium    Every asynchronously cleared functional flop      scan chain script (open until chains are
-       the FIFO untestable                                         gets a scan mux and joins a chain                 stitched)
+S6     FIFO pointers kept off the scan chains leave      medium    Every asynchronously cleared functional flop      scan shift simulation (FIFO and rate-buffer
+       the FIFO untestable                                         gets a scan mux and joins a chain                 pointers shift on the chains)
 =====  ================================================  ========  ================================================  =============================================
 
 2 Review of the specification

@@ -12,9 +12,11 @@ Capricorn-FBC integration notes
 ``capricorn_fbc`` is a flat hard block with a rectangular outline 1.5
 times as wide as it is tall. It is handed over as GDS, a LEF abstract, a
 Liberty timing model for each corner, the netlist, SPEF, and one SDC for
-each mode (func, shift, capture). The figures of the current hand-off and
-the run that made them are given in the README's table of targets, and
-the block is not signed off until that table says so.
+each mode (func, shift, capture), all built by ``make handoff``. The
+timing models are written one corner a session from the functional
+constraints without the port drivers, which the top level sets for itself.
+The figures of the current hand-off and the run that made them are given
+in the README's table of targets.
 
 The kit ships typical timing only for both SRAM macros, so every timing
 and power figure that depends on them is an estimate, and sign-off derates
@@ -40,7 +42,8 @@ North  none
 =====  ==================================================================
 
 The pixel receiver is expected to abut the west edge and the frame store to
-sit across a channel to the east. Signals route on M2 to M7. M8 and M9
+sit across a channel to the east. Signals route on M2 to M7, with pin
+access on M1. M8 and M9
 carry power only, so the top level may route over the block on M8 and M9
 outside the block's power straps.
 
@@ -75,8 +78,11 @@ the block's SDC carries its reason next to it.
 
 The block has one supply pair, VDD and VSS. The grid has followpin rails
 on M1 and M2, straps on M5 and M6 over the core and the macros, narrow M7
-straps that join M6 to the M8 and M9 mesh, and is fed at the bump positions
-given in the power-grid section of the flow settings. The static IR-drop
+straps that join M6 to the M8 and M9 mesh, and M5 straps of their own at
+1.08 um over each memory. It is fed at bumps of 16 um pads at 40 um in a
+VDD and VSS checkerboard, whose first pad is placed as the power-grid
+section of the flow settings gives. Each pad feeds the M9 straps of its
+net that it covers, along their whole length under the pad. The static IR-drop
 limit of the specification is 3% per rail for the block alone. In a chip
 the drops of the block and of the top-level grid add, so the top level must
 keep its own share of the rail's budget below what this block leaves.
