@@ -8,13 +8,24 @@ Capricorn-FBC runs
 
 The runs that decided something are given in the following table, newest
 last. Slacks are at SS with 5% OCV and the locked uncertainty, with ideal
-clocks before the clock tree. Area is the standard-cell area.
+clocks before the clock tree. From R03 on they are the sign-off command's
+worst over all modes and corners, setup and hold alike. Area is the
+standard-cell area. runs/signoff.csv holds the figures that the sign-off
+command wrote with ``--record`` in R06, against which it compares later
+runs.
 
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 Run    Stage reached                Commit            WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area um2
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 R01    synthesis, E = 3 and E = 4   aee42f9           n/a        n/a       n/a        n/a       n/a    8,085
 R02    global placement and route   7e91a8d           +89.9      0         not run    6 (M6)    n/a    8,213
+R03    routed, whole sign-off       3de7e3d           -3,331     n/a       -62.5      0         0      9,660
+R04    routed, whole sign-off       cc0ca9e, no test  -3,360     n/a       -70.8      0         0      9,747
+                                    ECO passes
+R05    routed, whole sign-off       cc0ca9e           +101.8     0         +15.0      0         0      9,840
+R06    routed, SIGNOFF PASS         809bb07           +124.1     0         +9.0       0         0      9,799
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 
-RTL freeze has not been declared.
+The RTL was frozen at R06, whose outline (die 250.56 x 166.86 um, core
+247.32 x 164.70 um) is the block's outline from then on. Each run has its
+record in this folder.
