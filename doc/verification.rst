@@ -416,10 +416,10 @@ The following are not checked by these runs.
 - Whether a settings load cut short by ``core_rst_n`` counts in
   LOAD_COUNT. The specification does not say, so the reset_datapath run
   accepts either count and prints it.
-- Function across the test entry of the Capricorn-FBC clocking and test
-  specification, section 6.2. That entry shifts the core and frame-memory flops of a
-  netlist, so the capture session enters with ``scan_en`` low, which the
-  section does not describe.
+- Function across the shifting test entry of the Capricorn-FBC clocking
+  and test specification, section 6.2. That entry shifts the core and
+  frame-memory flops of a netlist, so the capture session uses the entry
+  with ``scan_en`` low that the same section gives for captures alone.
 
 10 Running
 ==========
@@ -440,3 +440,31 @@ xcheck     runs the four-state check of section 8
 A run's verdict is its last line, which must be the pass line, with no
 failure line and a zero exit status. A log that grows past 100 MB ends its
 run.
+
+11 Checks of the routed layout
+==============================
+
+Beside the sign-off command, the project judges the routed layout with the
+checks given in the following table (``make own-checks``). Each passed on
+the layout of run R06 and was seen to fail on the bad input named in the
+table.
+
+=================  ===========================================  =========================================
+Check              What it judges                               Seen to fail on
+=================  ===========================================  =========================================
+check-clocks       skew under 80 ps and insertion under         the placed layout without clock trees
+                   350 ps of core_clk and fm_clk, from the      (skew 9,108 ps)
+                   pin through the OCC, in func and capture
+                   at SS and FF, on extracted wires
+check-final        outline and aspect, utilization, SLVT        the grid's layout before placement, whose
+                   share, macros, channels, pins, routing       chains are not stitched
+                   layers, 16 chains balanced to one flop
+scan-sim           every chain traced and shifted on the        one SI moved to another chain, and one
+                   routed netlist (clocking and test            SE tied low
+                   specification, section 9.2)
+xcheck-netlist     no unknown control output after reset,       the ``px_ready`` output buffer's input
+                   on the routed netlist                        left open
+equiv-final        routed netlist equal to the RTL in two       one AND2 changed to an OR2 (undecided
+                   chained proofs                               after the budget, so failed)
+=================  ===========================================  =========================================
+
