@@ -529,8 +529,10 @@ asynchronous clear, so every asynchronously cleared functional flop gets a
 scan mux in front of a resettable flop and stays on a chain, which keeps
 the FIFO and rate-buffer pointers testable. ``test_mode`` holds every
 asynchronous clear inactive. A lockup latch is placed wherever a chain
-passes from one clock tree to another. Flops are swapped and chains
-stitched by the project's own layout scripts after placement.
+passes from one clock tree to another. Flops are swapped after synthesis
+and chains stitched by location after the first global placement, by the
+project's own layout scripts (Capricorn-FBC clocking and test
+specification, section 9).
 
 13 Sizing
 =========
