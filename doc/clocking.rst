@@ -161,6 +161,20 @@ The same tree serves func and capture, so capture sets the budget. The
 wire from the pin to the OCC and the tree below it together have about
 240 ps (350 - 109) for both clocks.
 
+2.6 Clock trees
+---------------
+
+Each tree is built from its root behind the OCC or the clock mux, with
+SLVT buffers, clock wires estimated on M5, and a bound of 60 ps on skew
+that leaves 20 ps of the 80 ps limit to routing. The memories' clock pins
+leave the root nets while the trees are built, because the tree builder
+would clock them from an early tree of their own. Each then gets a leaf
+buffer of its own at the pin, driven from the same net as the nearest
+leaf buffer of its tree, so the memories are clocked with their
+registers. The constraints are read again after the trees, so that port
+budgets count from the mean arrival at the port registers. The figures of
+the routed trees are given in the run records.
+
 3 Clock muxes
 =============
 
