@@ -75,6 +75,14 @@ and power rest on typical-only views, and the gate-level runs have no cell
 delays. The worst hold slack, +9 ps in capture at FF, is thinner than the
 flow's own +13.8 ps, because sign-off extracts afresh.
 
+``make signoff`` was then run once from a clean clone of commit 780705f,
+which differs from 809bb07 in documents only. It rebuilt every result in
+8 minutes, with a routed netlist identical to R06's, and the whole
+sign-off gave SIGNOFF PASS again, with record passing 18 of 18 figures
+against runs/signoff.csv. The lock check had no locked limits beside that
+clone to compare with. The own checks passed there too, and the whole
+target took 44 minutes.
+
 The outline of this run is the block's outline from now on, and the RTL
 of this run is frozen. No long path, congestion cause or failing test in
 R03 to R06 called for an RTL change.
