@@ -219,3 +219,11 @@ transfer whose setup phase is in the first cycle after ``apb_rst_n`` is
 released completes normally. A ``px_rst_n`` pulse with ``px_clk`` stopped
 leaves the FIFO and its pointers as they are, and the clock may restart at
 any time after.
+
+Events are reported from the release of ``apb_rst_n``. A frame whose last
+word is written while ``apb_rst_n`` is low is not reported: after the
+release FRAME_COUNT, LAST_BUFFER and the FRAME_DONE bit keep their reset
+values until the next frame completes. A frame whose last word is written
+at a rising edge of ``fm_clk`` after the release is reported as usual. An
+input error found while ``apb_rst_n`` is low sets no IRQ_STATUS bit, and
+one found three or more ``core_clk`` cycles after the release is reported.
