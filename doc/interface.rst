@@ -159,9 +159,10 @@ access.
   COMMIT_PENDING to clear before it changes the staged set again.
 - LOAD_COUNT counts settings loads modulo 2^8, one for every frame that
   starts, so software can tell when the set that it committed has been
-  taken. FRAME_COUNT counts completed frames modulo 2^16. FRAME_DONE is set once
-  for every completed frame, after its last word has been written on every
-  slice.
+  taken. A load that ``core_rst_n`` or ``fm_rst_n`` cuts short may or may
+  not be counted, so software must not rely on its count. FRAME_COUNT
+  counts completed frames modulo 2^16. FRAME_DONE is set once for every
+  completed frame, after its last word has been written on every slice.
 - SOF_MISSING, SOF_EARLY and EOL_ERROR are set by the input framer as the
   design specification, section 4, gives.
 
