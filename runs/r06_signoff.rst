@@ -43,7 +43,7 @@ Hold, func FF / shift FF          +0.015 ns / +0.015 ns
 Static IR drop, VDD / VSS         2.25% / 2.27% (14.3 mV)
 Power on the workload (SS)        85.7 mW, memories 69.0 mW
 Cells placed, with fill aside     65,422 (56,950 synthesized)
-Standard-cell area                9,799 um2, 57.6% of the core
+Standard-cell area                9,799 um2, 57.6% of the core with macros
 Signal wire                       717,778 um, 0 router violations
 DRC deck                          0 violations
 Coverage                          99.7% lines, 99.3% branches
