@@ -98,9 +98,9 @@ C1     A ``px_rst_n`` pulse during a settings load       high      ``px_rst_n`` 
        empties the FIFO and takes the ``px_sof``                   low; the FIFO pointers clear with the datapath
        beat, so the new generation is never taken                  only
        and the datapath hangs
-C2     With full-size frames back to back, stream 0      medium    A stream writes the first word of a frame only    frames, workload (port check of addresses
-       starts frame N+2 in the buffer of frame N                   after the previous frame is done on every         against the model); open for a directed
-       about 1,000 cycles before frame N+1 is done,                stream                                            back-to-back full-size case
+C2     With full-size frames back to back, stream 0      medium    A stream writes the first word of a frame only    frames (three full-width frames without
+       starts frame N+2 in the buffer of frame N                   after the previous frame is done on every         blanking, write order and frame reports
+       about 1,000 cycles before frame N+1 is done,                stream                                            checked at every boundary), workload
        and FRAME_DONE can come out of order
 C3     An APB reset during a load: the core samples      medium    The sample is kept only if the synchronized       reset_apb (``apb_rst_n`` mid-frame, and in
        the committed set while it changes, because                 acknowledge is still high three cycles later      12 steps through a load)
@@ -109,8 +109,8 @@ C4     A ``core_rst_n`` pulse during a load leaves       medium    After a datap
        the APB side mid-handshake, and the next load               only once the acknowledge has been low for
        trusts a stale acknowledge                                  three cycles
 C5     A datapath reset flips the event toggles and      medium    The event toggles and their buffer bit belong     reset_datapath (no event during a datapath
-       raises FRAME_DONE without a frame; an APB                   to the register file's reset, released by         reset)
-       reset sees a stale toggle                                   synchronizers on their own clocks
+       raises FRAME_DONE without a frame; an APB                   to the register file's reset, released by         reset), reset_apb (frames that end just
+       reset sees a stale toggle                                   synchronizers on their own clocks                 before and after the release)
 C6     The first frame after a datapath reset goes       medium    It goes to the buffer that LAST_BUFFER does       reset_datapath (buffer of the first frame
        to BASE0, even when BASE0 is on display                     not name; LAST_BUFFER resets to 1                 after a datapath reset)
 C7     ``apb_rst_n`` held across a ``px_sof`` blocks     medium    Stated in the interface specification; a          reset_apb (``apb_rst_n`` held across a

@@ -146,11 +146,28 @@ COMMIT near a load request      COMMIT written from 56 ns before to 29 ns    The
                                 of 3.7 ns                                    Both outcomes must occur
 ==============================  ===========================================  ==================================================
 
+2.6 Frame reports
+-----------------
+
+The frames case ends with three full-width frames of 3, 2 and 4 rows that
+follow each other with no blanking, the host offering each ``px_sof`` in the
+cycle after the last beat of the frame before. Engine 0 then codes the first
+slice line of a frame while the last engine is still on the frame before, so
+the frame writer must hold its words until that frame is done. From the
+frame before these three on, the frames run reads IRQ_STATUS and STATUS
+without pause. 300 ns after the last word of each frame, FRAME_COUNT must
+count it, LAST_BUFFER must name its buffer and FRAME_DONE must be set, and
+FRAME_DONE is then cleared. None of the three may change until the last word
+of the next frame is written. The run fails if the host waited for settings
+between two of these frames. At each of their boundaries it prints how much
+earlier engine 0 ended the frame before than the last engine, and the time
+from the end of that frame to the next frame's first write.
+
 3 Runs
 ======
 
 The runs are given in the following table. Each is selected by ``+test=``
-with the name in the first column. All twelve take about 3.5 s together in
+with the name in the first column. All twelve take about 4 s together in
 Verilator.
 
 ==============  ============  =======  ==========================================================
@@ -158,7 +175,9 @@ Run             Case          Grant    Checks
 ==============  ============  =======  ==========================================================
 workload        workload      full     a 2,880 x 6 frame at full input rate, the throughput
                                        figure (section 4) and the activity for power
-frames          frames        full     back-to-back frames in which every register changes
+frames          frames        full     back-to-back frames in which every register changes,
+                                       then three full-width frames without blanking,
+                                       reported in frame order (section 2.6)
 minimum         minimum       full     eight back-to-back frames of 4E x 2 pixels, then a
                                        4E x 200 frame whose slice lines are mostly pad pairs
 malformed       malformed     full     stray beats, ``px_eol`` errors, a frame with ENABLE = 0,
@@ -169,7 +188,8 @@ stress          stress        full     noise, clamping kernels and the rate cont
 reset_datapath  after_reset   full     ``core_rst_n`` and ``fm_rst_n`` alone (section 6)
 reset_px        after_reset   full     ``px_rst_n`` alone, also with ``px_clk`` stopped
 reset_apb       after_reset   full     ``apb_rst_n`` alone, register field rules, settings
-                                       loads that meet ``apb_rst_n`` or a COMMIT (section 2.5)
+                                       loads that meet ``apb_rst_n`` or a COMMIT (section 2.5),
+                                       frames that end during and after ``apb_rst_n``
 px_stop         minimum       full     ``px_clk`` stopped right after the last beat of every
                                        frame until the frame is written
 grant           stress, then  starved  back-pressure from the frame store through the rate
@@ -269,7 +289,8 @@ reset_datapath  ``core_rst_n`` at the 24th of 48 beats of a frame          The f
 reset_datapath  ``fm_rst_n`` after the third write of a frame whose        As above, with three frames following.
                 beats are all accepted
 reset_datapath  ``core_rst_n`` 30 ns after a frame's ``px_sof`` is         As above, with two frames following. LOAD_COUNT
-                accepted, while its settings load runs                     is taken as it reads (section 9).
+                accepted, while its settings load runs                     is taken as it reads, which the interface
+                                                                           specification, section 4.2, leaves free.
 reset_px        ``px_rst_n`` at the 24th beat, the host holding the        The frame completes with its exact data.
                 next beat through the reset
 reset_px        ``px_rst_n`` 10 ns after a ``px_sof`` is accepted, during  The frame completes with its exact data.
@@ -292,16 +313,29 @@ reset_apb       ``apb_rst_n`` for two ``apb_clk`` cycles 0 to 91 ns after  The f
                                                                            reset set, whose ``px_eol`` flags are misplaced
                                                                            (EOL_ERROR), writes nothing and is given up with
                                                                            ``core_rst_n``. Both outcomes must occur.
+reset_apb       ``apb_rst_n`` at the 24th of 48 beats of a frame, held     From the first transfer after the release, STATUS
+                until the frame's last word is written on every engine,    and IRQ_STATUS read their reset values, and
+                and released 0.3, 0.55 or 0.8 ns after the ``fm_clk``      FRAME_COUNT, LAST_BUFFER and IRQ_STATUS keep them
+                edge of that write (three frames)                          until the next frame is written, with ``apb_irq``
+                                                                           low once IRQ_ENABLE is 0xF. That frame is
+                                                                           counted alone, with FRAME_DONE set and
+                                                                           LAST_BUFFER naming its buffer.
+reset_apb       ``apb_rst_n`` at the 24th of 48 beats of a frame,          The frame is counted, with FRAME_COUNT 1,
+                released 0.55 ns after the ``fm_clk`` edge after which     FRAME_DONE set and LAST_BUFFER naming its buffer.
+                the engine furthest behind has two words of it left
 ==============  =========================================================  ==================================================
 
 In the datapath and ``px_rst_n`` steps a beat is already offered when the
 reset ends (the next frame's first beat, or the beat that the host holds),
 so it is accepted in the first cycle in which ``px_ready`` is high. The
 first APB transfer after ``apb_rst_n`` is set up in the first whole
-``apb_clk`` cycle after the release. The reset_apb run also checks the
-field rules of the interface specification, section 4.2: refused
-FRAME_SIZE values with ``apb_pslverr``, bits that no field names, and
-addresses outside the register map.
+``apb_clk`` cycle after the release. The steps that release ``apb_rst_n``
+near a frame's last word send frame 1 of the after_reset case, followed by
+frame 2 where a next frame is needed, and their frames end in both buffers.
+The reset_apb run also checks the field rules of the interface
+specification, section 4.2: refused FRAME_SIZE values with
+``apb_pslverr``, bits that no field names, and addresses outside the
+register map.
 
 7 Test mode
 ===========
@@ -413,13 +447,24 @@ The following are not checked by these runs.
   told apart from the cycle before it, where the COMMIT rightly wins.
 - A STATUS read in the cycle of a count change.
 - Overlapping slices (LINE_PITCH less than E x L), and ENGINE_COUNT = 4.
-- Whether a settings load cut short by ``core_rst_n`` counts in
-  LOAD_COUNT. The specification does not say, so the reset_datapath run
-  accepts either count and prints it.
 - Function across the shifting test entry of the Capricorn-FBC clocking
   and test specification, section 6.2. That entry shifts the core and
   frame-memory flops of a netlist, so the capture session uses the entry
   with ``scan_en`` low that the same section gives for captures alone.
+
+Two mutants of the sign-off command's draw over all modules survive every
+run, and the command could not decide within its time that they change no
+output. Neither can change an output, for the following reasons.
+
+- The colour history cleared at the last pixel of a slice line whether or
+  not the pixel is valid. The flag that marks the last pixel holds only
+  until the next valid pixel, and the history is already empty while it
+  holds, so the extra clears change nothing.
+- Bit 4 of the even pixel that the reconstructed-line writer holds for
+  its pair, inverted at the register's output and so also on its hold
+  path. An engine delivers a pixel every second core cycle, so the
+  register holds for exactly one cycle between an even pixel and its odd
+  partner, and the two inversions cancel.
 
 10 Running
 ==========

@@ -35,6 +35,9 @@ CLAMP_HIGH = (0, 0, 0, 1, 1, 1, 0, 0, 0)
 CLAMP_LOW = (0, 9, 0, 9, 1, 9, 0, 9, 0)
 
 
+FULL_WIDTH = 2880
+
+
 def frame_width(groups, engine_count):
     return 4 * engine_count * groups
 
@@ -55,9 +58,9 @@ def frame(engine_count, groups, height, **fields):
 
 def case_workload(engine_count):
     rng = images.seeded(101)
-    settings = FrameSettings(width=2880, height=6, kernel_r=SPR_RED, kernel_g=SPR_GREEN,
+    settings = FrameSettings(width=FULL_WIDTH, height=6, kernel_r=SPR_RED, kernel_g=SPR_GREEN,
                              kernel_b=SPR_BLUE)
-    image = images.desktop(2880, 6, rng)
+    image = images.desktop(FULL_WIDTH, 6, rng)
     return [settings], image_beats(image)
 
 
@@ -82,6 +85,20 @@ def case_frames(engine_count):
               line_pitch=packed_pitch(frame_width(3, engine_count), engine_count, 1),
               base0=0x000000, base1=0x0A0000, rc_offset=0, rc_shift=2, rc_qmin=3),
     ]
+
+    # Full-width frames back to back, so that engine 0 codes the first slice
+    # line of a frame while the last engine is still on the frame before
+    plan += [
+        FrameSettings(width=FULL_WIDTH, height=3, kernel_r=SOFT, kernel_g=EMBOSS, kernel_b=DIAGONAL,
+                      line_pitch=packed_pitch(FULL_WIDTH, engine_count, 3),
+                      base0=0x200000, base1=0x240000, rc_offset=24, rc_shift=5, rc_qmin=0),
+        FrameSettings(width=FULL_WIDTH, height=2, text_enable=0, kernel_r=SPR_RED, kernel_g=SPR_GREEN,
+                      kernel_b=SPR_BLUE, line_pitch=packed_pitch(FULL_WIDTH, engine_count, 7),
+                      base0=0x280000, base1=0x2C0000, rc_offset=-60, rc_shift=6, rc_qmin=1),
+        FrameSettings(width=FULL_WIDTH, height=4, kernel_r=DIAGONAL, kernel_g=SOFT, kernel_b=EMBOSS,
+                      line_pitch=packed_pitch(FULL_WIDTH, engine_count),
+                      base0=0x500000, base1=0x540000, rc_offset=100, rc_shift=4, rc_qmin=2),
+    ]
     for before, after in zip(plan, plan[1:]):
         same = [name for name, a, b in zip(REGISTER_NAMES, before.registers(), after.registers())
                 if a == b]
@@ -95,6 +112,11 @@ def case_frames(engine_count):
         lambda w, h: images.desktop(w, h, rng),
         lambda w, h: images.smooth(w, h, rng, grain=20),
         lambda w, h: images.glyphs(w, h, rng, (0, 0, 0), [(1023, 1023, 1023), (1023, 0, 0)]),
+        lambda w, h: images.desktop(w, h, rng),
+        lambda w, h: images.columns([images.noise(w // 3, h, rng),
+                                     images.gradient(w - w // 3, h, rng)]),
+        lambda w, h: images.columns([images.smooth(w // 2, h, rng, grain=12),
+                                     images.glyphs(w - w // 2, h, rng, (200, 210, 230), [(0, 0, 0)])]),
     ]
     beats = []
     for settings, draw in zip(plan, content):

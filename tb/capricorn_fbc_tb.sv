@@ -407,10 +407,17 @@ module capricorn_fbc_tb;
   int          queue_tail  [MAX_ENGINES];
   int          writes_seen;
 
+  // Write times, by frame entry and engine
+  real         last_write_ns;
+  real         entry_first_ns[MAX_ENTRIES];
+  real         entry_last_ns [MAX_ENTRIES][MAX_ENGINES];
+
   initial begin
     foreach (queue_head[e]) queue_head[e] = 0;
     foreach (queue_tail[e]) queue_tail[e] = 0;
-    writes_seen = 0;
+    writes_seen   = 0;
+    last_write_ns = -1.0;
+    foreach (entry_first_ns[k]) entry_first_ns[k] = -1.0;
   end
 
   function automatic bit queues_empty();
@@ -482,6 +489,13 @@ module capricorn_fbc_tb;
                      addr, chosen, entry, entry - 1, queue_heads()));
     end
     queue_head[chosen]++;
+
+    // Write times
+    last_write_ns = $realtime;
+    if (entry_first_ns[entry] < 0.0) begin
+      entry_first_ns[entry] = $realtime;
+    end
+    entry_last_ns[entry][chosen] = $realtime;
   endfunction
 
   function automatic string queue_heads();
@@ -522,6 +536,7 @@ module capricorn_fbc_tb;
   int           entry_queue_end  [MAX_ENTRIES][MAX_ENGINES];
   int           entry_alternative[MAX_ENTRIES];
   bit           entry_resolved   [MAX_ENTRIES];
+  bit           entry_waited     [MAX_ENTRIES];
 
   initial begin
     entry_count = 0;
@@ -530,6 +545,7 @@ module capricorn_fbc_tb;
     foreach (entry_pushed[k]) entry_pushed[k] = 1'b0;
     foreach (entry_alternative[k]) entry_alternative[k] = -1;
     foreach (entry_resolved[k]) entry_resolved[k] = 1'b0;
+    foreach (entry_waited[k]) entry_waited[k] = 1'b0;
   end
 
   // All frames of the case, stray beats included
@@ -625,6 +641,28 @@ module capricorn_fbc_tb;
       end
     end
     return 1'b1;
+  endfunction
+
+  // Words of an entry still to be written on the engine furthest behind
+  function automatic int entry_words_left(input int k);
+    int most;
+    int left;
+    most = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      left = entry_queue_end[k][e] - (queue_head[e] > entry_queue_first[k][e] ? queue_head[e] : entry_queue_first[k][e]);
+      most = left > most ? left : most;
+    end
+    return most;
+  endfunction
+
+  // Time at which the last engine wrote its last word of an entry
+  function automatic real entry_done_ns(input int k);
+    real latest;
+    latest = 0.0;
+    for (int e = 0; e < ENGINES; e++) begin
+      latest = entry_last_ns[k][e] > latest ? entry_last_ns[k][e] : latest;
+    end
+    return latest;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -849,6 +887,7 @@ module capricorn_fbc_tb;
   // Frames and their beats
   task automatic send_entries(input int first, input int last);
     for (int k = first; k <= last && !host_abort; k++) begin
+      entry_waited[k] = !entry_ready[k];
       if (!entry_ready[k]) begin
         px_valid = 1'b0;
         if (window_beats > 0) begin
@@ -1006,6 +1045,8 @@ module capricorn_fbc_tb;
       entry_pushed[k]      = 1'b0;
       entry_alternative[k] = -1;
       entry_resolved[k]    = 1'b0;
+      entry_waited[k]      = 1'b0;
+      entry_first_ns[k]    = -1.0;
     end
   endtask
 
@@ -1031,6 +1072,112 @@ module capricorn_fbc_tb;
     if (figure) begin
       report_throughput();
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Full-width frames back to back
+  // ---------------------------------------------------------------------------
+
+  localparam int FULL_WIDTH = 2880;
+
+  // Enabled frames among the first n entries, which is FRAME_COUNT once
+  // they are written. Frames alternate between the buffers from BASE0.
+  function automatic int enabled_entries(input int n);
+    int count;
+    count = 0;
+    for (int k = 0; k < n; k++) begin
+      count += set_word(entry_settings[k], REG_CTRL) & 32'h1;
+    end
+    return count;
+  endfunction
+
+  // STATUS and IRQ_STATUS of a case run while entry k is in flight, with
+  // the frames before it reported and FRAME_DONE cleared
+  function automatic void expect_reported(input int k, input logic [31:0] status, input logic [31:0] irq,
+                                          input logic [31:0] done_bit, input string what);
+    int frames;
+    int buffer;
+    frames = enabled_entries(k);
+    buffer = frames > 0 ? (frames - 1) % 2 : 1;
+    if (int'(status[31:16]) != frames || status[1] !== buffer[0] || (irq & IRQ_FRAME_DONE) !== done_bit) begin
+      fail($sformatf("%s: STATUS %08h and IRQ_STATUS %08h, expected FRAME_COUNT %0d, LAST_BUFFER %0d and FRAME_DONE %0d",
+                     what, status, irq, frames, buffer, done_bit[0]));
+    end
+  endfunction
+
+  // Each frame of the section is reported once its last word is written on
+  // every engine, and not before. FRAME_DONE is cleared after each report,
+  // but not after the last, which the end-of-run checks read.
+  task automatic watch_frame_order(input int first, input int last);
+    logic [31:0] status;
+    logic [31:0] irq;
+    bit          done;
+    int          reads;
+
+    for (int k = first; k <= last + 1; k++) begin
+      wait (host_entry >= k - 1);
+      wait_entry_done(k - 1, 60000.0);
+      #300.0;
+      apb_read(ADDR_IRQ_STATUS, irq);
+      apb_read(ADDR_STATUS, status);
+      expect_reported(k, status, irq, IRQ_FRAME_DONE, $sformatf("after frame entry %0d", k - 1));
+      if (k > last) begin
+        break;
+      end
+      if (entry_done(k)) begin
+        fail($sformatf("frame entry %0d was done 300 ns after entry %0d, so its report was not watched", k, k - 1));
+      end
+      apb_write(ADDR_IRQ_STATUS, IRQ_FRAME_DONE);
+
+      // Nothing more until entry k is written
+      reads = 0;
+      do begin
+        apb_read(ADDR_IRQ_STATUS, irq);
+        apb_read(ADDR_STATUS, status);
+        done = entry_done(k);
+        if (!done) begin
+          expect_reported(k, status, irq, 32'h0, $sformatf("while frame entry %0d is written", k));
+          reads++;
+        end
+      end while (!done);
+      $display("NOTE frame entry %0d unreported in %0d reads until its last word at %0.3f ns", k, reads,
+               entry_done_ns(k));
+    end
+  endtask
+
+  // The frames case ends with full-width frames, which the host offers
+  // back to back
+  task automatic test_frames();
+    int first;
+    int last;
+
+    load_case("frames");
+    add_case_entries();
+    last  = entry_count - 1;
+    first = last;
+    while (first > 0 && frame_width(entry_settings[first - 1]) == FULL_WIDTH) begin
+      first--;
+    end
+    if (frame_width(entry_settings[last]) != FULL_WIDTH || last == first || first == 0) begin
+      fail("the frames case does not end with two or more full-width frames after smaller ones");
+      finish_run();
+    end
+
+    fork
+      reset_and_run(0, last);
+      watch_frame_order(first, last);
+    join
+
+    for (int k = first + 1; k <= last; k++) begin
+      if (entry_waited[k]) begin
+        fail($sformatf("the host waited for the settings of frame entry %0d, so it did not follow entry %0d directly",
+                       k, k - 1));
+      end
+      $display("NOTE frame entry %0d: first word %0.1f ns after entry %0d was done, whose first engine ended %0.1f ns before its last",
+               k, entry_first_ns[k] - entry_done_ns(k - 1), k - 1, entry_done_ns(k - 1) - entry_last_ns[k - 1][0]);
+    end
+    finish_checks(int'(meta_file[3 + ENGINES]), int'(meta_file[4 + ENGINES]), int'(meta_file[6 + ENGINES]),
+                  meta_file[5 + ENGINES], 60000.0);
   endtask
 
   // Throughput figure
@@ -1456,7 +1603,13 @@ module capricorn_fbc_tb;
     commit_during_load();
     commit_meets_load();
 
-    finish_checks(expected_frames, expected_last, expected_loads, IRQ_FRAME_DONE, 20000.0);
+    // Frames that end in and after an APB reset, in both buffers
+    frame_ends_in_apb_reset(0.3);
+    frame_ends_in_apb_reset(0.55);
+    frame_ends_after_apb_reset();
+    frame_ends_in_apb_reset(0.8);
+
+    finish_checks(expected_frames, expected_last, expected_loads, 32'h0, 20000.0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1745,6 +1898,142 @@ module capricorn_fbc_tb;
       fail("the COMMIT steps never met the load request");
     end
     check_status(expected_frames, expected_last, expected_loads, "after COMMIT near a load request");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frame-done events across an APB reset
+  // ---------------------------------------------------------------------------
+
+  // Frame 1 of the after_reset case sent to the buffer after expected_last,
+  // with apb_rst_n asserted at its 24th of 48 beats, when its load is long
+  // done and no word of it has been written
+  task automatic start_frame_in_apb_reset(output int k, input string what);
+    k = add_entry(1, 1 - expected_last);
+    fork
+      run_entries(k, k, expected_loads);
+      begin
+        wait (host_entry == k && host_entry_beats >= 24);
+        wait (!apb_busy);
+        apb_busy = 1'b1;
+        $display("RESET apb_rst_n asserted at %0.3f ns, %s, %0d words to go", $realtime, what,
+                 entry_words_left(k));
+        apb_rst_n = 1'b0;
+        if (entry_words_left(k) < 3) begin
+          fail($sformatf("%s: apb_rst_n asserted with %0d words to go", what, entry_words_left(k)));
+        end
+      end
+    join
+  endtask
+
+  // Until no engine has more than the given words of entry k to go, looked
+  // at just after each fm_clk edge so that the scoreboard has seen its write
+  task automatic wait_words_left(input int k, input int left);
+    real started;
+    started = $realtime;
+    while (entry_words_left(k) > left && $realtime - started < 20000.0) begin
+      @(posedge fm_clk);
+      #0.01;
+    end
+    if (entry_words_left(k) > left) begin
+      fail($sformatf("frame entry %0d still had %0d words to go after 20 us", k, entry_words_left(k)));
+      finish_run();
+    end
+  endtask
+
+  // STATUS and IRQ_STATUS hold their reset values, apart from the
+  // COMMIT_PENDING and LOAD_COUNT of the next frame, until entry k is written
+  task automatic expect_unreported(input int k, input string what);
+    logic [31:0] status;
+    logic [31:0] irq;
+    bit          done;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      apb_read(ADDR_IRQ_STATUS, irq);
+      done = entry_done(k);
+      if (!done && (status[31:16] !== 16'h0 || status[1] !== 1'b1 || irq !== 32'h0 || apb_irq !== 1'b0)) begin
+        fail($sformatf("%s: STATUS %08h, IRQ_STATUS %08h and apb_irq %b before the next frame was written",
+                       what, status, irq, apb_irq));
+      end
+    end while (!done);
+  endtask
+
+  // apb_rst_n released a chosen time after the edge that writes the
+  // frame's last word. The frame is not reported, and the next one is.
+  task automatic frame_ends_in_apb_reset(input real offset);
+    int    k;
+    int    next;
+    int    buffer;
+    string what;
+
+    what = $sformatf("apb_rst_n released %0.2f ns after a frame's last word", offset);
+    start_frame_in_apb_reset(k, what);
+    buffer = 1 - expected_last;
+    wait_words_left(k, 0);
+    if (last_write_ns + offset < $realtime) begin
+      fail($sformatf("%s: the last word came %0.3f ns before the bench saw it", what, $realtime - last_write_ns));
+    end
+    else begin
+      #(last_write_ns + offset - $realtime);
+    end
+    apb_rst_n = 1'b1;
+    $display("RESET apb_rst_n released at %0.3f ns, %0.3f ns after the last word of frame entry %0d at %0.3f ns",
+             $realtime, $realtime - last_write_ns, k, last_write_ns);
+    first_apb_cycle();
+    apb_busy = 1'b0;
+
+    // Nothing reported from the first transfer on
+    apb_expect(ADDR_STATUS, 32'h2, what);
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, what);
+    check_reset_values(what);
+    apb_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+
+    next = add_entry(2, 1 - buffer);
+    fork
+      run_entries(next, next, 0);
+      expect_unreported(next, what);
+    join
+    wait_entry_done(next, 20000.0);
+    expected_frames = 1;
+    expected_loads  = 1;
+    expected_last   = 1 - buffer;
+    check_status(expected_frames, expected_last, expected_loads, {"next frame after ", what});
+    check_interrupts(IRQ_FRAME_DONE, {"next frame after ", what});
+  endtask
+
+  // apb_rst_n released with two words of the frame to go on one engine.
+  // The frame is reported.
+  task automatic frame_ends_after_apb_reset();
+    int          k;
+    int          left;
+    logic [31:0] status;
+    string       what;
+
+    what = "apb_rst_n released with two words of a frame to go";
+    start_frame_in_apb_reset(k, what);
+    wait_words_left(k, 2);
+    #0.54;
+    left      = entry_words_left(k);
+    apb_rst_n = 1'b1;
+    $display("RESET apb_rst_n released at %0.3f ns, %0d words of frame entry %0d to go", $realtime, left, k);
+    if (left != 2) begin
+      fail($sformatf("%s: %0d words to go at the release", what, left));
+    end
+    first_apb_cycle();
+    apb_busy = 1'b0;
+
+    // Reset values until the frame is done
+    apb_read(ADDR_STATUS, status);
+    if (status !== 32'h2 && !(entry_done(k) && status === {16'h1, 14'h0, expected_last[0] ^ 1'b1, 1'b0})) begin
+      fail($sformatf("%s: STATUS %08h at the first transfer", what, status));
+    end
+    wait_entry_done(k, 20000.0);
+    expected_frames = 1;
+    expected_loads  = 0;
+    expected_last   = 1 - expected_last;
+    check_status(expected_frames, expected_last, expected_loads, what);
+    apb_expect(ADDR_IRQ_STATUS, IRQ_FRAME_DONE, what);
+    apb_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+    check_interrupts(IRQ_FRAME_DONE, what);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2056,7 +2345,7 @@ module capricorn_fbc_tb;
   task automatic run_selected();
     case (test_name)
       "workload":       run_case("workload", 1'b0, 1'b1);
-      "frames":         run_case("frames", 1'b0, 1'b0);
+      "frames":         test_frames();
       "minimum":        run_case("minimum", 1'b0, 1'b0);
       "malformed": begin
         run_case("malformed", 1'b0, 1'b0);
