@@ -24,6 +24,8 @@ R04    routed, whole sign-off       cc0ca9e, no test  -3,360     n/a       -70.8
                                     ECO passes
 R05    routed, whole sign-off       cc0ca9e           +101.8     0         +15.0      0         0      9,840
 R06    routed, SIGNOFF PASS         809bb07           +124.1     0         +9.0       0         0      9,799
+R07    R06's layout, SIGNOFF PASS   ecfdc23           +124.1     0         +9.0       0         0      9,799
+       with the extended bench
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 
 The RTL was frozen at R06, whose outline (die 250.56 x 166.86 um, core
