@@ -23,6 +23,7 @@ include tools/tools.mk
 include tb/occ/occ.mk
 include tb/bench.mk
 include tb/scan/scan.mk
+include tb/formal/formal.mk
 include model/model.mk
 -include tools/sim.mk
 
@@ -196,7 +197,7 @@ function:
 # =============================================================================
 
 # The function checks and the flow run side by side, with 6 and 8 threads.
-ci-function: function model-check occ-sim xcheck
+ci-function: function model-check occ-sim xcheck formal
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow

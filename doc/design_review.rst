@@ -126,7 +126,8 @@ C11    The interface understates how long                low       Stated; a cut
        ``px_ready`` can stay low after an early                    once
        ``px_sof``
 C12    Outcome of a load request and a COMMIT in one     low       The request is served first                       reset_apb (COMMIT in 24 steps across the
-       ``apb_clk`` cycle is not stated                                                                               load request); the exact cycle is open
+       ``apb_clk`` cycle is not stated                                                                               load request); the exact cycle by the
+                                                                                                                     register file's formal check
 C13    Pad-pair figure at E = 4, unit count, the         low       Corrected; the engine switches at the first       frames
        engine's switch point and the frame marker in               pair it codes and keeps the marker's ring
        the ring are unstated                                       position beside the ring

@@ -21,16 +21,19 @@ checked at the end of every run.
 The testbench files are given in the following table. The macro models of
 ``tb/macros`` and the kit's cell models are added by the build.
 
-===============================  ==========================================================
-File                             Content
-===============================  ==========================================================
-``tb/fbc_tb_pkg.sv``             register map, reset values and bench sizes
-``tb/fbc_tb_grant.sv``           frame-store grant generator
-``tb/fbc_tb_port_checker.sv``    port protocol and reset assertions
-``tb/capricorn_fbc_tb.sv``       clocks, host, APB master, scoreboard and runs
-``tb/fbc_xcheck_tb.sv``          four-state check of the outputs after reset (section 8)
-``tb/bench.mk``                  make targets ``bench``, ``sim`` and ``xcheck``
-===============================  ==========================================================
+=====================================  ==========================================================
+File                                   Content
+=====================================  ==========================================================
+``tb/fbc_tb_pkg.sv``                   register map, reset values and bench sizes
+``tb/fbc_tb_grant.sv``                 frame-store grant generator
+``tb/fbc_tb_port_checker.sv``          port protocol and reset assertions
+``tb/capricorn_fbc_tb.sv``             clocks, host, APB master, scoreboard and runs
+``tb/fbc_xcheck_tb.sv``                four-state check of the outputs after reset (section 8)
+``tb/bench.mk``                        make targets ``bench``, ``sim`` and ``xcheck``
+``tb/formal/fbc_registers_formal.sv``  formal harness of the register file (section 9)
+``tb/formal/fbc_registers.sby``        proof and cover tasks of that harness
+``tb/formal/formal.mk``                make target ``formal``
+=====================================  ==========================================================
 
 The clocks are applied as given in the following table. ``core_clk`` takes
 its period from the plusarg ``+period_ns``, which the sign-off command adds
@@ -437,14 +440,181 @@ while ``fm_valid`` is high. The run fails if the frame makes no write within
 ``XCHECK PASS`` as its last line, or ``XCHECK FAIL`` and exits with a
 non-zero status.
 
-9 Open points
-=============
+9 Formal check of the register file
+===================================
+
+The register file ``fbc_registers`` is checked alone with SymbiYosys where
+a settings load and a COMMIT meet, which the testbench cannot place to the
+cycle from the ports. The harness ``fbc_registers_formal`` holds the unit
+as ``dut``, sees it only at its ports and constrains its inputs by
+assumptions. Its properties are taken from the Capricorn-FBC design
+specification, section 9, and the Capricorn-FBC interface specification,
+sections 2.3, 4.2 and 4.3. The harness is read with the slang front end of
+Yosys, because the package's reset set is written as a named assignment
+pattern.
+
+9.1 Timing
+----------
+
+The check counts ``clk`` edges, and every input is sampled at an edge.
+The harness keeps its own two-flop copy of ``load_request``, the
+synchronized request, and uses the following rules.
+
+- A load request reaches the APB domain at the second edge at which
+  ``load_request`` is sampled high.
+- A load is in progress in every cycle in which the synchronized request or
+  ``load_acknowledge`` is high. It starts in the cycle after the request
+  reaches the APB domain and ends at the edge at which the acknowledge
+  falls.
+- A write takes effect before its transfer completes. The harness places
+  this at the edge that ends the wait state.
+- A COMMIT (a write of COMMIT with bit 0 set) is due from the cycle after it
+  takes effect. It is copied at the edge that ends its first due cycle in
+  which no load is in progress, and it takes the staged set as it stands at
+  that edge, including a write that takes effect at the same edge.
+
+A COMMIT in the same cycle as a load request is thus a COMMIT that takes
+effect at the edge at which the request reaches the APB domain.
+
+9.2 Assumptions
+---------------
+
+The inputs of the unit are constrained as given in the following table.
+Every other input is free in every cycle.
+
+==============================================  ====================================================
+Input                                           Assumption
+==============================================  ====================================================
+``rst_n``                                       low in the first two cycles and high after them
+``apb_psel``, ``apb_penable``                   ``apb_psel`` low in reset. A setup cycle is followed
+                                                by access cycles with ``apb_penable`` high until
+                                                ``apb_pready`` is high, and ``apb_penable`` is low
+                                                in every other cycle
+``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``   held from the setup cycle until the transfer
+                                                completes, otherwise free
+``load_request``                                low in reset. It rises only in a cycle in which
+                                                ``load_acknowledge`` is low and falls only in one
+                                                in which it is high
+==============================================  ====================================================
+
+The core side is modelled by the last row alone. ``core_clk`` is much
+faster than ``apb_clk``, so the request may change in the first cycle that
+the acknowledge allows.
+
+9.3 Assertions
+--------------
+
+The assertions are given in the following table. They hold in every cycle
+from the release of ``rst_n``. Assertions 1 and 3 check the committed set
+at the port, and assertion 2 checks it against the set that the COMMITs
+give by the rules of section 9.1.
+
+===  ========================================================================
+No.  Assertion
+===  ========================================================================
+1    ``committed`` keeps the value of the load's first cycle in every cycle
+     in which a load is in progress
+2    ``committed`` equals the reset set after reset and changes only where
+     a COMMIT is copied, to the staged set of that edge
+3    In every cycle in which ``load_acknowledge`` is high, ``committed`` is
+     the set of the load's first cycle
+4    A COMMIT that takes effect one edge before the request reaches the APB
+     domain is copied at that edge, so the load takes the new set
+5    A COMMIT that takes effect at the edge at which the request reaches the
+     APB domain, or one edge later, is still due in every cycle of the load
+6    A read of COMMIT or STATUS returns COMMIT_PENDING as 1 when a COMMIT
+     was due in both cycles of its access phase, and as 0 when none was.
+     A write of COMMIT completes without ``apb_pslverr``
+7    Every transfer has exactly one wait state
+8    ``load_acknowledge`` rises only while the synchronized request is high,
+     falls only while it is low, and follows it within one cycle
+===  ========================================================================
+
+Assertion 6 leaves out reads whose access phase sees COMMIT_PENDING
+change, because the interface specification does not say which of the two
+cycles a read samples. A FRAME_SIZE write is taken as refused when its
+transfer completes with ``apb_pslverr`` high, so the refusal rule itself is
+left to the reset_apb run (section 6).
+
+9.4 Cases and covers
+--------------------
+
+Each case of a COMMIT near a load request has a cover, as given in the
+following table. Step 0 is the first cycle, and steps 0 and 1 are in
+reset. Every cover was reached within the 24 steps of the cover task.
+
+=====  ====================================================================  =====
+No.    Cover                                                                 Step
+=====  ====================================================================  =====
+1      COMMIT one edge before the request reaches the APB domain, and the    8
+       load takes the new set
+2      COMMIT at the edge at which the request reaches the APB domain        4
+3      COMMIT one edge after that edge                                       4
+4      As 2, with COMMIT_PENDING read as 1 while the acknowledge is high     7
+5      As 2, with a staged write during the load and the COMMIT copied at    8
+       its end, changing the committed set
+6      As 2, with the COMMIT copied at the edge at which a BASE0 write       8
+       takes effect
+7      As 3, with the COMMIT copied after the load, changing the committed   8
+       set
+=====  ====================================================================  =====
+
+9.5 Proof
+---------
+
+The assertions are proved for every reachable state, with no bound, by
+the property-directed reachability engine of ABC (``abc pdr``).
+k-induction does not close, even at a depth of 20, because a state in
+which the unit's staged set or waiting COMMIT differs from the harness's
+copy can last for any number of cycles without showing at a port.
+Assertion 2 is split by field into three tasks, each of which also proves
+every other assertion, because one proof of all 229 bits takes several
+times longer. The tasks are given in the following table with their times
+on four threads.
+
+=========  ===================================================  =============  ========
+Task       Fields of assertion 2                                Engine         Time (s)
+=========  ===================================================  =============  ========
+kernels    KR, KG, KB                                           ``abc pdr``    22
+addresses  LINE_PITCH, BASE0, BASE1                             ``abc pdr``    15
+others     ENABLE, TEXT_EN, WIDTH, HEIGHT, RC_OFFSET,           ``abc pdr``    32
+           RC_SHIFT, RC_QMIN
+cover      none                                                 smtbmc, yices  1
+=========  ===================================================  =============  ========
+
+The four tasks run in parallel and take 33 s together. A task that
+fails, stays undecided or passes its timeout of 300 s fails the check, and
+so does a cover that is not reached.
+
+The check was seen to fail on a copy of the unit in which a waiting COMMIT
+was held back by the acknowledge alone, not by the synchronized request,
+so that the COMMIT wins over a request that reaches the APB domain at the
+same edge. The three proof tasks failed within 4 s. The others task gave a
+trace of 9 cycles in which a COMMIT takes effect at the edge at which the
+request reaches the APB domain and ``committed`` changes at the next edge,
+failing assertions 1, 2 and 3 at step 8. The kernels and addresses tasks
+failed assertion 6 at step 7. An unchanged copy of the unit passed.
+
+9.6 Limits
+----------
+
+The check does not cover the following.
+
+- A reset after the first two cycles. A reset that meets a load or a
+  waiting COMMIT is left to the reset_apb run.
+- A request that falls before it is acknowledged, as a datapath reset can
+  make it. The assumption of section 9.2 rules it out.
+- The synchronizer's metastability and the core side's sampling of the set.
+  The synchronizer is taken as two ideal flops, so each edge at which the
+  real one can pass a request is one of the cases of section 9.4.
+- The interrupt, the status counts, ``displayed_buffer`` and every read
+  value but COMMIT_PENDING.
+
+10 Open points
+==============
 
 The following are not checked by these runs.
 
-- A load request and a COMMIT in exactly the same ``apb_clk`` cycle. The
-  steps of section 2.5 cross that cycle, but from the ports it cannot be
-  told apart from the cycle before it, where the COMMIT rightly wins.
 - A STATUS read in the cycle of a count change.
 - Overlapping slices (LINE_PITCH less than E x L), and ENGINE_COUNT = 4.
 - Function across the shifting test entry of the Capricorn-FBC clocking
@@ -466,12 +636,14 @@ output. Neither can change an output, for the following reasons.
   register holds for exactly one cycle between an even pixel and its odd
   partner, and the two inversions cancel.
 
-10 Running
+11 Running
 ==========
 
-The make targets of ``tb/bench.mk`` are given in the following table. They
-run from the project's root, use at most two threads and write to
-``build/tb``. The simulator's command is defined in ``tools/``.
+The make targets of ``tb/bench.mk`` and ``tb/formal/formal.mk`` are given
+in the following table. They run from the project's root. The testbench
+targets use at most two threads and write to ``build/tb``, and ``formal``
+uses at most four and writes to ``build/formal``. The simulator's command
+is defined in ``tools/``.
 
 =========  ==========================================================================
 Target     Action
@@ -480,13 +652,15 @@ bench      builds the testbench in Verilator (``--binary --timing``) and runs th
            twelve runs, printing one verdict line each
 sim        runs the twelve runs in the four-state simulator
 xcheck     runs the four-state check of section 8
+formal     runs the proof and cover tasks of section 9 and prints ``FORMAL PASS``
+           only when every task passed
 =========  ==========================================================================
 
 A run's verdict is its last line, which must be the pass line, with no
 failure line and a zero exit status. A log that grows past 100 MB ends its
 run.
 
-11 Checks of the routed layout
+12 Checks of the routed layout
 ==============================
 
 Beside the sign-off command, the project judges the routed layout with the
