@@ -91,3 +91,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_throughput_mpix_s"
 min = 1200
+
+# Outline at RTL freeze: 250.56 x 166.86 um die, 1.5:1, sized at 56% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 41809
