@@ -163,6 +163,10 @@ access.
   not be counted, so software must not rely on its count. FRAME_COUNT
   counts completed frames modulo 2^16. FRAME_DONE is set once for every
   completed frame, after its last word has been written on every slice.
+  A completed frame changes FRAME_COUNT, LAST_BUFFER and FRAME_DONE at the
+  same ``apb_clk`` edge, and the cycle that this edge starts is the cycle
+  of the change in section 4.3. If FRAME_DONE is the only bit enabled and
+  was clear, ``apb_irq`` rises at that edge.
 - SOF_MISSING, SOF_EARLY and EOL_ERROR are set by the input framer as the
   design specification, section 4, gives.
 

@@ -98,6 +98,16 @@ engine (design specification, section 7). A frame whose end was zero-filled
 after a ``px_rst_n`` is checked by address alone. The queues are emptied
 when a datapath reset loses the frames in flight.
 
+A frame whose LINE_PITCH is less than E x L is also written into a copy of
+the frame store and checked against the words that ``store.hex`` of its
+case lists for each address. Each write must be one of the words that the
+slices addressing it write there. Once the frame is done on every engine,
+every address must have been written as often as its slices address it,
+an address that one slice alone addresses must hold exactly its word, and
+an overlapped address must hold the last word there of one of its slices.
+The run fails if the case has no ``store.hex``, or if no address of such a
+frame was written with two different words.
+
 At the end of a run every queue must be empty within the run's drain time,
 STATUS must settle at the expected FRAME_COUNT, LOAD_COUNT and LAST_BUFFER
 with COMMIT_PENDING clear, IRQ_STATUS must hold the expected bits with
@@ -125,12 +135,12 @@ bursty     one in four for 64 to 256 cycles, then none for 200 to 1,200 cycles
 2.5 Requests that meet
 ----------------------
 
-The directed cases for requests that meet on one register (interface
-specification, section 4.3) are given in the following table. The two
-settings sets that they use are frames 3 and 4 of the after_reset case,
-one image under two sets of the same geometry with different bases, so the
-first write of a frame names its set and the scoreboard then checks every
-word against that set.
+The directed cases for requests that meet on one register or address
+(interface specification, section 4.3) are given in the following table.
+The COMMIT cases use frames 3 and 4 of the after_reset case, one image
+under two sets of the same geometry with different bases, so the first
+write of a frame names its set and the scoreboard then checks every word
+against that set.
 
 ==============================  ===========================================  ==================================================
 Case                            Stimulus                                     Expected
@@ -147,7 +157,22 @@ COMMIT during a load            COMMIT written once LOAD_COUNT shows the     COM
 COMMIT near a load request      COMMIT written from 56 ns before to 29 ns    The frame takes one whole set, the old one
 (reset_apb)                     after a ``px_sof`` is offered, in 24 steps   whenever COMMIT_PENDING read 1 after the write.
                                 of 3.7 ns                                    Both outcomes must occur
+STATUS read against a frame     Frames 0 to 5 of the frames case, each to    A read whose ``apb_prdata`` is valid in the first
+report (frames)                 the other buffer, with FRAME_DONE enabled    cycle with ``apb_irq`` high returns FRAME_COUNT
+                                alone. STATUS is read back to back from      and LAST_BUFFER as they were before the report,
+                                the frame's last word on, after 0, 1 or 2    and every later read the new values. A read in
+                                idle cycles                                  that cycle and one in the next must both occur
+Two slices on one address       The overlap case: 240 x 4 at LINE_PITCH =    Each overlapped address holds the last word there
+(frames)                        L + 2, then 240 x 3 at (E - 1) L + L / 2,    of one of its slices, and every other address
+                                checked in the store (section 2.3)           exactly its word
 ==============================  ===========================================  ==================================================
+
+The first cycle with ``apb_irq`` high is the cycle of the change
+(interface specification, section 4.2), and a read's data phase is its
+second access cycle. Each transfer takes three cycles, so reads started 0,
+1 or 2 cycles after the last word put a data phase on every cycle around
+the report. LOAD_COUNT changes at an edge that no port shows, so no read is
+aimed at the cycle in which it changes.
 
 2.6 Frame reports
 -----------------
@@ -178,9 +203,11 @@ Run             Case          Grant    Checks
 ==============  ============  =======  ==========================================================
 workload        workload      full     a 2,880 x 6 frame at full input rate, the throughput
                                        figure (section 4) and the activity for power
-frames          frames        full     back-to-back frames in which every register changes,
-                                       then three full-width frames without blanking,
-                                       reported in frame order (section 2.6)
+frames          frames, then  full     back-to-back frames in which every register changes,
+                overlap                then three full-width frames without blanking,
+                                       reported in frame order (section 2.6), STATUS read
+                                       against six frame reports (section 2.5), then two
+                                       frames with overlapping slices (section 2.3)
 minimum         minimum       full     eight back-to-back frames of 4E x 2 pixels, then a
                                        4E x 200 frame whose slice lines are mostly pad pairs
 malformed       malformed     full     stray beats, ``px_eol`` errors, a frame with ENABLE = 0,
@@ -615,8 +642,7 @@ The check does not cover the following.
 
 The following are not checked by these runs.
 
-- A STATUS read in the cycle of a count change.
-- Overlapping slices (LINE_PITCH less than E x L), and ENGINE_COUNT = 4.
+- ENGINE_COUNT = 4.
 - Function across the shifting test entry of the Capricorn-FBC clocking
   and test specification, section 6.2. That entry shifts the core and
   frame-memory flops of a netlist, so the capture session uses the entry

@@ -490,6 +490,14 @@ module capricorn_fbc_tb;
     end
     queue_head[chosen]++;
 
+    // Store of overlapping slices
+    if (entry_store[entry]) begin
+      store_write(entry, addr, data);
+      if (entry_done(entry)) begin
+        check_store(entry);
+      end
+    end
+
     // Write times
     last_write_ns = $realtime;
     if (entry_first_ns[entry] < 0.0) begin
@@ -663,6 +671,186 @@ module capricorn_fbc_tb;
       latest = entry_last_ns[k][e] > latest ? entry_last_ns[k][e] : latest;
     end
     return latest;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Frame store of overlapping slices
+  // ---------------------------------------------------------------------------
+
+  // Where LINE_PITCH is less than E x L, each address of a frame must end
+  // with a word that one of the slices addressing it may leave there, and
+  // each word written must be one of theirs. store.hex lists those words,
+  // grouped by frame and address.
+  logic [99:0] store_file  [MAX_STORE];
+  int          store_lines;
+  int          store_first [int];
+  int          store_count [int];
+  bit          store_frame [MAX_FRAMES];
+  bit          entry_store [MAX_ENTRIES];
+  logic [63:0] store_word  [int];
+  int          store_writes[int];
+
+  initial begin
+    store_lines = 0;
+    foreach (store_frame[f]) store_frame[f] = 1'b0;
+    foreach (entry_store[k]) entry_store[k] = 1'b0;
+  end
+
+  function automatic int store_key(input int frame, input logic [23:0] addr);
+    return (frame << 24) | int'(addr);
+  endfunction
+
+  function automatic bit slices_overlap(input logic [383:0] line);
+    return (set_word(line, REG_CTRL) & 32'h1) != 0
+           && int'(set_word(line, REG_LINE_PITCH)) < ENGINES * slice_words(line);
+  endfunction
+
+  task automatic load_store();
+    string       path;
+    int          frame;
+    int          key;
+    logic [99:0] line;
+
+    path = {"tests/cases/", case_name, "/store.hex"};
+    if (!file_exists(path)) begin
+      fail({"case file missing: ", path});
+      finish_run();
+      return;
+    end
+    foreach (store_file[i]) store_file[i] = '1;
+    $readmemh(path, store_file);
+    store_first.delete();
+    store_count.delete();
+    foreach (store_frame[f]) store_frame[f] = 1'b0;
+
+    store_lines = 0;
+    while (store_lines < MAX_STORE && store_file[store_lines] !== '1) begin
+      line  = store_file[store_lines];
+      frame = int'(line[99:92]);
+      key   = store_key(frame, line[87:64]);
+      if ($isunknown(line) || frame >= case_frames || line[91:88] > 4'd1) begin
+        fail($sformatf("%s entry %0d is not a frame, a flag and a write", path, store_lines + 1));
+        finish_run();
+        return;
+      end
+      if (!store_first.exists(key)) begin
+        store_first[key] = store_lines;
+        store_count[key] = 0;
+      end
+      else if (store_first[key] + store_count[key] != store_lines) begin
+        fail($sformatf("%s entry %0d: address %06h of frame %0d is listed in two places",
+                       path, store_lines + 1, line[87:64], frame));
+        finish_run();
+        return;
+      end
+      store_count[key]++;
+      store_frame[frame] = 1'b1;
+      store_lines++;
+    end
+
+    if (store_lines == 0) begin
+      fail({path, " lists no word"});
+      finish_run();
+      return;
+    end
+
+    // Listed frames are exactly those whose slices overlap
+    for (int f = 0; f < case_frames; f++) begin
+      if (store_frame[f] && !slices_overlap(settings_file[f])) begin
+        fail($sformatf("case %s: store.hex lists frame %0d, whose slices do not overlap", case_name, f));
+        finish_run();
+        return;
+      end
+      if (!store_frame[f] && slices_overlap(settings_file[f])) begin
+        fail($sformatf("case %s: store.hex leaves out frame %0d, whose slices overlap", case_name, f));
+        finish_run();
+        return;
+      end
+    end
+    $display("STORE %s: %0d words of %0d frame-store addresses", case_name, store_lines, store_first.num());
+  endtask
+
+  function automatic void store_write(input int k, input logic [23:0] addr, input logic [63:0] data);
+    int key;
+    bit allowed;
+    key = store_key(entry_frame[k], addr);
+    if (!store_first.exists(key)) begin
+      fail($sformatf("write %06h of frame entry %0d: no slice of the frame addresses it", addr, k));
+      return;
+    end
+    allowed = 1'b0;
+    for (int i = store_first[key]; i < store_first[key] + store_count[key]; i++) begin
+      allowed |= store_file[i][63:0] === data;
+    end
+    if (!allowed) begin
+      fail($sformatf("write %06h %016h of frame entry %0d is none of the %0d words that its slices write there",
+                     addr, data, k, store_count[key]));
+    end
+    store_word[int'(addr)]   = data;
+    store_writes[int'(addr)] = store_writes.exists(int'(addr)) ? store_writes[int'(addr)] + 1 : 1;
+  endfunction
+
+  // Store once the entry is done on every engine
+  function automatic void check_store(input int k);
+    int          frame;
+    int          key;
+    int          count;
+    int          exact;
+    int          overlapped;
+    int          contested;
+    int          earlier;
+    bit          kept;
+    bit          differ;
+    logic [23:0] addr;
+    logic [63:0] word;
+
+    frame      = entry_frame[k];
+    exact      = 0;
+    overlapped = 0;
+    contested  = 0;
+    earlier    = 0;
+    for (int i = 0; i < store_lines; i += count) begin
+      addr  = store_file[i][87:64];
+      key   = store_key(int'(store_file[i][99:92]), addr);
+      count = store_count[key];
+      if (int'(store_file[i][99:92]) == frame) begin
+        if (!store_word.exists(int'(addr))) begin
+          fail($sformatf("frame entry %0d: address %06h was never written", k, addr));
+          continue;
+        end
+        word   = store_word[int'(addr)];
+        kept   = 1'b0;
+        differ = 1'b0;
+        for (int j = i; j < i + count; j++) begin
+          kept   |= store_file[j][88] && store_file[j][63:0] === word;
+          differ |= store_file[j][63:0] !== store_file[i][63:0];
+        end
+        if (!kept) begin
+          fail($sformatf("frame entry %0d: address %06h holds %016h, %s", k, addr, word,
+                         count == 1 ? $sformatf("expected %016h", store_file[i][63:0])
+                                    : "which no slice addressing it may leave there"));
+        end
+        if (store_writes[int'(addr)] != count) begin
+          fail($sformatf("frame entry %0d: address %06h written %0d times, its slices address it %0d times",
+                         k, addr, store_writes[int'(addr)], count));
+        end
+        if (count == 1) begin
+          exact++;
+        end
+        else begin
+          overlapped++;
+          contested += differ;
+          earlier   += word !== store_file[i + count - 1][63:0];
+        end
+      end
+    end
+    $display("NOTE frame entry %0d in the store: %0d addresses exact, %0d overlapped, %0d of them with different words, %0d keeping an earlier row's word",
+             k, exact, overlapped, contested, earlier);
+    if (contested == 0) begin
+      fail($sformatf("frame entry %0d: no address was written with two different words, so the overlap went unchecked", k));
+    end
+    store_word.delete();
+    store_writes.delete();
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1046,17 +1234,26 @@ module capricorn_fbc_tb;
       entry_alternative[k] = -1;
       entry_resolved[k]    = 1'b0;
       entry_waited[k]      = 1'b0;
+      entry_store[k]       = 1'b0;
       entry_first_ns[k]    = -1.0;
     end
+    store_word.delete();
+    store_writes.delete();
   endtask
 
   // ---------------------------------------------------------------------------
   // Runs on one case
   // ---------------------------------------------------------------------------
 
-  task automatic run_case(input string name, input bit stop_px, input bit figure);
+  task automatic run_case(input string name, input bit stop_px, input bit figure, input bit store = 1'b0);
     load_case(name);
     add_case_entries();
+    if (store) begin
+      load_store();
+      for (int k = 0; k < entry_count; k++) begin
+        entry_store[k] = store_frame[entry_frame[k]];
+      end
+    end
     if (stop_px) begin
       foreach (entry_stop_px[k]) entry_stop_px[k] = 1'b1;
       px_stop_restart = 1'b1;
@@ -1178,6 +1375,139 @@ module capricorn_fbc_tb;
     end
     finish_checks(int'(meta_file[3 + ENGINES]), int'(meta_file[4 + ENGINES]), int'(meta_file[6 + ENGINES]),
                   meta_file[5 + ENGINES], 60000.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // STATUS read in the cycle of a frame report
+  // ---------------------------------------------------------------------------
+
+  localparam int SWEEP_TRIALS = 6;
+  localparam int SWEEP_READS  = 64;
+
+  int apb_edges;
+  initial apb_edges = 0;
+  always @(posedge apb_bus_clk) apb_edges++;
+
+  // Frame of the loaded case in a chosen buffer, at the base that its
+  // expected writes use. The other base gets bit 23 inverted.
+  function automatic int add_moved_entry(input int frame, input int parity);
+    int          k;
+    int          used;
+    logic [31:0] base;
+    used = 0;
+    for (int f = 0; f < frame; f++) begin
+      used += int'(set_word(settings_file[f], REG_CTRL) & 32'h1);
+    end
+    base = set_word(settings_file[frame], used % 2 == 0 ? REG_BASE0 : REG_BASE1);
+    k    = add_plain_entry(frame);
+    entry_settings[k] = set_with(set_with(settings_file[frame], parity == 0 ? REG_BASE0 : REG_BASE1, base),
+                                 parity == 0 ? REG_BASE1 : REG_BASE0, base ^ 32'h0080_0000);
+    return k;
+  endfunction
+
+  // With FRAME_DONE enabled alone, apb_irq rises at the edge at which
+  // FRAME_COUNT and LAST_BUFFER change. A read whose data phase starts at
+  // that edge returns the old value, and every later read the new value.
+  // Reads start 0 to 2 idle cycles after the frame's last word, so the
+  // 3-cycle transfers put a data phase on every cycle around the change.
+  task automatic status_sweep_trial(input int frame, input int idle, inout int at_change, inout int after_change);
+    int          k;
+    int          change_edge;
+    int          reads;
+    int          data_edge [SWEEP_READS];
+    logic [31:0] value     [SWEEP_READS];
+    logic [31:0] old_status;
+    logic [31:0] new_status;
+    logic [31:0] expected;
+    real         started;
+    string       phases;
+
+    k          = add_moved_entry(frame, 1 - expected_last);
+    old_status = {16'(expected_frames), 8'(expected_loads + 1), 6'b0, expected_last[0], 1'b0};
+    new_status = {16'(expected_frames + 1), 8'(expected_loads + 1), 6'b0, ~expected_last[0], 1'b0};
+    apb_write(ADDR_IRQ_STATUS, IRQ_FRAME_DONE);
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high before a STATUS sweep with FRAME_DONE cleared");
+    end
+
+    change_edge = -1;
+    reads       = 0;
+    fork
+      run_entries(k, k, expected_loads);
+      begin
+        started = $realtime;
+        while (change_edge < 0 && $realtime - started < 20000.0) begin
+          @(posedge apb_bus_clk);
+          #1.0;
+          if (apb_irq === 1'b1) begin
+            change_edge = apb_edges;
+          end
+        end
+      end
+      begin
+        wait (host_entry == k);
+        wait_entry_done(k, 20000.0);
+        repeat (idle) @(posedge apb_bus_clk);
+        do begin
+          apb_read(ADDR_STATUS, value[reads]);
+          data_edge[reads] = apb_edges - 1;
+          reads++;
+        end while ((change_edge < 0 || data_edge[reads - 1] <= change_edge) && reads < SWEEP_READS);
+      end
+    join
+
+    if (change_edge < 0) begin
+      fail($sformatf("STATUS sweep, frame entry %0d: apb_irq never rose for its report", k));
+    end
+    else begin
+      phases = "";
+      for (int i = 0; i < reads; i++) begin
+        expected = data_edge[i] > change_edge ? new_status : old_status;
+        if (value[i] !== expected) begin
+          fail($sformatf("STATUS read with its data phase %0d cycles after the first with apb_irq high: %08h, expected %08h",
+                         data_edge[i] - change_edge, value[i], expected));
+        end
+        at_change    += data_edge[i] == change_edge;
+        after_change += data_edge[i] == change_edge + 1;
+        phases = {phases, $sformatf(" %0d", data_edge[i] - change_edge)};
+      end
+      if (data_edge[reads - 1] <= change_edge) begin
+        fail($sformatf("STATUS sweep, frame entry %0d: no read after its report", k));
+      end
+      $display("NOTE STATUS sweep, frame entry %0d after %0d idle cycles: data phases at%s", k, idle, phases);
+    end
+    expected_frames = expected_frames + 1;
+    expected_loads  = expected_loads + 1;
+    expected_last   = 1 - expected_last;
+  endtask
+
+  // Small frames of the loaded case, one a trial, each to the other buffer
+  task automatic status_meets_report();
+    int at_change;
+    int after_change;
+
+    expected_frames = int'(meta_file[3 + ENGINES]);
+    expected_last   = int'(meta_file[4 + ENGINES]);
+    expected_loads  = int'(meta_file[6 + ENGINES]);
+    at_change       = 0;
+    after_change    = 0;
+    apb_write(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      if (frame_width(settings_file[trial]) == FULL_WIDTH) begin
+        fail($sformatf("STATUS sweep: frame %0d of case %s is not a small frame", trial, case_name));
+        finish_run();
+      end
+      status_sweep_trial(trial, trial % 3, at_change, after_change);
+    end
+    $display("NOTE STATUS sweep: %0d reads in the first cycle of a report, %0d in the cycle after", at_change,
+             after_change);
+    if (at_change == 0 || after_change == 0) begin
+      fail("STATUS sweep: no read had its data phase in the first cycle of a report, or none in the cycle after");
+    end
+
+    apb_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+    check_status(expected_frames, expected_last, expected_loads, "after the STATUS sweep");
+    check_interrupts(IRQ_FRAME_DONE, "after the STATUS sweep");
   endtask
 
   // Throughput figure
@@ -2345,7 +2675,12 @@ module capricorn_fbc_tb;
   task automatic run_selected();
     case (test_name)
       "workload":       run_case("workload", 1'b0, 1'b1);
-      "frames":         test_frames();
+      "frames": begin
+        test_frames();
+        status_meets_report();
+        restart_bench();
+        run_case("overlap", 1'b0, 1'b0, 1'b1);
+      end
       "minimum":        run_case("minimum", 1'b0, 1'b0);
       "malformed": begin
         run_case("malformed", 1'b0, 1'b0);

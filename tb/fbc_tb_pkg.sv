@@ -41,6 +41,7 @@ package fbc_tb_pkg;
 
   localparam int REG_CTRL       = 0;
   localparam int REG_FRAME_SIZE = 1;
+  localparam int REG_LINE_PITCH = 2;
   localparam int REG_BASE0      = 3;
   localparam int REG_BASE1      = 4;
   localparam int REG_KR_LO      = 6;
@@ -62,6 +63,7 @@ package fbc_tb_pkg;
   localparam int MAX_WRITES  = 4096;
   localparam int MAX_ENTRIES = 128;
   localparam int QUEUE_DEPTH = 8192;
+  localparam int MAX_STORE   = 4096;
 
   // Frame-memory grant patterns
   localparam int GRANT_FULL    = 0;
