@@ -27,7 +27,7 @@ include tb/formal/formal.mk
 include model/model.mk
 -include tools/sim.mk
 
-.PHONY: synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final equiv-final pictures ci ci-flow ci-function function equiv early check-floorplan clean-flow FORCE
+.PHONY: synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources equiv-final pictures ci ci-flow ci-function function equiv early check-floorplan clean-flow FORCE
 FORCE:
 
 # =============================================================================
@@ -248,7 +248,7 @@ check-final: $(FLOW)/final.def
 # is known; the target fails if any of them did.
 own-checks:
 	@failed=""; \
-	for check in check-clocks check-final scan-sim xcheck-netlist; do \
+	for check in check-clocks check-final check-feed scan-sim xcheck-netlist; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
@@ -263,6 +263,25 @@ signoff: $(FLOW)/final.gds equiv equiv-final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# IR-drop feed points of the sign-off configuration, from the grid's bumps
-bump-sources: $(FLOW)/4_pdn.odb
-	python3 signoff/write_bump_sources.py $(FLOW)/reports/bumps.txt signoff/capricorn_fbc.toml
+# =============================================================================
+# Power feed of the IR-drop check
+# =============================================================================
+
+FEED_OPTIONS = --pitch $(call setting,feed_pitch) --contact $(call setting,feed_contact) --step $(call setting,feed_step)
+
+# Fed straps at every offset of one period of the chip's contacts, with the
+# worst offsets ranked by their distance from the rate buffers, where the
+# drop peaks
+$(CHECKS)/feed_count.txt: $(FLOW)/final.def signoff/feed_pattern.py flow/settings.tcl
+	@mkdir -p $(CHECKS)
+	python3 signoff/feed_pattern.py count $< $(FEED_OPTIONS) --far-from 207.7 51.5 --report $@
+
+# The sign-off's feed points are this layout's straps at an offset of the
+# fewest fed straps
+check-feed: $(FLOW)/final.def
+	python3 signoff/feed_pattern.py check $< $(FEED_OPTIONS) --config signoff/capricorn_fbc.toml
+
+# make feed-sources FEED_VDD="X Y" FEED_VSS="X Y"
+feed-sources: $(FLOW)/final.def
+	python3 signoff/feed_pattern.py write $< $(FEED_OPTIONS) --vdd $(FEED_VDD) --vss $(FEED_VSS) \
+	    --config signoff/capricorn_fbc.toml

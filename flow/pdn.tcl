@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# pdn.tcl : power grid from M1 rails to the M9 bump mesh
+# pdn.tcl : power grid from the M1 rails to the M9 mesh
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -23,11 +23,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # =============================================================================
 
-# The M7 straps stand under the M9 straps, which share their pitch, and
-# join the M6 straps to the M8 mesh that the bumps feed through M9.
+# M8 and M9 carry power alone, so their pitch is set by the drop. The M7
+# straps block signal tracks and keep a pitch of their own; they join the
+# M6 straps to the M8 mesh wherever they cross.
 set top_spacing [expr {$top_pitch / 2 - $top_width}]
 set top_offset  2.0
-set m7_spacing  [expr {$top_pitch / 2 - $m7_width}]
+set m7_spacing  [expr {$m7_pitch / 2 - $m7_width}]
 set m7_offset   [expr {$top_offset + ($top_width - $m7_width) / 2}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -35,7 +36,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $top_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset
 
@@ -60,52 +61,6 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
-
-# =============================================================================
-# Bumps
-# =============================================================================
-
-# Each bump feeds the M9 straps of its net that cross its pad.
-proc strap_centres {net} {
-    set centres {}
-    foreach swire [[$::block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-                lappend centres [expr {[$box xMin] + [$box xMax]}]
-            }
-        }
-    }
-    set dbu [$::block getDbUnitsPerMicron]
-    return [lsort -unique -real [lmap centre $centres { expr {$centre / 2.0 / $dbu} }]]
-}
-
-set die [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-set core_x0 [expr {[$die xMin] / double($dbu)}]
-set core_y0 [expr {[$die yMin] / double($dbu)}]
-set core_x1 [expr {[$die xMax] / double($dbu)}]
-set core_y1 [expr {[$die yMax] / double($dbu)}]
-
-set straps [dict create VDD [strap_centres VDD] VSS [strap_centres VSS]]
-set bumps [open $flow_build/reports/bumps.txt w]
-lassign $bump_first first_x first_y
-for {set row 0} {$first_y + $row * $bump_pitch < $core_y1 - $bump_pad / 2} {incr row} {
-    set y [expr {$first_y + $row * $bump_pitch}]
-    for {set column 0} {$first_x + $column * $bump_pitch < $core_x1 - $bump_pad / 2} {incr column} {
-        set x [expr {$first_x + $column * $bump_pitch}]
-        set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-        # The pad touches each strap of its net along the whole width of
-        # the pad, so the feed points lie along the strap under it.
-        foreach centre [dict get $straps $net] {
-            if {abs($centre - $x) < $bump_pad / 2} {
-                for {set along [expr {($bump_point_step - $bump_pad) / 2}]} {$along < $bump_pad / 2} {set along [expr {$along + $bump_point_step}]} {
-                    puts $bumps [format "%s M9 %.3f %.3f" $net $centre [expr {$y + $along}]]
-                }
-            }
-        }
-    }
-}
-close $bumps
 
 # =============================================================================
 # Checks and database

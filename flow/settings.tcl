@@ -143,18 +143,18 @@ set m6_width        0.288
 set m6_spacing      0.096
 set m6_pitch        5.400
 set top_width       1.600
-set top_pitch       10.000
+set top_pitch       6.000
 set m7_width        0.288
+set m7_pitch        10.000
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 
-# Bumps of the package, in die coordinates: a checkerboard of VDD and VSS
-# at 40 um in both directions. The first sits 2.5 um east of a VDD strap,
-# so that two M9 straps of its own net lie under every 16 um pad.
-set bump_pitch      40.0
-set bump_first      {21.12 20.0}
-set bump_pad        16.0
-set bump_point_step 2.0
+# The chip feeds the M9 straps through contacts of 16 um at 40 um, VDD and
+# VSS in a checkerboard, at any offset. Feed points lie 2 um apart along
+# each strap under a contact of its net.
+set feed_pitch      40.0
+set feed_contact    16.0
+set feed_step       2.0
 
 # =============================================================================
 # Placement
