@@ -112,11 +112,12 @@ $(FLOW)/6_test_hold.odb: $(FLOW)/digest/test_hold
 $(FLOW)/7_route.odb $(FLOW)/7_route.def &: $(FLOW)/digest/route
 	$(call run_stage,route,$(LAYOUT) flow/route.tcl)
 
-# Timing ECO in func, then hold in shift and in capture
+# Timing ECO: setup in func, then hold in func, shift and capture
 $(FLOW)/8_eco.odb $(FLOW)/8_eco.def &: $(FLOW)/digest/eco
-	$(call run_stage,eco_func,ECO_MODE=func ECO_FROM=7_route ECO_TO=8_eco_func $(LAYOUT) flow/eco.tcl)
-	$(call run_stage,eco_shift,ECO_MODE=shift ECO_FROM=8_eco_func ECO_TO=8_eco_shift $(LAYOUT) flow/eco.tcl)
-	$(call run_stage,eco_capture,ECO_MODE=capture ECO_FROM=8_eco_shift ECO_TO=8_eco $(LAYOUT) flow/eco.tcl)
+	$(call run_stage,eco_func_setup,ECO_MODE=func ECO_REPAIR=setup ECO_FROM=7_route ECO_TO=8_eco_setup $(LAYOUT) flow/eco.tcl)
+	$(call run_stage,eco_func_hold,ECO_MODE=func ECO_REPAIR=hold ECO_FROM=8_eco_setup ECO_TO=8_eco_func $(LAYOUT) flow/eco.tcl)
+	$(call run_stage,eco_shift_hold,ECO_MODE=shift ECO_REPAIR=hold ECO_FROM=8_eco_func ECO_TO=8_eco_shift $(LAYOUT) flow/eco.tcl)
+	$(call run_stage,eco_capture_hold,ECO_MODE=capture ECO_REPAIR=hold ECO_FROM=8_eco_shift ECO_TO=8_eco $(LAYOUT) flow/eco.tcl)
 
 $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.odb &: $(FLOW)/digest/final
 	$(call run_stage,final,$(LAYOUT) flow/final.tcl)

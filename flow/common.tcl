@@ -150,6 +150,14 @@ proc read_corner_liberties {} {
     }
 }
 
+# The fast corner alone, under its own name, for hold as sign-off times it
+proc read_fast_corner {} {
+    define_corners fast
+    foreach lib [concat $::fast_libs $::macro_libs] {
+        read_liberty -corner fast $lib
+    }
+}
+
 proc write_lines {file lines} {
     set out [open $file w]
     puts $out [join $lines "\n"]
@@ -198,6 +206,11 @@ proc place_near {inst box} {
 proc extract_for_timing {spef {corners {}}} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
+    read_parasitics $spef $corners
+}
+
+# A load set by the SDC is timed only once the SPEF is read again.
+proc read_parasitics {spef {corners {}}} {
     if {[llength $corners] == 0} {
         read_spef $spef
     }

@@ -190,11 +190,11 @@ set route_iterations 64
 set route_calls      3
 
 # The ECO repairs only below these slacks on extracted wires, in ps, and
-# aims hold further, because sign-off extracts afresh and read a few ps
-# less than the flow.
+# aims hold further than its floor, so that a few ps between its reading and
+# sign-off's leave the floor at sign-off.
 set eco_setup_floor 0
-set eco_hold_floor  5
-set eco_hold_margin 10
+set eco_hold_floor  10
+set eco_hold_margin 12
 
 # =============================================================================
 # Fill and GDS

@@ -11,11 +11,12 @@ source flow/common.tcl
 # hold repair of its own in a session of its own.
 set mode $::env(TEST_HOLD_MODE)
 
+# Hold is judged with the fast corner alone, as sign-off judges it, and
+# the wires are estimated before the SDC picks the reference pins of the
+# port budgets by their clock arrival.
 read_db $flow_build/$::env(TEST_HOLD_FROM).odb
-read_corner_liberties
+read_fast_corner
 set ::clock_tree_built 1
-read_mode_sdc $mode
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_thread_count $place_threads
@@ -24,6 +25,9 @@ set reports $flow_build/reports
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+estimate_parasitics -placement
+read_mode_sdc $mode
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_hold_paths $reports/test_hold_${mode}_before.txt
 
