@@ -27,7 +27,7 @@ include tb/formal/formal.mk
 include model/model.mk
 -include tools/sim.mk
 
-.PHONY: synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources equiv-final pictures ci ci-flow ci-function function equiv early check-floorplan clean-flow FORCE
+.PHONY: synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map equiv-final pictures ci ci-flow ci-function function equiv early check-floorplan clean-flow FORCE
 FORCE:
 
 # =============================================================================
@@ -259,8 +259,11 @@ equiv-final: $(FLOW)/final.v
 	$(MAKE) --no-print-directory equiv EQUIV_PLACED=$(FLOW)/final.v EQUIV_DIR=build/equiv-final
 
 # Every result from the RTL, then the whole sign-off and the own checks
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FLOW)/final.gds equiv equiv-final
-	signoff run signoff/capricorn_fbc.toml --out $(SIGNOFF_OUT) -j 4; status=$$?; \
+	signoff run signoff/capricorn_fbc.toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -281,6 +284,15 @@ $(CHECKS)/feed_count.txt: $(FLOW)/final.def signoff/feed_pattern.py flow/setting
 # fewest fed straps
 check-feed: $(FLOW)/final.def
 	python3 signoff/feed_pattern.py check $< $(FEED_OPTIONS) --config signoff/capricorn_fbc.toml
+
+# Drop at the cell pins in the sign-off's IR check, against 3% of 0.63 V
+$(CHECKS)/ir_map.png: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv signoff/ir_map.py
+	@mkdir -p $(CHECKS)
+	python3 signoff/ir_map.py --def $(FLOW)/final.def --supply 0.63 --limit-mv 18.9 \
+	    --config signoff/capricorn_fbc.toml --out $@ $(foreach net,VDD VSS,$(net)=$(SIGNOFF_OUT)/ir/$(net).voltage.csv)
+
+ir-map: $(CHECKS)/ir_map.png
+feed-count: $(CHECKS)/feed_count.txt
 
 # make feed-sources FEED_VDD="X Y" FEED_VSS="X Y"
 feed-sources: $(FLOW)/final.def

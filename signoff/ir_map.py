@@ -58,7 +58,7 @@ def write_png(path, image):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--die", type=float, nargs=2, required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--limit-mv", type=float, required=True)
     parser.add_argument("--config", required=True)
@@ -67,15 +67,21 @@ def main():
     parser.add_argument("maps", nargs="+", help="NET=VOLTAGE_CSV")
     arguments = parser.parse_args()
 
-    width = int(arguments.die[0] * arguments.scale)
-    height = int(arguments.die[1] * arguments.scale)
+    text = open(arguments.def_file).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    area = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+    if not (units and area):
+        sys.exit(f"{arguments.def_file}: no UNITS or DIEAREA from the origin")
+    die = [int(value) / float(units.group(1)) for value in area.groups()]
+    width = int(die[0] * arguments.scale)
+    height = int(die[1] * arguments.scale)
     panels = []
     for entry in arguments.maps:
         net, path = entry.split("=", 1)
         points = read_drop(path, arguments.supply if net != "VSS" else 0.0)
         drop = numpy.full((height, width), -1.0)
         columns = numpy.clip((points[:, 0] * arguments.scale).astype(int), 0, width - 1)
-        rows = numpy.clip(((arguments.die[1] - points[:, 1]) * arguments.scale).astype(int), 0, height - 1)
+        rows = numpy.clip(((die[1] - points[:, 1]) * arguments.scale).astype(int), 0, height - 1)
         numpy.maximum.at(drop, (rows, columns), points[:, 2])
 
         # Spread each pin over its neighbours so that the rows read as areas
@@ -87,7 +93,7 @@ def main():
         image = colour(drop / arguments.limit_mv)
         image[drop < 0] = (20, 20, 20)
         for x, y in read_sources(arguments.config, net):
-            column, row = int(x * arguments.scale), int((arguments.die[1] - y) * arguments.scale)
+            column, row = int(x * arguments.scale), int((die[1] - y) * arguments.scale)
             image[max(row - 1, 0):row + 2, max(column - 1, 0):column + 2] = (255, 255, 255)
         panels.append(image)
         worst = points[numpy.argmax(points[:, 2])]
