@@ -208,19 +208,78 @@ ci:
 # Hand-off views
 # =============================================================================
 
-HANDOFF       := build/handoff
-HANDOFF_VIEWS := slow fast func shift capture
+HANDOFF         := build/handoff
+HANDOFF_MODES   := func shift capture
+HANDOFF_CORNERS := ss ff
+HANDOFF_CHECK   := $(HANDOFF)/check
 
-$(HANDOFF)/%.done: $(FLOW)/final.odb flow/handoff.tcl $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc
-	@mkdir -p $(HANDOFF)
-	HANDOFF_VIEW=$* HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 \
-	    || (tail -20 $(HANDOFF)/$*.log; exit 1)
-	@touch $@
+# The SPEF views are the sign-off's own extraction of the routed layout,
+# so that the models, the SPEF and the sign-off time the same wires. The
+# layout tool's extraction of the same layout reads 8% more capacitance.
+SIGNOFF_RUN := build/signoff/full
 
-handoff: $(addprefix $(HANDOFF)/,$(addsuffix .done,$(HANDOFF_VIEWS))) $(FLOW)/final.gds
-	cp $(FLOW)/final.gds $(HANDOFF)/capricorn_fbc.gds
-	cp $(FLOW)/final.v $(HANDOFF)/capricorn_fbc.v
-	@ls $(HANDOFF)
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/capricorn_fbc_$(mode)_$(corner).lib))
+HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/capricorn_fbc_$(mode).sdc)
+HANDOFF_SPEFS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/capricorn_fbc_$(corner).spef)
+HANDOFF_FILES  := $(HANDOFF)/capricorn_fbc.gds $(HANDOFF)/capricorn_fbc.lef $(HANDOFF)/capricorn_fbc.v \
+                  $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+# The views depend on the routed database, so make first brings that up
+# to date, which runs the flow again after any change to its inputs.
+HANDOFF_INPUTS := $(FLOW)/final.odb flow/handoff.tcl $(FLOW_COMMON) $(CONSTRAINTS) constraints/shift.sdc constraints/capture.sdc
+
+# handoff_view VIEW, TOOL: one session that writes one view
+define handoff_view
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF_VIEW=$(1) HANDOFF_DIR=$(HANDOFF) $(2) flow/handoff.tcl > $(HANDOFF)/logs/$(1).log 2>&1 \
+	    || (tail -20 $(HANDOFF)/logs/$(1).log; exit 1)
+endef
+
+$(HANDOFF)/capricorn_fbc.gds: $(FLOW)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/capricorn_fbc.v: $(FLOW)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The sign-off's extraction belongs to this layout only if the sign-off
+# read this very DEF.
+$(HANDOFF)/capricorn_fbc_%.spef: $(FLOW)/final.def
+	@mkdir -p $(@D)
+	@cmp -s $(SIGNOFF_RUN)/layout/final.def $< \
+	    || (echo "the sign-off did not read $<: run the sign-off on it first"; exit 1)
+	cp $(SIGNOFF_RUN)/parasitics/$(shell echo $* | tr a-z A-Z).spef $@
+
+$(HANDOFF)/capricorn_fbc.lef: $(HANDOFF_INPUTS)
+	$(call handoff_view,lef,$(LAYOUT))
+
+$(HANDOFF)/capricorn_fbc_%.lib: $(HANDOFF_INPUTS) $(FLOW)/final.v $(HANDOFF_SPEFS)
+	$(call handoff_view,model_$*,$(LAYOUT))
+
+# The constraints come from OpenROAD (see the script), which reads the
+# netlist in place of the layout tool's database.
+$(HANDOFF)/capricorn_fbc_%.sdc: $(HANDOFF_INPUTS) $(FLOW)/final.v $(HANDOFF_SPEFS)
+	$(call handoff_view,sdc_$*,openroad -no_splash -threads $(FLOW_THREADS) -exit)
+
+handoff: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
+
+# Each view against the routed layout: the abstract read by the router,
+# each model against the flat netlist in its mode and corner, and each SDC
+# read back at both corners.
+HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_RESULTS := $(HANDOFF_CHECK)/lef.txt \
+                   $(foreach kind,flat model sdc,$(addprefix $(HANDOFF_CHECK)/$(kind)_,$(addsuffix .txt,$(HANDOFF_CASES))))
+
+$(HANDOFF_CHECK)/%.txt: $(HANDOFF_FILES) flow/check_handoff.tcl
+	@mkdir -p $(@D)
+	CHECK_VIEW=$* HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(HANDOFF_CHECK) $(LAYOUT) flow/check_handoff.tcl > $(HANDOFF_CHECK)/$*.log 2>&1 \
+	    || (tail -20 $(HANDOFF_CHECK)/$*.log; exit 1)
+
+.PHONY: check-handoff
+check-handoff: $(HANDOFF_RESULTS)
+	CHECK_VIEW=compare CHECK_DIR=$(HANDOFF_CHECK) SIGNOFF_REPORT=$(SIGNOFF_RUN)/report.json \
+	    tclsh flow/check_handoff.tcl
 
 # =============================================================================
 # Sign-off of the routed design
