@@ -20,6 +20,7 @@ FLOW_COMMON  := flow/settings.tcl flow/common.tcl tools/tools.mk
 CONSTRAINTS  := constraints/func.sdc constraints/environment.sdc
 
 include tools/tools.mk
+include flow/correlate.mk
 include tb/occ/occ.mk
 include tb/bench.mk
 include tb/scan/scan.mk
