@@ -133,7 +133,39 @@ C13    Pad-pair figure at E = 4, unit count, the         low       Corrected; th
        the ring are unstated                                       position beside the ring
 =====  ================================================  ========  ================================================  =============================================
 
-3 Checked and found sound
+3 Review of the power feed
+==========================
+
+The IR-drop check of the first routed layouts was fed at a 40 um
+checkerboard of 16 um contacts, whose first contact was placed so that two
+M9 straps of its net lay under every contact. A reviewer who had no part
+in the plan read the statement of work, the plan and the built grid
+against a flip-chip bump array at about 130 um pitch at its worst offset.
+The findings are given in the following table, with the fix and the run
+that covers each.
+
+=====  ================================================  ========  ================================================  =============================================
+ID     Failing case                                      Severity  Fix                                               Covered by
+=====  ================================================  ========  ================================================  =============================================
+P1     At a 130 um bump pitch the drop can't meet 3%:    high      The chip's upper layers feed the block's M9 at    R08: ir check at the worst offset of the
+       M8 and M9 are as resistive as M7 in the kit                 16 um contacts on a 40 um checkerboard, which     pattern (1.62% VDD, 1.83% VSS); R09 (the
+       (0.4 ohm a square), and a sheet model gives                 the integration notes state as a requirement      closure run)
+       119 mV of lateral drop against 18.9 mV                      on the chip
+P2     The grid stage listed contacts only north and     high      The worst offset is found by counting the fed     R08: strap counts over one period; check-feed
+       east of the first one and dropped those near                straps of each net over one period of the         in make signoff fails unless the sign-off's
+       the east and north edges, so other offsets                  pattern; contacts are enumerated in every         feed points are the layout's straps at an
+       could leave a net with no source                            direction and kept where they overlap the die     offset of the fewest fed straps
+P3     M8 is capped at 2.0 um, and the M7 straps, tied   medium    M8 and M9 go from a 10 um to a 6 um pitch at      R08: 12 to 32 fed straps per net at the
+       to the M9 pitch, block signal tracks                        1.6 um; the M7 straps keep their 10 um pitch      worst offset, drop 2.97% to 1.83% (VSS)
+                                                                   on a setting of their own
+P4     The block's drop and the chip's add, so the       medium    None to the limit, which the specification        integration notes, section 5, with the figure
+       chip's share is what the block leaves                       gives for the block; the integration notes give   of the release run
+                                                                   the block's drop and the share it leaves
+P5     Fed only at the north and south edges the         low       Not used: the chip's layers above M9 cover the    none needed
+       lateral drop is 23.7 mV (3.8%)                              block
+=====  ================================================  ========  ================================================  =============================================
+
+4 Checked and found sound
 =========================
 
 The reviewers recomputed the following and found no fault: 1,920 against

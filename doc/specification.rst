@@ -25,7 +25,7 @@ core cycles and writes its coded lines through its own rate buffer to a
 64-bit frame-memory port on ``fm_clk``. Registers are on APB.
 
 The pipeline is given in the following table. Cell counts are those of the
-first synthesis (section 13).
+first synthesis (section 14).
 
 ======  =============================================  ==========================  ==============================
 Stage   Unit (module)                                  Clock                       Memories
@@ -42,7 +42,7 @@ side    Clocking and test (``fbc_occ`` and others)     all                      
 
 ``ENGINE_COUNT`` (written E below) is the sizing parameter of the package
 ``fbc_pkg``. It is 3 or 4, and is set to the value whose synthesized cell
-count lies nearest 48,000 (section 13).
+count lies nearest 48,000 (section 14).
 
 The ports and registers are specified in the Capricorn-FBC interface
 specification. Clocking, the on-chip clock controllers and the reset
@@ -534,7 +534,38 @@ and chains stitched by location after the first global placement, by the
 project's own layout scripts (Capricorn-FBC clocking and test
 specification, section 9).
 
-13 Sizing
+13 Floorplan
+============
+
+The die is 250.56 x 166.86 um, with the core 1.62 um inside it east and
+west and 1.08 um north and south. The nine fakeram_256x128 macros stand
+in one row along the north edge of the core, the six of the renderer from
+the west and the three line stores of the engines east of them, with
+routing channels between facing pin edges. The three rate buffers stand
+south of the last line store as two facing columns. The logic fills the
+band south of the macro row, in regions from west to east in the order of
+the data (pixel FIFO, renderer, engines 0 to 2, frame writer), each as wide
+as its cell area needs at the placement density. The regions order the
+first placement only, and the timing-driven placement goes on without them.
+
+Two corners of the core hold only taps and the power grid: the corner
+east of the macro row and north of the rate buffers (about 18 x 55 um
+from x = 231 um and y = 111 um) and the corner under the renderer's logic
+at the south-west (about 48 x 19 um). They stay empty because nothing that
+could be placed there shortens the wires that load the band between them.
+The band's routing demand comes from the wires between the engines and
+their line stores above and the rate buffers east of them, and spreading
+the logic does not shorten those. A placement at a density of 0.56 in
+place of 0.62 (run R08) moved a little logic into the south-west corner
+(13% density there, 3% in the north-east one), left the band's routing use
+at global route unchanged (78.9% in the mean and 91.4% at the 90th
+percentile of its routing cells, against 79.4% and 91.7%), and raised the
+routing cells over capacity at that global route from 12 to 37. Its density
+map is given in the run record. The routed layout has no overflow and no
+router violation at 0.62, so the density stays there and the corners stay
+empty.
+
+14 Sizing
 =========
 
 The cell counts of the first synthesis at both engine counts, and the

@@ -22,19 +22,20 @@ global_route -allow_congestion
 
 set out $::env(PICTURE_DIR)
 set name $::env(PICTURE_NAME)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1800}]
 set view {
     foreach layer {M7 V7 M8 V8 M9} {
         gui::set_display_controls "Layers/$layer" visible false
     }
-    save_image -width 1800 OUT/NAME.png
+    save_image -width WIDTH OUT/NAME.png
 
     gui::set_display_controls "Heat Maps/Placement Density" visible true
     gui::dump_heatmap Placement OUT/NAME_density.csv
-    save_image -width 1800 OUT/NAME_density.png
+    save_image -width WIDTH OUT/NAME_density.png
     gui::set_display_controls "Heat Maps/Placement Density" visible false
 
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::dump_heatmap Routing OUT/NAME_congestion.csv
-    save_image -width 1800 OUT/NAME_congestion.png
+    save_image -width WIDTH OUT/NAME_congestion.png
 }
-gui::show [string map [list OUT $out NAME $name] $view] false
+gui::show [string map [list OUT $out NAME $name WIDTH $width] $view] false
