@@ -9,80 +9,422 @@ Capricorn-FBC integration notes
 1 Block
 =======
 
-``capricorn_fbc`` is a flat hard block with a rectangular outline 1.5
-times as wide as it is tall. It is handed over as GDS, a LEF abstract, a
-Liberty timing model for each corner, the netlist, SPEF, and one SDC for
-each mode (func, shift, capture), all built by ``make handoff``. The
-timing models are written one corner a session from the functional
-constraints without the port drivers, which the top level sets for itself.
-The figures of the current hand-off and the run that made them are given
-in the README's table of targets.
-
-The kit ships typical timing only for both SRAM macros, so every timing
-and power figure that depends on them is an estimate, and sign-off derates
-them by 10%. Neither macro has a GDS in the kit, so both are black boxes in
-the merged GDS, and the top level's DRC and LVS must treat them the same
-way.
-
-2 Pins and floorplan
-====================
-
-Data flows west to east. The pins are placed as given in the following
-table.
-
-=====  ==================================================================
-Edge   Pins
-=====  ==================================================================
-West   pixel port, centred on the pixel FIFO
-East   frame-memory port, below the macro row
-South  APB and ``apb_irq`` (middle), test and scan (middle), ``px_clk``
-       (west end), ``core_clk`` and ``scan_clk`` (middle), ``fm_clk``
-       (east end), resets
-North  none
-=====  ==================================================================
-
-The pixel receiver is expected to abut the west edge and the frame store to
-sit across a channel to the east. Signals route on M2 to M7, with pin
-access on M1. M8 and M9
-carry power only, so the top level may route over the block on M8 and M9
-outside the block's power straps.
-
-3 Clocks and resets
-===================
-
-``core_clk`` and ``fm_clk`` each enter through the block's own OCC, whose
-cells count inside the insertion-delay cap of 350 ps from the block pin.
-Their skew inside the block is under 80 ps, so the top level can balance
-the block's trees with the controller's other blocks on the same PLLs.
-``px_clk`` and ``apb_clk`` pass a clock mux that selects ``scan_clk`` in
-test. The clocks, modes and tester protocol are specified in the
+``capricorn_fbc`` is a flat hard block on ASAP7 with a rectangular die of
+250.56 x 166.86 um (aspect 1.5). Data flows west to east. The pixel
+receiver is expected to abut the west edge and the frame store to sit
+across a channel to the east, while APB, test, clocks and resets enter on
+the south edge.
+The block has five clocks, three modes (func, shift, capture) and twelve
+SRAM macros. Its ports, budgets and registers are specified in the
+Capricorn-FBC interface specification, and its clocking and test in the
 Capricorn-FBC clocking and test specification.
 
-Every reset pin is asynchronous and active low and is synchronized inside
-the block, so the top level needs no reset synchronizer for this block.
-What each reset alone does is specified in the Capricorn-FBC interface
-specification, section 5. After leaving test mode a functional reset is
-required before functional operation.
+1.1 Views
+---------
 
-4 Constraints
-=============
+``make handoff`` writes the views given in the following table.
 
-The block's SDC files name only ports and leaf pins. Port budgets count
-from the mean clock arrival at the port registers, which the SDC takes
-from the built clock tree. The top level must give each port the budget of
-the interface specification, section 1, and no more. Every exception in
-the block's SDC carries its reason next to it.
+=========================================  ==================================================================
+File                                       Content
+=========================================  ==================================================================
+``capricorn_fbc.gds``                      Layout of the routed block. Both memory types
+                                           (``fakeram_256x128`` and ``fakeregfile_128x64``) are black boxes,
+                                           cells of their type names with outline and pins only
+``capricorn_fbc.lef``                      Abstract with the outline of 250.56 x 166.86 um, signal pins on
+                                           M4 and M5, obstructions on M1 to M7, and VDD and VSS pins on the
+                                           M8 and M9 straps
+``capricorn_fbc.v``                        Routed netlist without fill and tap cells
+``capricorn_fbc_<corner>.spef``            Parasitics of the sign-off's extraction, one for each corner
+                                           (ss, ff)
+``capricorn_fbc_<mode>_<corner>.lib``      Timing models, one for each mode (func, shift, capture) at each
+                                           corner, six in all
+``capricorn_fbc_<mode>.sdc``               Constraints of each mode, three in all
+=========================================  ==================================================================
+
+``make check-handoff`` compares every view with the routed layout. Each
+model must agree with the flat netlist within 2% or 3 ps, whichever is
+larger.
+
+1.2 Timing models
+-----------------
+
+Each model is written in a separate session for one mode at one corner,
+from the routed netlist with the SPEF of that corner and the constraints
+of that mode. It contains the following:
+
+- setup and hold arcs of every input against every clock that captures it,
+- early and late clock-to-output arcs of every output,
+- the capacitance of every port,
+- the minimum and maximum insertion delay of each clock tree.
+
+The models are written without the port drivers of the block's
+constraints. A driver inside the model would add its delay to every arc
+and make hold at the top level look better than it is, so the top level
+sets its own drivers. The setup and hold arcs already contain the block's
+5% OCV derate. The clock-to-output arcs do not, so the top level must
+derate the model's delays by 0.95 early and 1.05 late.
+
+Path exceptions are not in the models. The resets and ``occ_two_pulses``
+carry recovery and removal arcs, written as setup and hold arcs, against
+every clock whose domain they reach. The block's constraints bound these
+ports to 1 ns from the pin with no hold check, because each is
+synchronized or static inside the block. Ports that a mode holds by case
+analysis have no arcs in that mode's model. These are ``test_mode`` and
+``scan_en`` in every mode, ``scan_clk`` in func, and ``px_clk`` and
+``apb_clk`` in shift and capture. In func and capture the scan ports are
+timed against ``core_clk`` with a nominal 100 ps only to keep them
+constrained, and those arcs carry no function.
+
+1.3 Constraints
+---------------
+
+Each SDC is written from the mode's constraints on the routed netlist. It
+names the block's ports and a few leaf pins of that netlist, namely the
+pins of the OCC mode switches that the mode sets by case analysis and the
+clock pin of the register to which each port budget refers. Port budgets
+count from the mean clock arrival at the port registers, and the SDC gives
+that arrival as the clock pin of one register. Read with the netlist and
+the SPEF of a corner, an SDC times the block as the sign-off does, and
+``make check-handoff`` reports its slack beside the sign-off's for every
+mode and corner.
+
+The top level must give each port the budget of the interface
+specification, section 1, and no more. The port drivers and loads in the
+SDCs are the block's assumptions and name no library, so the top level
+replaces them with its own. The exceptions are those of the block's mode
+constraints, where each carries its reason.
+
+2 Pins
+======
+
+The signal pins are given in the following table, as the LEF abstract
+places them. A position is the centre of the pin shape along its edge,
+measured from the die origin at the south-west corner (y on the west and
+east edges, x on the south edge). Every pin is 0.024 um wide and 0.084 um
+deep at the die edge, at a pitch of 0.096 um or more. The north edge has
+no pins. The floorplan and the pin placement are fixed, so these positions
+hold for every layout of the block.
+
+=====  ======================  =====  =====  =========  =========  =================================
+Edge   Port                    Dir    Layer  From (um)  To (um)    Bit order from west or south
+=====  ======================  =====  =====  =========  =========  =================================
+West   ``px_ready``            out    M4     26.220
+West   ``px_data[119:0]``      in     M4     26.316     56.076     by connection
+West   ``px_sof``              in     M4     26.412
+West   ``px_eol``              in     M4     26.508
+West   ``px_valid``            in     M4     27.180
+South  ``px_clk``              in     M5     19.980
+South  ``px_rst_n``            in     M5     30.060
+South  ``apb_pwdata[31:0]``    in     M5     104.652    110.412    by connection
+South  ``apb_rst_n``           in     M5     107.340
+South  ``apb_pwrite``          in     M5     107.436
+South  ``apb_prdata[31:0]``    out    M5     110.508    113.772    by connection
+South  ``apb_pslverr``         out    M5     110.700
+South  ``apb_psel``            in     M5     110.892
+South  ``apb_pready``          out    M5     110.988
+South  ``apb_penable``         in     M5     113.868
+South  ``apb_paddr[11:0]``     in     M5     113.964    115.020    9 to 1, 11, 10, 0
+South  ``apb_irq``             out    M5     115.116
+South  ``apb_clk``             in     M5     115.212
+South  ``scan_clk``            in     M5     125.004
+South  ``core_rst_n``          in     M5     125.100
+South  ``core_clk``            in     M5     125.196
+South  ``scan_in[15:0]``       in     M5     125.292    126.732    0, 10 to 15, 1 to 9
+South  ``scan_en``             in     M5     128.268
+South  ``test_mode``           in     M5     140.460
+South  ``scan_out[15:0]``      out    M5     163.788    165.228    9 to 1, 15 to 10, 0
+South  ``occ_two_pulses``      in     M5     165.324
+South  ``fm_clk``              in     M5     220.524
+South  ``fm_rst_n``            in     M5     230.604
+East   ``fm_valid``            out    M4     47.532
+East   ``fm_grant``            in     M4     47.628
+East   ``fm_data[63:0]``       out    M4     47.724     55.884     by connection
+East   ``fm_addr[23:0]``       out    M4     50.412     56.076     by connection
+=====  ======================  =====  =====  =========  =========  =================================
+
+The bits of a bus are not placed in index order. Most follow the logic
+behind them, and three follow the string order of their names, so the top
+level must take the position of each bit from the LEF. Single pins can
+lie inside the span of a bus (``apb_rst_n`` among the ``apb_pwdata``
+bits, for example).
+
+The abstract obstructs M1 to M7 over the block. M8 and M9 carry only the
+block's VDD and VSS straps, which are its supply pins (section 5).
+
+3 Clocks
+========
+
+The clocks are given in the following table. Each enters at the port of
+the same name, where the SDCs of its modes create it. The functional
+clocks are asynchronous to each other.
+
+============  ====================  ===========  ==============  ===========================
+Clock         Source                Period (ns)  Modes           Root of the tree
+============  ====================  ===========  ==============  ===========================
+``core_clk``  PLL A                 1.176        func, capture   OCC ``u_core_occ``
+``fm_clk``    PLL B                 1.000        func, capture   OCC ``u_fm_occ``
+``px_clk``    eDP receiver          3.333        func            clock mux ``u_px_clock_mux``
+``apb_clk``   SoC fabric            10.000       func            clock mux ``u_apb_clock_mux``
+``scan_clk``  tester                10.000       shift, capture  all four of the above
+============  ====================  ===========  ==============  ===========================
+
+The PLLs keep running in shift, where they clock only the OCC control
+flops, so ``core_clk`` and ``fm_clk`` are also created in the shift SDC.
+
+The trees of ``core_clk`` and ``fm_clk`` must be balanced with the
+controller's other blocks on the same PLLs. Their insertion delay, the
+latest arrival at a register or memory clock pin measured from the block
+pin through the OCC on the extracted layout, and their skew are given in
+the following table (run R09, the project's own clock check).
+
+============  =======  ===============  ============  ===============  ============
+Clock         Mode     SS latest (ps)   SS skew (ps)  FF latest (ps)   FF skew (ps)
+============  =======  ===============  ============  ===============  ============
+``core_clk``  func     187.0            17.4          116.9            10.2
+``core_clk``  capture  191.4            17.4          115.8            10.2
+``fm_clk``    func     150.9            15.4          93.5             8.9
+``fm_clk``    capture  153.8            15.4          91.6             8.9
+============  =======  ===============  ============  ===============  ============
+
+The port budgets of every clock count from the mean clock arrival at the
+registers behind the ports. That arrival, as the sign-off reads it with
+the block's port drivers and its 5% OCV derate, is given in the following
+table for each clock, mode and corner (run R09). The models carry the
+earliest and the latest arrival of each tree at SS and FF.
+
+============  =======  ==========  ==========  ==========
+Clock         Mode     SS (ps)     TT (ps)     FF (ps)
+============  =======  ==========  ==========  ==========
+``core_clk``  func     243.2       187.2       157.5
+``core_clk``  shift    260.4       197.9       163.5
+``core_clk``  capture  248.4       188.6       156.9
+``fm_clk``    func     188.2       144.1       120.8
+``fm_clk``    shift    194.0       147.3       122.1
+``fm_clk``    capture  192.4       144.7       119.7
+``px_clk``    func     108.8       81.2        66.2
+``apb_clk``   func     146.4       111.5       93.7
+``scan_clk``  shift    218.4       166.1       138.3
+``scan_clk``  capture  157.6       121.4       101.5
+============  =======  ==========  ==========  ==========
+
+For ``core_clk`` and ``fm_clk`` in func and capture, the design
+specification, section 11, limits the skew to 80 ps and the insertion
+delay to 350 ps from the block pin through the OCC. These are the block's
+limits, and the top level can rely on them when it balances the PLL
+trees. The OCC cells count inside the 350 ps (Capricorn-FBC clocking and
+test specification, section 2.5).
+
+4 Resets
+========
+
+Each reset pin is asynchronous and active low. It is asserted at once,
+without a clock, and released through a synchronizer on the second rising
+edge of each clock whose flops it clears, so the top level needs no reset
+synchronizer for this block. The domains that each reset reaches and what
+it does alone are given in the following table. The full behaviour at the
+ports is specified in the Capricorn-FBC interface specification, section 5.
+
+==============  ==========================  ==================================================
+Reset           Released on                 Alone
+==============  ==========================  ==================================================
+``px_rst_n``    px_clk                      ``px_ready`` is low until the release. Accepted
+                                            beats are kept and processed
+``core_rst_n``  px_clk, core_clk, fm_clk    The datapath is reset. Frames in flight and the
+                                            FIFO content are lost, ``px_ready`` and
+                                            ``fm_valid`` are low, and the registers keep their
+                                            values
+``fm_rst_n``    px_clk, core_clk, fm_clk    As ``core_rst_n``
+``apb_rst_n``   apb_clk, core_clk, fm_clk   The registers return to their reset values and
+                                            ``apb_pready`` is low. A ``px_sof`` waits at the
+                                            FIFO head until the release
+==============  ==========================  ==================================================
+
+The resets need no order. Each can be asserted and released at any time,
+alone or with the others. A release completes only once the clocks it
+reaches are running, because it takes two of their edges, and
+``px_ready`` rises within four ``px_clk`` cycles of the release. The
+register reset values code a 2,880 x 1,800 frame, so the block works
+after reset without any APB access.
+
+While ``test_mode`` is 1 the pin resets have no effect. After test mode
+every domain must be reset through its pin before functional operation.
 
 5 Power
 =======
 
-The block has one supply pair, VDD and VSS. The grid has followpin rails
-on M1 and M2, straps on M5 and M6 over the core and the macros, narrow M7
-straps that join M6 to the M8 and M9 mesh, and M5 straps of their own at
-1.08 um over each memory. It is fed at bumps of 16 um pads at 40 um in a
-VDD and VSS checkerboard, whose first pad is placed as the power-grid
-section of the flow settings gives. Each pad feeds the M9 straps of its
-net that it covers, along their whole length under the pad. The static IR-drop
-limit of the specification is 3% per rail for the block alone. In a chip
-the drops of the block and of the top-level grid add, so the top level must
-keep its own share of the rail's budget below what this block leaves.
+5.1 Supply and grid
+-------------------
+
+The block has one supply pair, VDD and VSS. It is signed off at 0.63 V,
+the supply of the SS corner, and the IR-drop limit is taken at the same
+voltage. The grid is given in the following table. VDD and VSS alternate
+on every strap layer.
+
+=====  =========================================  ==========  ====================
+Layer  Shapes                                     Width (um)  Pitch per net (um)
+=====  =========================================  ==========  ====================
+M1     followpin rails                            0.018       0.54
+M2     followpin rails                            0.018       0.54
+M5     vertical straps over the core              0.120       5.4
+M5     vertical straps over each memory           0.120       1.08
+M6     horizontal straps                          0.288       5.4
+M7     vertical straps joining M6 to M8           0.288       10.0
+M8     horizontal straps, supply pins             1.6         6.0
+M9     vertical straps, supply pins               1.6         6.0
+=====  =========================================  ==========  ====================
+
+The M9 straps of VDD are centred at x = 6.62 + 6n um and those of VSS at
+x = 3.62 + 6n um (n = 0 to 40), 41 for each net.
+
+5.2 Feed from the chip
+----------------------
+
+The chip's upper layers and pads, which this kit does not have, must feed
+the block's M9 straps through contacts of 16 um at a 40 um pitch, VDD and
+VSS in a checkerboard. The pattern may lie at any offset against the
+block. Each contact lands on every M9 strap of its net whose centre line
+lies under it, along the 16 um of the strap that it covers.
+
+The feed must be this fine because the kit's M8 and M9 are as resistive
+as M7, about 0.4 ohm a square in the sign-off's extraction. A coarse bump
+array can't hold the 3% limit. At a 130 um pitch a sheet model gives
+about 119 mV of lateral drop against the 18.9 mV that 3% of 0.63 V
+allows. A feed at the north and south edges alone gives a lateral drop of
+23.7 mV (3.8%).
+
+5.3 Drop
+--------
+
+The sign-off feeds the block at the worst offset of the pattern. This is
+the offset at which a net's contacts land on the fewest of its straps,
+counted over one period of the pattern, where a strap counts once for
+every contact over it. At the worst offset each net has 32 such landings,
+against 40 to 43 at the best offsets.
+
+The static drop is limited by the specification to 3% of the rail for the
+block alone. The drops of the block and of the chip add, so the chip's
+drop up to the contacts must stay within the share of the rail that the
+block leaves. Both figures are given in the following table (run R09, VDD
+fed at the worst offset (54.70, 12.00) um and VSS at (14.70, 12.00) um,
+the position of the first VDD contact from the die origin). The peaks
+stand at the rate buffers' memories near (195.6, 51.3) um for VDD and
+(219.9, 51.7) um for VSS.
+
+===============================================  ==========  ==========
+Figure                                           VDD         VSS
+===============================================  ==========  ==========
+Worst drop of the block at the worst offset      1.62%       1.83%
+                                                 (10.2 mV)   (11.5 mV)
+Share of the rail left to the chip               1.38%       1.17%
+                                                 (8.7 mV)    (7.4 mV)
+===============================================  ==========  ==========
+
+6 Test
+======
+
+6.1 Modes
+---------
+
+``test_mode`` and ``scan_en`` select the mode as given in the following
+table. Functional operation holds both low.
+
+=========  =============  ===========  =========================================
+Mode       ``test_mode``  ``scan_en``  Clock at the flops
+=========  =============  ===========  =========================================
+func       0              0            port clocks
+shift      1              1            ``scan_clk`` in every domain
+capture    1              0            one or two PLL pulses in core and fm,
+                                       one ``scan_clk`` pulse in px and apb
+=========  =============  ===========  =========================================
+
+The tester runs a 10 ns cycle with ``scan_clk`` at 100 MHz. The PLLs must
+run and be locked for the whole session. ``scan_en`` and ``test_mode``
+change only while ``scan_clk`` has been low for 12.5 ns and stays low for
+12.5 ns more. The session follows the steps below.
+
+- Entry. ``test_mode`` and ``scan_en`` rise together, and at least four
+  ``scan_clk`` pulses follow before the first shift, because the OCC mode
+  switches take the first two. A session of captures alone, which keeps
+  the functional state, enters with ``scan_en`` low, raises it one idle
+  cycle later and never pulses ``scan_clk`` while ``scan_en`` is high.
+- Shift. Every flop shifts on each ``scan_clk`` pulse while ``scan_en`` is
+  high.
+- Capture. ``scan_en`` falls and stays low for at least 30 ns. Each OCC
+  passes its PLL pulses 3 to 6.5 PLL periods after the fall, which is
+  3.5 to 7.7 ns for ``core_clk`` and 3.0 to 6.5 ns for ``fm_clk``. The one
+  ``scan_clk`` pulse of the px and apb domains comes at least 12.5 ns after
+  the fall.
+- Exit. ``test_mode`` falls with ``scan_en`` high and at least four
+  ``scan_clk`` pulses follow. ``scan_en`` then falls and every domain is
+  reset through its pin. Pin resets held low before ``test_mode`` falls
+  serve as well.
+
+``occ_two_pulses`` sets the pulse count of both OCCs, two pulses a capture
+when it is 1 and one when it is 0. It is sampled without a synchronizer,
+so it must be stable from at least 10 ns before ``scan_en`` falls until
+``scan_en`` rises again. Paths between domains are not captured. These
+rules hold at the block's pins, so the chip's paths from the tester must
+keep them. The tester cycle and the reasons for each rule are given in the
+Capricorn-FBC clocking and test specification, section 6.
+
+6.2 Scan chains
+---------------
+
+The block has sixteen scan chains. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``, and a lockup latch is placed where a chain passes from
+one clock tree to the next. The chains are given in the following table,
+12,546 flops in all, so a full load takes 785 shift cycles.
+
+==========  ======  ===================================
+Chains      Flops   Lockup latch
+==========  ======  ===================================
+0, 1        785     none
+2 to 11     784     none
+12          784     one, core_clk tree to fm_clk tree
+13          784     one, fm_clk tree to px_clk tree
+14          784     none
+15          784     one, px_clk tree to apb_clk tree
+==========  ======  ===================================
+
+ASAP7's scan flop has only an inverted output, so the data inverts at
+every flop and at every inverter on the chain. The inversion of each chain
+must be taken from the trace of the released netlist that the scan shift
+simulation makes (Capricorn-FBC clocking and test specification,
+section 9.2). ``test_mode`` holds every asynchronous clear inactive.
+
+Thirty-six flops are kept off the chains. These are the eleven control
+flops of each OCC, because scanning them would let shift data switch the
+clock that shifts the chains, and the two flops of each of the seven reset
+synchronizers, which are cleared asynchronously and bypassed in test.
+
+7 Memories
+==========
+
+The block contains the memories given in the following table.
+
+======================  =====  ==================================================
+Type                    Count  Use
+======================  =====  ==================================================
+``fakeram_256x128``     9      six line buffers of the renderer and one line
+                               store in each slice engine, on core_clk
+``fakeregfile_128x64``  3      one rate buffer for each engine, written on
+                               core_clk and read on fm_clk
+======================  =====  ==================================================
+
+The kit has no layout for either type. Both are black boxes in the
+block's GDS, and the top level's DRC and LVS must treat them as black
+boxes too.
+
+The kit ships typical-only timing for both types, so every timing and
+power figure that depends on them is an estimate. The sign-off derates
+their cell delays by 10% (0.90 early and 1.10 late), and the block's SDCs
+carry the same derate. No port arc of the timing models starts or ends at
+a memory. The following figures of this document are estimates for this
+reason:
+
+- the insertion delays and skew of section 3, because the memories'
+  clock pins are sinks of the trees and load them with the typical view's
+  capacitance,
+- the drop figures of section 5, because each memory draws the power of
+  its typical view, to which the sign-off adds the specification's 3.0 mW
+  for each 256x128 macro and 1.5 mW for each 128x64 macro.
