@@ -11,7 +11,7 @@ last. Slacks are at SS with 5% OCV and the locked uncertainty, with ideal
 clocks before the clock tree. From R03 on they are the sign-off command's
 worst over all modes and corners, setup and hold alike. Area is the
 standard-cell area. runs/signoff.csv holds the figures that the sign-off
-command wrote with ``--record`` in R06, against which it compares later
+command wrote with ``--record`` in R09, against which it compares later
 runs.
 
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
@@ -26,6 +26,10 @@ R05    routed, whole sign-off       cc0ca9e           +101.8     0         +15.0
 R06    routed, SIGNOFF PASS         809bb07           +124.1     0         +9.0       0         0      9,799
 R07    R06's layout, SIGNOFF PASS   ecfdc23           +124.1     0         +9.0       0         0      9,799
        with the extended bench
+R08    new grid and feed, partial   acb2b9d, c99333f  +90.7      0         +15.2      0         0      9,890
+       sign-off (ir, slack, drc)
+R09    clean clone, SIGNOFF PASS,   953906b           +90.7      0         +15.2      0         0      9,890
+       record renewed
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 
 The RTL was frozen at R06, whose outline (die 250.56 x 166.86 um, core
