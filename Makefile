@@ -277,6 +277,14 @@ $(HANDOFF_CHECK)/%.txt: $(HANDOFF_FILES) flow/check_handoff.tcl
 	CHECK_VIEW=$* HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(HANDOFF_CHECK) $(LAYOUT) flow/check_handoff.tcl > $(HANDOFF_CHECK)/$*.log 2>&1 \
 	    || (tail -20 $(HANDOFF_CHECK)/$*.log; exit 1)
 
+# The SDCs are read back in OpenROAD, the sign-off's timer, whose worst
+# slack they must give. The layout tool's timer reads setup up to 16 ps
+# apart from it on the same files.
+$(HANDOFF_CHECK)/sdc_%.txt: $(HANDOFF_FILES) flow/check_handoff.tcl
+	@mkdir -p $(@D)
+	CHECK_VIEW=sdc_$* HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(HANDOFF_CHECK) openroad -no_splash -threads $(FLOW_THREADS) -exit flow/check_handoff.tcl > $(HANDOFF_CHECK)/sdc_$*.log 2>&1 \
+	    || (tail -20 $(HANDOFF_CHECK)/sdc_$*.log; exit 1)
+
 .PHONY: check-handoff
 check-handoff: $(HANDOFF_RESULTS)
 	CHECK_VIEW=compare CHECK_DIR=$(HANDOFF_CHECK) SIGNOFF_REPORT=$(SIGNOFF_RUN)/report.json \

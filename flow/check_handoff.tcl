@@ -145,6 +145,14 @@ if {$view eq "compare"} {
             set corner_name [string toupper $corner]
             set signoff_setup [expr {1000.0 * [dict get $figures setup_slack_${mode}_${corner_name}_ns]}]
             set signoff_hold  [expr {1000.0 * [dict get $figures hold_slack_${mode}_${corner_name}_ns]}]
+            # The constraints must give the sign-off's worst slack, within
+            # 2% or 3 ps, in the sign-off's own timer.
+            foreach {side readback signoff} [list setup [dict get $result setup] $signoff_setup \
+                                                 hold [dict get $result hold] $signoff_hold] {
+                if {abs($readback - $signoff) > max(3.0, 0.02 * abs($signoff))} {
+                    lappend problems [format "%s %.1f ps against %.1f" $side $readback $signoff]
+                }
+            }
             set verdict [expr {[llength $problems] ? "FAIL, [join $problems {, }]" : "pass"}]
             puts [format "  %-8s %-6s %10.1f %10.1f %10.1f %10.1f  %s" $mode $corner \
                 [dict get $result setup] $signoff_setup [dict get $result hold] $signoff_hold $verdict]
@@ -529,10 +537,12 @@ switch -glob $view {
         lassign [split $view _] kind mode corner
         read_flat_netlist $corner
 
-        # Messages between these two lines count against the SDC.
+        # Messages between these two lines count against the SDC. The SPEF
+        # is read again after it, because its loads are timed only then.
         puts "SDC READ BEGIN"
         set unmatched [read_sdc_counted $handoff_dir/${design_top}_$mode.sdc]
         puts "SDC READ END"
+        read_spef $handoff_dir/${design_top}_$corner.spef
 
         set setup [sta::worst_slack -max]
         set hold  [sta::worst_slack -min]
