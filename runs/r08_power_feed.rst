@@ -139,16 +139,16 @@ correlate`` gave the worst listed slacks in the following table, each mode
 and corner in a session of its own, against the sign-off's ``--only
 slack`` run on that layout (ps).
 
-==========  ==============  ==============  ==============  ==============
-Case        Setup, flow     Setup, sign-off Hold, flow      Hold, sign-off
-==========  ==============  ==============  ==============  ==============
-func SS     83.72           90.70           45.82           43.13
-func FF     337.94          347.68          15.64           15.19
-shift SS    370.26          375.33          45.82           45.47
-shift FF    414.72          417.00          16.77           16.12
-capture SS  83.72           90.70           45.57           44.80
-capture FF  385.90          386.81          16.77           16.12
-==========  ==============  ==============  ==============  ==============
+==========  ===============  ===============  ===============  ===============
+Case        Setup, flow      Setup, sign-off  Hold, flow       Hold, sign-off
+==========  ===============  ===============  ===============  ===============
+func SS     83.72            90.70            45.82            43.13
+func FF     337.94           347.68           15.64            15.19
+shift SS    370.26           375.33           45.82            45.47
+shift FF    414.72           417.00           16.77            16.12
+capture SS  83.72            90.70            45.57            44.80
+capture FF  385.90           386.81           16.77            16.12
+==========  ===============  ===============  ===============  ===============
 
 Over the 20 worst setup endpoints of each case the flow read 0.0 to 18.0 ps
 less than the sign-off, 8.3 ps of it on the mean at SS from its own
