@@ -30,6 +30,8 @@ R08    new grid and feed, partial   acb2b9d, c99333f  +90.7      0         +15.2
        sign-off (ir, slack, drc)
 R09    clean clone, SIGNOFF PASS,   953906b           +90.7      0         +15.2      0         0      9,890
        record renewed
+R10    release 1.0, clean clone,    bd3dd22           +90.7      0         +15.2      0         0      9,890
+       SIGNOFF PASS with --release
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 
 The RTL was frozen at R06, whose outline (die 250.56 x 166.86 um, core
