@@ -690,8 +690,9 @@ run.
 ==============================
 
 Beside the sign-off command, the project judges the routed layout with the
-checks given in the following table (``make own-checks``). Each passed on
-the layout of run R06 and was seen to fail on the bad input named in the
+checks given in the following table (``make own-checks``, and ``make
+check-handoff`` for the hand-off views). Each passed on the layout of the
+release run R10 and was seen to fail on the bad input named in the
 table.
 
 =================  ===========================================  =========================================
@@ -709,7 +710,14 @@ scan-sim           every chain traced and shifted on the        one SI moved to 
                    specification, section 9.2)
 xcheck-netlist     no unknown control output after reset,       the ``px_ready`` output buffer's input
                    on the routed netlist                        left open
+check-feed         the IR check's feed points are the layout's  the former feed points, and an offset
+                   M9 straps at an offset of the chip's         that feeds 42 straps against the
+                   contacts that feeds the fewest of them       fewest, 32
 equiv-final        routed netlist equal to the RTL in two       one AND2 changed to an OR2 (undecided
                    chained proofs                               after the budget, so failed)
+check-handoff      LEF against the routed DEF; each model       a model without the hold arc of
+                   against the flat netlist within 2% or        ``px_data[3]``, a LEF without the VDD M8
+                   3 ps; each SDC read back in OpenROAD         shapes, an SDC naming an unknown pin, a
+                   within 2% or 3 ps of the sign-off's slack    readback 4 ps off the sign-off's setup
 =================  ===========================================  =========================================
 
