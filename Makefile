@@ -5,9 +5,23 @@
 .DELETE_ON_ERROR:
 .SECONDARY:
 
+# The release outline builds in build/flow. OUTLINE=compact builds the
+# compact derivative of the same netlist from its own settings, with its own
+# configuration and build folders.
+OUTLINE      ?= release
+ifeq ($(OUTLINE),release)
+LEVEL        := capricorn_fbc
+BUILD_SUFFIX :=
 FLOW         := build/flow
-EARLY        := build/signoff-early
+else
+LEVEL        := capricorn_fbc_$(OUTLINE)
+BUILD_SUFFIX := -$(OUTLINE)
+FLOW         := build/$(OUTLINE)
+endif
+CONFIG       := signoff/$(LEVEL).toml
+EARLY        := build/signoff-early$(BUILD_SUFFIX)
 FLOW_THREADS := 8
+export OUTLINE
 export FLOW_BUILD := $(FLOW)
 
 # RTL in design.json's order
@@ -16,7 +30,10 @@ ifeq ($(RTL_FILES),)
 RTL_FILES := rtl/fbc_pkg.sv $(filter-out rtl/fbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-FLOW_COMMON  := flow/settings.tcl flow/common.tcl tools/tools.mk
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl tools/tools.mk $(wildcard flow/outline_$(OUTLINE).tcl)
+EQUIV_DIR    := build/equiv$(BUILD_SUFFIX)
+SCAN_NETLIST := $(FLOW)/final.v
+SCAN_REPORT  := $(FLOW)/reports/scan_chains.txt
 CONSTRAINTS  := constraints/func.sdc constraints/environment.sdc
 
 include tools/tools.mk
@@ -28,7 +45,7 @@ include tb/formal/formal.mk
 include model/model.mk
 -include tools/sim.mk
 
-.PHONY: synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map equiv-final pictures ci ci-flow ci-function function equiv early check-floorplan clean-flow FORCE
+.PHONY: synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
 FORCE:
 
 # =============================================================================
@@ -164,8 +181,8 @@ pictures: $(FLOW)/reports/place.png $(FLOW)/reports/final.png
 
 equiv: $(EQUIV_DIR)/pass
 
-$(EARLY)/report.json: $(FLOW)/5_place.def signoff/capricorn_fbc.toml $(wildcard constraints/*.sdc)
-	signoff run signoff/capricorn_fbc.toml --early $< --out $(EARLY) -j $(FLOW_THREADS)
+$(EARLY)/report.json: $(FLOW)/5_place.def $(CONFIG) signoff/capricorn_fbc_common.toml $(wildcard constraints/*.sdc)
+	signoff run $(CONFIG) --early $< --out $(EARLY) -j $(FLOW_THREADS)
 
 early: $(EARLY)/report.json
 
@@ -198,18 +215,23 @@ function:
 # Continuous integration
 # =============================================================================
 
-# The function checks and the flow run side by side, with 6 and 8 threads.
+# The function checks and the flows run side by side, with 6 and 8 threads:
+# the release outline through placement, then the compact one.
 ci-function: function model-check occ-sim xcheck formal
 
+ci-flows:
+	$(MAKE) --no-print-directory ci-flow OUTLINE=release
+	$(MAKE) --no-print-directory ci-flow OUTLINE=compact
+
 ci:
-	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) -j 2 ci-function ci-flows
 
 
 # =============================================================================
 # Hand-off views
 # =============================================================================
 
-HANDOFF         := build/handoff
+HANDOFF         := build/handoff$(BUILD_SUFFIX)
 HANDOFF_MODES   := func shift capture
 HANDOFF_CORNERS := ss ff
 HANDOFF_CHECK   := $(HANDOFF)/check
@@ -217,7 +239,7 @@ HANDOFF_CHECK   := $(HANDOFF)/check
 # The SPEF views are the sign-off's own extraction of the routed layout,
 # so that the models, the SPEF and the sign-off time the same wires. The
 # layout tool's extraction of the same layout reads 8% more capacitance.
-SIGNOFF_RUN := build/signoff/full
+SIGNOFF_RUN := build/signoff/full$(BUILD_SUFFIX)
 
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/capricorn_fbc_$(mode)_$(corner).lib))
 HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/capricorn_fbc_$(mode).sdc)
@@ -294,8 +316,8 @@ check-handoff: $(HANDOFF_RESULTS)
 # Sign-off of the routed design
 # =============================================================================
 
-SIGNOFF_OUT    := build/signoff/full
-CHECKS         := build/checks
+SIGNOFF_OUT    := build/signoff/full$(BUILD_SUFFIX)
+CHECKS         := build/checks$(BUILD_SUFFIX)
 CLOCK_CHECKS   := func_slow func_fast capture_slow capture_fast
 
 # Skew and insertion delay of the PLL trees, one mode and corner a session
@@ -324,14 +346,14 @@ own-checks:
 
 # The routed netlist against the synthesized one, as the placed one in CI
 equiv-final: $(FLOW)/final.v
-	$(MAKE) --no-print-directory equiv EQUIV_PLACED=$(FLOW)/final.v EQUIV_DIR=build/equiv-final
+	$(MAKE) --no-print-directory equiv EQUIV_PLACED=$(FLOW)/final.v EQUIV_DIR=build/equiv-final$(BUILD_SUFFIX)
 
 # Every result from the RTL, then the whole sign-off and the own checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW)/final.gds equiv equiv-final
-	signoff run signoff/capricorn_fbc.toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -344,20 +366,20 @@ FEED_OPTIONS = --pitch $(call setting,feed_pitch) --contact $(call setting,feed_
 # Fed straps at every offset of one period of the chip's contacts, with the
 # worst offsets ranked by their distance from the rate buffers, where the
 # drop peaks
-$(CHECKS)/feed_count.txt: $(FLOW)/final.def signoff/feed_pattern.py flow/settings.tcl
+$(CHECKS)/feed_count.txt: $(FLOW)/final.def signoff/feed_pattern.py $(FLOW_COMMON)
 	@mkdir -p $(CHECKS)
-	python3 signoff/feed_pattern.py count $< $(FEED_OPTIONS) --far-from 207.7 51.5 --report $@
+	python3 signoff/feed_pattern.py count $< $(FEED_OPTIONS) --far-from $(call setting,feed_far_from) --report $@
 
 # The sign-off's feed points are this layout's straps at an offset of the
 # fewest fed straps
 check-feed: $(FLOW)/final.def
-	python3 signoff/feed_pattern.py check $< $(FEED_OPTIONS) --config signoff/capricorn_fbc.toml
+	python3 signoff/feed_pattern.py check $< $(FEED_OPTIONS) --config $(CONFIG)
 
 # Drop at the cell pins in the sign-off's IR check, against 3% of 0.63 V
 $(CHECKS)/ir_map.png: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv signoff/ir_map.py
 	@mkdir -p $(CHECKS)
 	python3 signoff/ir_map.py --def $(FLOW)/final.def --supply 0.63 --limit-mv 18.9 \
-	    --config signoff/capricorn_fbc.toml --out $@ $(foreach net,VDD VSS,$(net)=$(SIGNOFF_OUT)/ir/$(net).voltage.csv)
+	    --config $(CONFIG) --out $@ $(foreach net,VDD VSS,$(net)=$(SIGNOFF_OUT)/ir/$(net).voltage.csv)
 
 ir-map: $(CHECKS)/ir_map.png
 feed-count: $(CHECKS)/feed_count.txt
@@ -365,4 +387,24 @@ feed-count: $(CHECKS)/feed_count.txt
 # make feed-sources FEED_VDD="X Y" FEED_VSS="X Y"
 feed-sources: $(FLOW)/final.def
 	python3 signoff/feed_pattern.py write $< $(FEED_OPTIONS) --vdd $(FEED_VDD) --vss $(FEED_VSS) \
-	    --config signoff/capricorn_fbc.toml
+	    --config $(CONFIG)
+
+# =============================================================================
+# IR estimate of a placed floorplan candidate
+# =============================================================================
+
+# The static drop depends on the grid and the cells' power, not on the
+# signal wires, so a floorplan candidate is judged by the sign-off's IR
+# check before its timing ECO. That check extracts the routed nets, so it
+# reads the candidate's first route, fed at an offset of the fewest fed
+# straps (make ir-estimate FEED_VDD="X Y" FEED_VSS="X Y").
+ESTIMATE := $(FLOW)/estimate
+
+ir-estimate: $(FLOW)/7_route.def $(FLOW)/1_synth.v
+	@mkdir -p $(ESTIMATE)
+	cp $(FLOW)/7_route.def $(ESTIMATE)/final.def
+	cp $(FLOW)/1_synth.v $(ESTIMATE)/1_synth.v
+	sed 's|^flow = .*|flow = "$(ESTIMATE)"|' $(CONFIG) > $(ESTIMATE)/config.toml
+	python3 signoff/feed_pattern.py write $(ESTIMATE)/final.def $(FEED_OPTIONS) --vdd $(FEED_VDD) --vss $(FEED_VSS) \
+	    --config $(ESTIMATE)/config.toml
+	signoff run $(ESTIMATE)/config.toml --only ir --out $(ESTIMATE)/signoff -j 4

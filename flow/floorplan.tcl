@@ -105,6 +105,58 @@ proc place_macro_on_tracks {inst x y orient} {
     error "[$inst getName] finds no place on the tracks inside the core"
 }
 
+# Two facing columns flush with the south edge: the first column, two
+# high, with its pins to the east, the second with its pins to the west.
+# Returns the block's box and the channel between the columns.
+proc place_rate_columns {column_west column_east core_x1 core_y0 row_y} {
+    if {$column_east > $core_x1 - $::writer_strip} {
+        error "rate-buffer columns leave [format %.2f [expr {$core_x1 - $column_east}]] um for the frame writer"
+    }
+    set rate_top [expr {$core_y0 + 2 * $::rate_height}]
+    if {$rate_top > $row_y - $::row_height} {
+        error "rate-buffer columns reach [format %.2f $rate_top] um, above the macro row at [format %.2f $row_y] um"
+    }
+    set index 0
+    foreach inst $::rate_macros {
+        set column [expr {$index / 2}]
+        set level  [expr {1 - $index % 2}]
+        set y [expr {$core_y0 + $level * $::rate_height}]
+        if {$column == 0} {
+            place_macro_on_tracks $inst $column_west $y R180
+        } else {
+            place_macro_on_tracks $inst [expr {$column_east - $::rate_width}] $y MX
+        }
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+    set channel_x0 [expr {$column_west + $::rate_width}]
+    set channel_x1 [expr {$column_east - $::rate_width}]
+    return [list [list $column_west $core_y0 $column_east $rate_top] [list $channel_x0 $core_y0 $channel_x1 $rate_top]]
+}
+
+# One column east of the macro row, from the north edge down, engine 0
+# lowest and so nearest the band. The column stands a gap from the row's
+# last macro, whose east edge has no pins, and turns its own pins east.
+# The memories stand a gap apart, because each is moved onto its pin
+# tracks after it is placed.
+proc place_rate_corner {row_end core_x1 core_y1 row_y} {
+    set column_x0 [expr {ceil(($row_end + $::rate_corner_gap) / $::site_width) * $::site_width}]
+    set column_x1 [expr {$column_x0 + $::rate_width}]
+    if {$column_x1 > $core_x1 - $::writer_strip_corner} {
+        error "rate-buffer column leaves [format %.2f [expr {$core_x1 - $column_x1}]] um for the frame writer"
+    }
+    set count [llength $::rate_macros]
+    set index 0
+    foreach inst $::rate_macros {
+        set y [expr {$core_y1 - ($count - $index) * ($::rate_height + $::rate_stack_gap) + $::rate_stack_gap}]
+        place_macro_on_tracks $inst $column_x0 $y MY
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+    set column_y0 [expr {$core_y1 - $count * ($::rate_height + $::rate_stack_gap) + $::rate_stack_gap}]
+    return [list [list $column_x0 $column_y0 $column_x1 $core_y1] {}]
+}
+
 proc build_floorplan {core_width core_height} {
     global block dbu
     set core_x0 $::core_margin_x
@@ -149,38 +201,45 @@ proc build_floorplan {core_width core_height} {
         error "macro row needs [format %.2f [expr {$row_end - $core_x0}]] um of a [format %.2f $core_width] um core"
     }
 
-    # Rate buffers: two facing columns flush with the south edge, under the
-    # last engine macros, with the frame writer's strip east of them.
-    set column_west $last_unit_x
-    set column_east [expr {$column_west + 2 * $::rate_width + $::rate_column_gap}]
-    if {$column_east > $core_x1 - $::writer_strip} {
-        error "rate-buffer columns leave [format %.2f [expr {$core_x1 - $column_east}]] um for the frame writer"
-    }
-    set rate_top [expr {$core_y0 + 2 * $::rate_height}]
-    if {$rate_top > $row_y - $::row_height} {
-        error "rate-buffer columns reach [format %.2f $rate_top] um, above the macro row at [format %.2f $row_y] um"
-    }
-    set index 0
-    foreach inst $::rate_macros {
-        set column [expr {$index / 2}]
-        set level  [expr {1 - $index % 2}]
-        set y [expr {$core_y0 + $level * $::rate_height}]
-        if {$column == 0} {
-            place_macro_on_tracks $inst $column_west $y R180
-        } else {
-            place_macro_on_tracks $inst [expr {$column_east - $::rate_width}] $y MX
+    switch $::rate_layout {
+        columns {
+            # Rate buffers: two facing columns flush with the south edge,
+            # under the last engine macros, with the frame writer's strip
+            # east of them.
+            set column_west $last_unit_x
+            set column_east [expr {$column_west + 2 * $::rate_width + $::rate_column_gap}]
+            lassign [place_rate_columns $column_west $column_east $core_x1 $core_y0 $row_y] rate rate_channel
         }
-        $inst setPlacementStatus FIRM
-        incr index
+        band {
+            # The same facing columns, set back from the east edge by the
+            # frame writer's strip, so that they start under the last
+            # engine macro's pair.
+            set column_east [expr {$core_x1 - $::writer_strip}]
+            set column_east [expr {floor($column_east / $::site_width) * $::site_width}]
+            set column_west [expr {$column_east - 2 * $::rate_width - $::rate_column_gap}]
+            if {$column_west > $last_unit_x + $::ram_width} {
+                error "rate-buffer columns start east of the last engine macro"
+            }
+            lassign [place_rate_columns $column_west $column_east $core_x1 $core_y0 $row_y] rate rate_channel
+        }
+        corner {
+            # One column east of the macro row, from the north edge down,
+            # pins to the east where the frame writer lies.
+            lassign [place_rate_corner $row_end $core_x1 $core_y1 $row_y] rate rate_channel
+        }
+        default {
+            error "unknown rate-buffer layout $::rate_layout"
+        }
     }
-    set rate_channel [list [expr {$column_west + $::rate_width}] [expr {$column_east - $::rate_width}]]
 
     # Channels admit read registers, pin buffers, hold buffers and taps only
     # up to a density, so the placer can't fill them with other logic.
     foreach channel $channels {
         create_blockage -region [list [lindex $channel 0] $row_y [lindex $channel 1] $core_y1] -max_density $::channel_density
     }
-    create_blockage -region [list [lindex $rate_channel 0] $core_y0 [lindex $rate_channel 1] $rate_top] -max_density $::channel_density
+    if {[llength $rate_channel]} {
+        create_blockage -region $rate_channel -max_density $::channel_density
+    }
 
     tapcell \
         -distance $::tap_distance \
@@ -192,7 +251,7 @@ proc build_floorplan {core_width core_height} {
     set ::geometry [dict create \
         core [list $core_x0 $core_y0 $core_x1 $core_y1] \
         row_y $row_y row_end $row_end channels $channels \
-        rate [list $column_west $core_y0 $column_east $rate_top] rate_channel $rate_channel]
+        rate $rate rate_channel $rate_channel]
 }
 
 proc clear_floorplan {} {
@@ -357,11 +416,24 @@ foreach {name pattern} [lrange $units 0 end-2] {
     puts $regions [format "%-10s %9.3f %9.3f %9.3f %9.3f %10.1f %8d" $name {*}$box $area [llength $members]]
     set x $x_end
 }
+# The frame writer lies east of the rate buffers in the band, or with a
+# corner column, in the strip beside it up to the north edge.
 lassign [unit_members writer] area members
-set box [list $rate_x1 $core_y0 $core_x1 $band_top]
+if {$rate_layout eq "corner"} {
+    set box [list $rate_x0 $core_y0 $core_x1 $core_y1]
+} else {
+    set box [list $rate_x1 $core_y0 $core_x1 $band_top]
+}
 make_region writer $box $members
 puts $regions [format "%-10s %9.3f %9.3f %9.3f %9.3f %10.1f %8d" writer {*}$box $area [llength $members]]
 close $regions
+
+# Each cell's unit, for the placement picture
+set unit_file [open $flow_build/reports/unit_labels.txt w]
+dict for {inst label} $labels {
+    puts $unit_file "[$inst getName] $label"
+}
+close $unit_file
 
 # =============================================================================
 # Pins

@@ -105,6 +105,7 @@ set tap_distance    25
 
 # Rate-buffer columns south of the last engine macros, and the least width
 # of the frame writer's strip between them and the east edge
+set rate_layout     columns
 set rate_column_gap 16.0
 set writer_strip    12.0
 
@@ -155,6 +156,10 @@ set cut_pitch_m8_m9 0.114
 set feed_pitch      40.0
 set feed_contact    16.0
 set feed_step       2.0
+
+# The strap count ranks the worst offsets by their distance from this
+# point, the rate buffers' middle, where the drop peaks.
+set feed_far_from   {207.7 51.5}
 
 # =============================================================================
 # Placement
@@ -212,3 +217,14 @@ set cell_gds        [list $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
                           $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
                           $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 set layer_tech      $platform_dir/KLayout/asap7.lyt
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+# The compact outline takes the settings above and changes those of its
+# floorplan in a file of its own, read last.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "release"}]
+if {$outline ne "release"} {
+    source flow/outline_$outline.tcl
+}

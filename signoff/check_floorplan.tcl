@@ -216,26 +216,44 @@ if {[llength $ram_macros] % 2 == 0} {
 }
 result macro_channels $spacing_ok "[llength $channels] channels of $channel_shared um between pairs, $channel_single um alone"
 
-# Rate buffers: two facing columns flush with the south edge, south of the
-# last engine macro.
-set columns [lsort -unique -real [lmap inst $rate_macros { um [[$inst getBBox] xMin] }]]
 set last_engine [lindex $by_x end 0]
 lassign [box_um [$last_engine getBBox]] engine_x0 - engine_x1 -
-set column_ok [expr {[llength $columns] == min(2, [llength $rate_macros])}]
-set lowest [tcl::mathfunc::min {*}[lmap inst $rate_macros { um [[$inst getBBox] yMin] }]]
-set column_ok [expr {$column_ok && [near $lowest $core_y0 0.001]}]
 set rate_x0 [tcl::mathfunc::min {*}[lmap inst $rate_macros { um [[$inst getBBox] xMin] }]]
 set rate_x1 [tcl::mathfunc::max {*}[lmap inst $rate_macros { um [[$inst getBBox] xMax] }]]
-set column_ok [expr {$column_ok && $rate_x0 < $engine_x1 && $rate_x1 > $engine_x0}]
-foreach inst $rate_macros {
-    set west [near [um [[$inst getBBox] xMin]] [lindex $columns 0] 0.001]
-    set faces_east [expr {[$inst getOrient] in {MY R180}}]
-    if {$west != $faces_east} {
-        set column_ok 0
-        lappend results "       [$inst getName] does not face the other column"
+set columns [lsort -unique -real [lmap inst $rate_macros { um [[$inst getBBox] xMin] }]]
+if {$rate_layout eq "corner"} {
+    # Rate buffers: one column east of the macro row, from the north edge
+    # down, pins to the east, with the frame writer's strip beside it.
+    set highest [tcl::mathfunc::max {*}[lmap inst $rate_macros { um [[$inst getBBox] yMax] }]]
+    set column_ok [expr {[llength $columns] == 1 && $rate_x0 >= $engine_x1 - 0.001}]
+    set column_ok [expr {$column_ok && $core_y1 - $highest >= -0.001 && $core_y1 - $highest <= $row_height}]
+    set column_ok [expr {$column_ok && $core_x1 - $rate_x1 >= $writer_strip_corner - 0.001}]
+    foreach inst $rate_macros {
+        if {[$inst getOrient] ni {MY R180}} {
+            set column_ok 0
+            lappend results "       [$inst getName] does not face east"
+        }
     }
+    result rate_columns $column_ok \
+        [format "%d rate buffers in one column east of the macro row, %.1f um left for the frame writer" \
+            [llength $rate_macros] [expr {$core_x1 - $rate_x1}]]
+} else {
+    # Rate buffers: two facing columns flush with the south edge, south of
+    # the last engine macro.
+    set column_ok [expr {[llength $columns] == min(2, [llength $rate_macros])}]
+    set lowest [tcl::mathfunc::min {*}[lmap inst $rate_macros { um [[$inst getBBox] yMin] }]]
+    set column_ok [expr {$column_ok && [near $lowest $core_y0 0.001]}]
+    set column_ok [expr {$column_ok && $rate_x0 < $engine_x1 && $rate_x1 > $engine_x0}]
+    foreach inst $rate_macros {
+        set west [near [um [[$inst getBBox] xMin]] [lindex $columns 0] 0.001]
+        set faces_east [expr {[$inst getOrient] in {MY R180}}]
+        if {$west != $faces_east} {
+            set column_ok 0
+            lappend results "       [$inst getName] does not face the other column"
+        }
+    }
+    result rate_columns $column_ok "[llength $rate_macros] rate buffers in facing columns on the south edge under the last engine"
 }
-result rate_columns $column_ok "[llength $rate_macros] rate buffers in facing columns on the south edge under the last engine"
 
 # =============================================================================
 # Keep-outs
@@ -243,10 +261,13 @@ result rate_columns $column_ok "[llength $rate_macros] rate buffers in facing co
 
 # Channel density: the floorplan's blockage over each channel, and after
 # placement the cells that stand in it.
-set rate_top [tcl::mathfunc::max {*}[lmap inst $rate_macros { um [[$inst getBBox] yMax] }]]
-set west_x1 [tcl::mathfunc::min {*}[lmap inst $rate_macros { um [[$inst getBBox] xMax] }]]
-set east_x0 [tcl::mathfunc::max {*}[lmap inst $rate_macros { um [[$inst getBBox] xMin] }]]
-set channel_boxes [concat $channels [list [list $west_x1 $core_y0 $east_x0 $rate_top]]]
+set channel_boxes $channels
+if {$rate_layout ne "corner"} {
+    set rate_top [tcl::mathfunc::max {*}[lmap inst $rate_macros { um [[$inst getBBox] yMax] }]]
+    set west_x1 [tcl::mathfunc::min {*}[lmap inst $rate_macros { um [[$inst getBBox] xMax] }]]
+    set east_x0 [tcl::mathfunc::max {*}[lmap inst $rate_macros { um [[$inst getBBox] xMin] }]]
+    lappend channel_boxes [list $west_x1 $core_y0 $east_x0 $rate_top]
+}
 
 # Cell boxes, once
 set cell_boxes {}

@@ -1,0 +1,27 @@
+# -----------------------------------------------------------------------------
+# outline_compact.tcl : floorplan settings of the compact outline
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Same netlist at 65% starting utilization, which gives a core of about
+# 229.2 x 153.1 um.
+set core_utilization 0.65
+
+# The release's two facing columns don't fit east of the macro row here.
+# RATE_LAYOUT picks a floorplan candidate for a trial build of its own.
+set rate_layout [expr {[info exists ::env(RATE_LAYOUT)] ? $::env(RATE_LAYOUT) : "corner"}]
+
+# Corner column: the gap to the row's last macro, and the least width of
+# the frame writer's strip east of the column
+set rate_corner_gap     0.54
+set rate_stack_gap      0.54
+set writer_strip_corner 12.0
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set feed_far_from [expr {$rate_layout eq "corner" ? {214.8 104.0} : {204.6 35.0}}]
