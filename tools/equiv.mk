@@ -12,7 +12,7 @@
 # The checker refuses paths through links and inputs in its own folder, so
 # each step runs in the real folder with its inputs one folder below.
 
-EQUIV_DIR     = build/equiv
+EQUIV_DIR     ?= build/equiv
 EQUIV_PLACED  = $(FLOW)/5_place.v
 EQUIV_LIBS    = $(shell tclsh tools/equiv_prepare.tcl libs)
 EQUIV_WALL    = 300
