@@ -77,7 +77,7 @@ $(FLOW)/digest/place: $(FLOW)/4_pdn.odb FORCE
 	$(call digest,$< flow/place.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FLOW)/digest/cts: $(FLOW)/5_place.odb FORCE
-	$(call digest,$< flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call digest,$< flow/cts.tcl flow/scan_restitch.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FLOW)/digest/test_hold: $(FLOW)/6_cts.odb FORCE
 	$(call digest,$< flow/test_hold.tcl $(FLOW_COMMON) constraints/shift.sdc constraints/capture.sdc constraints/environment.sdc)

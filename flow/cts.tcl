@@ -139,6 +139,20 @@ report_clock_tree_summary $reports/cts_clocks.txt
 report_clock_paths $reports/cts_paths.txt {core_clk fm_clk px_clk apb_clk}
 report_hold_paths $reports/cts_hold.txt
 
+# =============================================================================
+# Scan chains by clock leaf
+# =============================================================================
+
+# With the trees built, the chains can follow the leaves, so that few
+# shift hops cross from one leaf to another; moved latches are legalized.
+if {$scan_restitch} {
+    source flow/scan_chains.tcl
+    source flow/scan_restitch.tcl
+    restitch_scan_chains $reports/scan_chains.txt
+    detailed_placement
+    check_placement -verbose
+}
+
 write_db $flow_build/6_cts.odb
 write_def $flow_build/6_cts.def
 write_verilog -remove_cells [list $tap_master] $flow_build/6_cts.v

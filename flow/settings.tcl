@@ -61,6 +61,10 @@ set slvt_share_max  0.28
 set scan_chain_count 16
 set scan_enable_port scan_en
 
+# 1 stitches the chains again after the clock trees, leaf by leaf, so that
+# fewer shift hops see leaf-to-leaf skew and need hold buffers.
+set scan_restitch 0
+
 # Plain flops and their scan twins; the Vt suffix is kept.
 set scan_swap_map {
     DFFHQNx1 SDFHx1
