@@ -21,6 +21,14 @@ set rate_stack_gap      0.54
 set writer_strip_corner 12.0
 
 # =============================================================================
+# Placement
+# =============================================================================
+
+# The rate buffers' tied pins stand up to 100 um apart in the column, and
+# the shared tie net's buffer tree broke the slew limit there (run R12).
+set tie_separation 0.5
+
+# =============================================================================
 # Power grid
 # =============================================================================
 
@@ -30,5 +38,6 @@ set feed_far_from [expr {$rate_layout eq "corner" ? {214.8 104.0} : {204.6 35.0}
 # Scan
 # =============================================================================
 
-# Chains stitched again by clock leaf once the trees stand
-set scan_restitch 1
+# Chains stitched again by clock leaf once the trees stand. SCAN_RESTITCH=0
+# builds the placement order alone, for comparison.
+set scan_restitch [expr {[info exists ::env(SCAN_RESTITCH)] ? $::env(SCAN_RESTITCH) : 1}]

@@ -59,6 +59,14 @@ foreach blockage [$block getBlockages] {
 # scan_en and test_mode are constant in every mode, so their nets get a
 # buffer tree only from the router's own repair option, which the tools'
 # make include passes in REPAIR_OPTIONS.
+# Synthesis drives every constant from one tie cell of each kind. Where
+# the memories' tied pins lie far apart, the buffer tree that repair then
+# builds on that net is too slow for the slew limit, so each load can get
+# its own tie cell beside it instead.
+if {$tie_separation > 0} {
+    repair_tie_fanout -separation $tie_separation
+}
+
 set repair_options [expr {[info exists ::env(REPAIR_OPTIONS)] ? $::env(REPAIR_OPTIONS) : ""}]
 estimate_parasitics -placement
 repair_design_all_modes $repair_options

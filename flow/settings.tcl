@@ -171,6 +171,10 @@ set feed_far_from   {207.7 51.5}
 
 set place_threads   8
 set place_density   0.62
+
+# Distance of a tie cell from its load, when each load gets its own; 0
+# keeps synthesis's shared tie cells.
+set tie_separation  0
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set layer_adjust    {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.40}
