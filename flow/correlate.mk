@@ -2,8 +2,8 @@
 # correlate.mk : flow against sign-off timing, worst paths
 # -----------------------------------------------------------------------------
 
-CORRELATION       := build/correlation
-CORRELATE_SIGNOFF := build/signoff/full
+CORRELATION       := build/correlation$(BUILD_SUFFIX)
+CORRELATE_SIGNOFF := build/signoff/full$(BUILD_SUFFIX)
 CORRELATE_CASES   := func_SS func_FF shift_SS shift_FF capture_SS capture_FF
 
 # Sign-off keeps a copy of the DEF that it judged. Both sides are timed on
