@@ -214,14 +214,25 @@ proc restitch_scan_chains {report} {
             set from_tree [lindex $order_tree [expr {$index - 1}]]
             set to_tree [lindex $order_tree $index]
             if {$from_tree ne $to_tree} {
-                # Lockup latch of the crossing, at its new next element
+                # Lockup latch of the crossing
                 set latch [$block findInst "u_scan_lockup_${chain}_$to_tree"]
                 if {$latch eq "NULL"} {
                     error "chain $chain crosses from $from_tree to $to_tree, which has no lockup latch"
                 }
                 incr moved [restitch_input [$latch findITerm D] $data orphans]
                 set data [[$latch findITerm Q] getNet]
-                place_near $latch [$inst getBBox]
+
+                # The tree already stands, so the latch joins the leaf of
+                # the element that launches into it and stands beside it.
+                # Moved away from its own leaf, its clock pin broke the
+                # clock slew limit.
+                set clock_pin [$latch findITerm CLK]
+                set leaf [[$previous findITerm CLK] getNet]
+                if {[$clock_pin getNet] ne $leaf} {
+                    $clock_pin disconnect
+                    $clock_pin connect $leaf
+                }
+                place_near $latch [$previous getBBox]
                 lappend trees $to_tree
                 incr chain_lockups
             }
