@@ -45,7 +45,7 @@ include tb/formal/formal.mk
 include model/model.mk
 -include tools/sim.mk
 
-.PHONY: synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
+.PHONY: judge hold-cells synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
 FORCE:
 
 # =============================================================================
@@ -174,6 +174,28 @@ $(FLOW)/reports/%.png:
 	    || (tail -20 $(FLOW)/logs/picture_$*.log; exit 1)
 
 pictures: $(FLOW)/reports/place.png $(FLOW)/reports/final.png
+
+# Cells coloured by unit over the placement, from the floorplan's labels
+$(FLOW)/reports/place_units.png: $(FLOW)/5_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_DIR=$(FLOW)/reports PICTURE_NAME=place PICTURE_WIDTH=640 \
+	    PICTURE_UNITS=$(FLOW)/reports/unit_labels.txt openroad -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl \
+	    > $(FLOW)/logs/picture_units.log 2>&1 || (tail -20 $(FLOW)/logs/picture_units.log; exit 1)
+
+# Overflow, the band's routing use and density, and the placed slack after
+# a global route, with the routing-use map
+$(FLOW)/reports/judge.txt: $(FLOW)/5_place.odb flow/judge_placement.tcl flow/heatmap.py
+	$(call run_stage,judge,$(LAYOUT) flow/judge_placement.tcl)
+	python3 flow/heatmap.py $(FLOW)/reports/judge_congestion.csv $(FLOW)/reports/judge_congestion.png \
+	    --macros $(FLOW)/reports/judge_macros.csv --scale 1.5
+	@cat $@
+
+# Hold-repair cells of the final database by the pins they delay
+$(FLOW)/reports/hold_cells.txt: $(FLOW)/final.odb flow/hold_cells.tcl
+	$(call run_stage,hold_cells,$(LAYOUT) flow/hold_cells.tcl)
+	@cat $@
+
+judge: $(FLOW)/reports/judge.txt $(FLOW)/reports/place_units.png
+hold-cells: $(FLOW)/reports/hold_cells.txt
 
 # =============================================================================
 # Checks
