@@ -165,7 +165,38 @@ P5     Fed only at the north and south edges the         low       Not used: the
        lateral drop is 23.7 mV (3.8%)                              block
 =====  ================================================  ========  ================================================  =============================================
 
-4 Checked and found sound
+4 Review of the compact derivative
+==================================
+
+The compact derivative puts the released netlist into a die of at most
+36,100 um2. A reviewer who had no part in its plan read the statement of
+work, the plan, the derivative's limits and the release's floorplan, grid
+and run records, and recomputed the outline (core 229.2 x 153.1 um, die
+36,091 um2), the strap and tap pitches, the pins per edge, the 16 chains
+and the limits, which were found sound. The findings are given in the
+following table, with the fix and the run or check that covers each.
+
+=====  ================================================  ========  ================================================  =============================================
+ID     Failing case                                      Severity  Fix                                               Covered by
+=====  ================================================  ========  ================================================  =============================================
+K1     The macro row is 206.5 um long and leaves 22.7    high      One column of rate buffers east of the macro      R11: floorplan candidates with their global
+       um east of it, where two facing rate-buffer                 row, from the north edge down, pins east to the   route (57 routing cells over capacity for the
+       columns need 32.7 um. An 8 um gap crowds about              frame writer, chosen over the columns set back    corner column against 405 for the columns in
+       290 pins on 33.6 um, narrower renderer                      into the band; the floorplan stage and its check  the band) and IR check of each; the floorplan
+       channels reach about 98% routing use, and the               take the placement from the setting               check (rate_columns) in CI and sign-off
+       release's floorplan stage and check stop                    ``rate_layout`` of the compact outline
+K2     A corner column lies 50 to 55 um from the         high      Strap count and IR check at the worst offset on   R11: 2.07% VDD, 1.82% VSS at the worst offset
+       nearest fed point at the worst offset, with 28              each candidate before the choice; the corner      for the corner column (13.0 mV); R12: the
+       fed straps a net in place of 32; scaling the                was kept because it met 3% there; the             compact sign-off's ir check at that offset;
+       release's lateral drop gives 19 to 27 mV                    integration notes give the compact block's feed   integration notes, section 8
+       against 18.9 mV                                             offsets, drop and the share it leaves
+K3     The chains are stitched by placement before the   medium    The compact flow stitches the chains again by     R12: hold cells 3,216 to 2,207 on the trial
+       clock trees, so an order by clock leaf needs a              clock leaf after the tree (scan_restitch), with   build, chain check (16 chains, 785/784) and
+       re-stitch; a corner column adds about 40 ps of              balance, lockup latches and the end rule kept;    scan shift simulation of the compact
+       ``fm_clk`` insertion                                        the clock check covers the insertion              sign-off; check-clocks for the insertion
+=====  ================================================  ========  ================================================  =============================================
+
+5 Checked and found sound
 =========================
 
 The reviewers recomputed the following and found no fault: 1,920 against

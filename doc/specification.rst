@@ -565,6 +565,47 @@ map is given in the run record. The routed layout has no overflow and no
 router violation at 0.62, so the density stays there and the corners stay
 empty.
 
+13.1 Compact outline
+--------------------
+
+The compact outline puts the same netlist in a die of 232.63 x 154.98 um
+(36,053 um2) around a core of 229.39 x 152.82 um, sized at 65% starting
+utilization. The macro row keeps the release's order, orientation and
+channels, so it is 206.5 um long and leaves 22.9 um east of it. The band
+under the row is 68.6 um tall, against 80.4 um in the release.
+
+The channel widths are set from the pins they carry and the release's
+congestion map. Each shared channel carries the pins of two facing macros,
+518 between two renderer macros, 526 between the last renderer macro and
+the first line store, and 534 between two line stores. In the release's
+global route the two renderer channels were the most used (65.8% and 55.9%
+of their routing capacity in the mean), because the 120-bit reads are
+registered there before the window logic, and the other two were used
+about 50%. The renderer's channels therefore keep 12 um, the widest in the
+row. The other two keep 12 um too, since they carry as many pins and the
+22.9 um east of the row is just enough for the rate buffers without them.
+The west margin of 8 um serves the first macro's pin edge alone (47% used
+in the release). The halo stays 0.54 um, two rows, because the memories'
+pins are on M4 and need no more to be reached.
+
+Two facing columns of rate buffers need 32.7 um and don't fit east of the
+row. The rate buffers therefore stand in one column east of the last line
+store, from the north edge of the core down (engine 2's at the top, engine
+0's lowest and so nearest the band), 0.54 um from the line store's edge,
+which has no pins, and 0.54 um apart, since each memory is moved onto its
+pin tracks after it is placed. Their pins face east into a strip 13.8 um
+wide, where the frame writer lies between them and the frame-memory pins.
+The frame writer's region is that strip with the part of the band under
+the column. The logic regions of the other units are sized from the band
+west of the column in the order of the data, as in the release, and the
+pin edges and pin order are the release's.
+
+This placement was chosen over the release's facing columns set back into
+the band (run R11). The columns in the band took 2,300 um2 of the band's
+area, and the global route left 405 routing cells over capacity, against
+57 with the corner column; the IR drop at the worst feed offset was also
+higher in the band (2.58% against 2.07%).
+
 14 Sizing
 =========
 

@@ -692,8 +692,8 @@ run.
 Beside the sign-off command, the project judges the routed layout with the
 checks given in the following table (``make own-checks``, and ``make
 check-handoff`` for the hand-off views). Each passed on the layout of the
-release run R10 and was seen to fail on the bad input named in the
-table.
+release run R10 and on the compact outline's layout of run R12, and was
+seen to fail on the bad input named in the table.
 
 =================  ===========================================  =========================================
 Check              What it judges                               Seen to fail on
@@ -703,8 +703,11 @@ check-clocks       skew under 80 ps and insertion under         the placed layou
                    pin through the OCC, in func and capture
                    at SS and FF, on extracted wires
 check-final        outline and aspect, utilization, SLVT        the grid's layout before placement, whose
-                   share, macros, channels, pins, routing       chains are not stitched
-                   layers, 16 chains balanced to one flop
+                   share, macros, channels, pins, routing       chains are not stitched; for the compact
+                   layers, 16 chains balanced to one flop;      outline, the band candidate's layout and a
+                   rate buffers in facing columns, or in the    layout with engine 1's rate buffer turned
+                   compact outline in one column east of the    to face west
+                   macro row facing east
 scan-sim           every chain traced and shifted on the        one SI moved to another chain, and one
                    routed netlist (clocking and test            SE tied low
                    specification, section 9.2)
