@@ -15,7 +15,8 @@ receiver is expected to abut the west edge and the frame store to sit
 across a channel to the east, while APB, test, clocks and resets enter on
 the south edge.
 The block has five clocks, three modes (func, shift, capture) and twelve
-SRAM macros. Its ports, budgets and registers are specified in the
+SRAM macros. The same netlist is also delivered in a compact outline of
+232.632 x 154.980 um, whose differences are given in section 8. Its ports, budgets and registers are specified in the
 Capricorn-FBC interface specification, and its clocking and test in the
 Capricorn-FBC clocking and test specification.
 
@@ -428,3 +429,135 @@ reason:
 - the drop figures of section 5, because each memory draws the power of
   its typical view, to which the sign-off adds the specification's 3.0 mW
   for each 256x128 macro and 1.5 mW for each 128x64 macro.
+
+8 Compact outline
+=================
+
+The compact outline is the same netlist in a smaller die, for products
+that need the lower die cost. Its views are written by ``make handoff
+OUTLINE=compact`` into a folder of their own under the same file names,
+and the LEF macro keeps the name ``capricorn_fbc``. Everything in sections
+1 to 7 holds for it except what this section gives.
+
+8.1 Outline and pins
+--------------------
+
+The die is 232.632 x 154.980 um (36,053 um2, aspect 1.5010) around a core
+of 229.392 x 152.820 um, again 1.62 um inside the die east and west and
+1.08 um north and south. The rate buffers stand in one column east of the
+macro row, near the north-east corner (design specification, section
+13.1). The pins keep the edges, layers and slots of the release, in the
+same order along each edge. Within a slot the pin placer orders them by
+connection, as in the release. Their positions are given in the following
+table (the compact LEF, run R12).
+
+=====  ======================  =====  =====  =========  =========
+Edge   Port                    Dir    Layer  From (um)  To (um)
+=====  ======================  =====  =====  =========  =========
+West   ``px_data[119:0]``      in     M4     20.652     50.220
+West   ``px_eol``              in     M4     45.324
+West   ``px_sof``              in     M4     45.516
+West   ``px_valid``            in     M4     47.148
+West   ``px_ready``            out    M4     47.244
+South  ``px_clk``              in     M5     18.540
+South  ``px_rst_n``            in     M5     27.852
+South  ``apb_irq``             out    M5     69.804
+South  ``apb_paddr[11:0]``     in     M5     69.900     73.932
+South  ``apb_prdata[31:0]``    out    M5     70.956     92.460
+South  ``apb_pwdata[31:0]``    in     M5     72.684     95.340
+South  ``apb_pslverr``         out    M5     90.828
+South  ``apb_pwrite``          in     M5     91.020
+South  ``apb_psel``            in     M5     92.172
+South  ``apb_penable``         in     M5     92.364
+South  ``apb_pready``          out    M5     92.556
+South  ``apb_clk``             in     M5     96.300
+South  ``apb_rst_n``           in     M5     98.508
+South  ``core_rst_n``          in     M5     112.812
+South  ``scan_clk``            in     M5     115.884
+South  ``core_clk``            in     M5     116.268
+South  ``scan_out[15:0]``      out    M5     116.364    123.564
+South  ``test_mode``           in     M5     117.132
+South  ``scan_in[15:0]``       in     M5     117.228    153.516
+South  ``scan_en``             in     M5     122.124
+South  ``occ_two_pulses``      in     M5     139.980
+South  ``fm_clk``              in     M5     204.780
+South  ``fm_rst_n``            in     M5     214.092
+East   ``fm_valid``            out    M4     41.580
+East   ``fm_grant``            in     M4     41.676
+East   ``fm_data[63:0]``       out    M4     41.772     47.820
+East   ``fm_addr[23:0]``       out    M4     47.916     50.124
+=====  ======================  =====  =====  =========  =========
+
+As in the release, the bits of a bus are not in index order, and the top
+level must take each bit's position from the compact LEF.
+
+8.2 Clocks
+----------
+
+The insertion delay and skew of the PLL trees, measured as in section 3,
+are given in the following table (run R12, the project's own clock check).
+The rate buffers' read clocks lie up to 100 um further from the
+``fm_clk`` pin than in the release, so ``fm_clk`` arrives about 9 ps later
+at its latest sink and about 44 ps later at the port reference.
+
+============  =======  ===============  ============  ===============  ============
+Clock         Mode     SS latest (ps)   SS skew (ps)  FF latest (ps)   FF skew (ps)
+============  =======  ===============  ============  ===============  ============
+``core_clk``  func     184.0            22.2          115.2            12.7
+``core_clk``  capture  181.6            22.2          109.3            12.7
+``fm_clk``    func     159.8            7.6           100.4            4.5
+``fm_clk``    capture  163.4            7.6           99.0             4.5
+============  =======  ===============  ============  ===============  ============
+
+The mean clock arrival at the registers behind the ports, against which
+the port budgets count, is given in the following table for each clock,
+mode and corner (run R12).
+
+============  =======  ==========  ==========  ==========
+Clock         Mode     SS (ps)     TT (ps)     FF (ps)
+============  =======  ==========  ==========  ==========
+``core_clk``  func     243.7       185.4       154.9
+``core_clk``  shift    251.0       190.4       157.6
+``core_clk``  capture  241.6       181.2       149.5
+``fm_clk``    func     232.2       181.0       154.4
+``fm_clk``    shift    241.1       184.4       154.1
+``fm_clk``    capture  238.0       182.9       154.2
+``px_clk``    func     101.3       76.2        62.4
+``apb_clk``   func     153.4       118.0       99.4
+``scan_clk``  shift    215.5       162.5       135.3
+``scan_clk``  capture  146.7       109.1       89.3
+============  =======  ==========  ==========  ==========
+
+8.3 Power feed and drop
+-----------------------
+
+The grid keeps the release's layers, widths and pitches, fitted to the
+smaller core. The M9 straps of VDD are centred at x = 6.62 + 6n um and
+those of VSS at x = 3.62 + 6n um (n = 0 to 37), 38 for each net. The chip
+feeds them through the same contacts of 16 um at 40 um as the release
+(section 5.2). At the worst offset each net has 28 landings, against 32 in
+the release. The block's drop at that offset and the share that it leaves
+to the chip are given in the following table (run R13, VDD fed at the
+worst offset (0.00, 24.00) um and VSS at (33.70, 24.00) um, the position
+of the first VDD contact from the die origin). The VDD peak stands at
+the middle rate buffer of the column (212.8, 103.1) um, and the VSS peak
+at a clock buffer under the macro row (63.8, 69.1) um.
+
+===============================================  ==========  ==========
+Figure                                           VDD         VSS
+===============================================  ==========  ==========
+Worst drop of the block at the worst offset      2.07%       2.00%
+                                                 (13.1 mV)   (12.6 mV)
+Share of the rail left to the chip               0.93%       1.00%
+                                                 (5.8 mV)    (6.3 mV)
+===============================================  ==========  ==========
+
+8.4 Test and memories
+---------------------
+
+The chains keep their count, lengths (two of 785 flops, fourteen of 784)
+and tree crossings, but the compact flow stitches them again by clock
+leaf after the trees are built, so the order of the flops along each
+chain differs from the release's. The memories, their black boxes and
+their typical-only views are those of section 7, and the figures of this
+section that depend on them are estimates for the same reasons.

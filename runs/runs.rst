@@ -11,8 +11,10 @@ last. Slacks are at SS with 5% OCV and the locked uncertainty, with ideal
 clocks before the clock tree. From R03 on they are the sign-off command's
 worst over all modes and corners, setup and hold alike. Area is the
 standard-cell area. runs/signoff.csv holds the figures that the sign-off
-command wrote with ``--record`` in R09, against which it compares later
-runs.
+command wrote with ``--record``, in R09 for the release outline and in R12
+for the compact one, against which it compares later runs. From R11 on
+the runs are of the compact outline unless they say otherwise; R13 gives
+the compact outline's figures.
 
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 Run    Stage reached                Commit            WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area um2
@@ -32,6 +34,15 @@ R09    clean clone, SIGNOFF PASS,   953906b           +90.7      0         +15.2
        record renewed
 R10    release 1.0, clean clone,    bd3dd22           +90.7      0         +15.2      0         0      9,890
        SIGNOFF PASS with --release
+R11    compact: two floorplan       f2bebae           +47.2      0         not run    57        0      n/a
+       candidates, placement and
+       first route (corner kept)
+R12    compact: closure, sign-off   7493118,          +129.1     0         +12.1      0         0      9,863
+       (clocks failed, fixed and    2da7cf5
+       checked again)
+R13    release 1.1, clean clone:    73fbd08           +129.1     0         +12.1      0         0      9,863
+       both outlines signed off,
+       compact with --release
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 
 The RTL was frozen at R06, whose outline (die 250.56 x 166.86 um, core
