@@ -40,6 +40,7 @@ include tools/tools.mk
 include flow/correlate.mk
 include tb/occ/occ.mk
 include tb/bench.mk
+include verify/verify.mk
 include tb/scan/scan.mk
 include tb/formal/formal.mk
 include model/model.mk
