@@ -5,6 +5,7 @@
     "rtl/fbc_sync.sv",
     "rtl/fbc_reset_sync.sv",
     "rtl/fbc_clock_gate.sv",
+    "rtl/fbc_memory_clock_gate.sv",
     "rtl/fbc_clock_mux.sv",
     "rtl/fbc_occ_pulse_counter.sv",
     "rtl/fbc_occ.sv",

@@ -13,13 +13,28 @@ module fbc_regfile_128x64 (
   output logic [63:0] read_data
 );
 
+  logic gated_write_clk;
+  logic gated_read_clk;
+
+  fbc_memory_clock_gate u_write_clock_gate (
+    .clk    (write_clk),
+    .enable (write_enable),
+    .gclk   (gated_write_clk)
+  );
+
+  fbc_memory_clock_gate u_read_clock_gate (
+    .clk    (read_clk),
+    .enable (read_enable),
+    .gclk   (gated_read_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (write_clk),
+    .wclk      (gated_write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (read_clk),
+    .rclk      (gated_read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data)

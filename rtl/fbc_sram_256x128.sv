@@ -11,8 +11,16 @@ module fbc_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic gated_clk;
+
+  fbc_memory_clock_gate u_clock_gate (
+    .clk    (clk),
+    .enable (enable),
+    .gclk   (gated_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
