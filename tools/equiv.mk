@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # The proof runs in two steps that chain: the RTL against the synthesized
-# netlist with the synthesis stages as hints, then the synthesized against
+# netlist with the synthesis stages and clock-gate hints, then the synthesized against
 # the placed netlist with every register paired. Compared directly with the
 # RTL, the placed netlist stays undecided, because once the scan flops are
 # swapped in the hints no longer close the synchronizers in u_registers that
@@ -28,7 +28,7 @@ $(EQUIV_DIR)/synthesis/pass: $(FLOW)/1_synth.v tools/equiv_prepare.tcl tools/equ
 	    --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(RTL_FILES) \
 	    > $(@D)/ref.log 2>&1 || (tail -20 $(@D)/ref.log; exit 1)
 	tclsh tools/equiv_prepare.tcl netlist $(FLOW)/1_synth.v $(@D)/in/net.v
-	cp -r $(FLOW)/stages $(@D)/in/stages
+	cp -r $(FLOW)/hints $(@D)/in/hints
 	tclsh tools/equiv_prepare.tcl synthesis $(EQUIV_WALL) $(EQUIV_THREADS) > $(@D)/job.yaml
 	cd $$(realpath $(@D)) && eqcheck --config job.yaml > equiv.log 2>&1 || (tail -8 equiv.log; exit 1)
 	@grep -h Verdict $(@D)/equiv.log

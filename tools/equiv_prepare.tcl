@@ -23,6 +23,7 @@ proc common_keys {wall threads} {
     puts "threads: $threads"
     puts "budget_wall_s: $wall"
     puts "report_json: 'report.json'"
+    puts "clock_gates: as_enables"
 }
 
 switch [lindex $argv 0] {
@@ -54,7 +55,7 @@ switch [lindex $argv 0] {
 
     synthesis {
         # RTL reference against the synthesized netlist, guided by the
-        # synthesis stages of the same run
+        # synthesis stages and clock-gate hints of the same run
         lassign [lrange $argv 1 2] wall threads
         puts "input_paths:"
         puts "  - \['in/ref.v', 'in/ref.v.boxes'\]"
@@ -63,7 +64,7 @@ switch [lindex $argv 0] {
         puts "mode: replace"
         puts "golden_x: free"
         puts "coarse_cells: true"
-        puts "hints: \['in/stages'\]"
+        puts "hints: \['in/hints'\]"
     }
 
     layout {

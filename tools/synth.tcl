@@ -22,6 +22,7 @@ foreach lib $macro_libs {
     read_liberty $lib
 }
 set_dont_use $dont_use_cells
+unset_dont_use $clock_gate_cell
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -38,6 +39,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Register enables become clock gates; a gate's test enable is tied low
+# here and joins scan_en in the scan swap.
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits
+
 read_rtl -top $design_top {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
@@ -47,6 +52,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 synthesize -effort $synth_effort -stages $out_dir/stages
 write_netlist $out_dir/1_synth.v
+write_hints $out_dir/hints
 
 # =============================================================================
 # Reports
@@ -68,6 +74,7 @@ foreach clock {core_clk fm_clk px_clk apb_clk} {
 set cells 0
 set area  0.0
 set slvt  0
+set gates 0
 set usage [open $out_dir/synth_cells.txt]
 foreach line [split [read $usage] \n] {
     if {[scan $line "%d %f %s" count cell_area cell] == 3 && [string match *_ASAP7_75t_* $cell]} {
@@ -75,6 +82,9 @@ foreach line [split [read $usage] \n] {
         set area [expr {$area + $cell_area}]
         if {[string match *_SL $cell]} {
             incr slvt $count
+        }
+        if {$cell eq $clock_gate_cell} {
+            incr gates $count
         }
     }
 }
@@ -84,6 +94,7 @@ puts $summary [format "cells       %d" $cells]
 puts $summary [format "cell_area   %.1f" $area]
 puts $summary [format "slvt_cells  %d" $slvt]
 puts $summary [format "slvt_share  %.3f" [expr {double($slvt) / $cells}]]
+puts $summary [format "clock_gates %d" $gates]
 close $summary
 if {$slvt > $slvt_share_max * $cells} {
     error [format "SLVT share %.1f%% is over %.0f%%" [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_share_max}]]
