@@ -104,7 +104,7 @@ define run_stage
 endef
 
 $(FLOW)/1_synth.v: $(FLOW)/digest/synth
-	@rm -rf $(FLOW)/stages
+	@rm -rf $(FLOW)/stages $(FLOW)/hints
 	$(call run_stage,synth,$(SYNTHESIZE) $(FLOW) $(RTL_FILES))
 	@cat $(FLOW)/synth_summary.txt
 
@@ -358,11 +358,31 @@ check-clocks: $(addprefix $(CHECKS)/clocks_,$(addsuffix .txt,$(CLOCK_CHECKS)))
 check-final: $(FLOW)/final.def
 	CHECK_STAGE=stitched CHECK_DEF=$< openroad -no_splash -exit signoff/check_floorplan.tcl
 
+# Shift hold exception on scan flop D pins: the kit's scan flop functions,
+# and the routed scan_en tree with its case analysis. The netlist is not a
+# prerequisite, so that a missing one fails the check instead of a build.
+SHIFT_LIBRARIES = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+SHIFT_INPUTS    = --liberty $(SHIFT_LIBRARIES) --require $(filter SDF%,$(call setting,scan_swap_map)) \
+                  --sdc constraints/shift.sdc --lef $(call setting,cell_lefs) $(call setting,macro_lefs)
+
+.PHONY: check-shift-exception check-shift-exception-bad
+check-shift-exception:
+	@status=0; \
+	python3 signoff/check_shift_exception.py cells $(SHIFT_INPUTS) || status=1; \
+	python3 signoff/check_shift_exception.py netlist $(SHIFT_INPUTS) --netlist $(FLOW)/final.v || status=1; \
+	exit $$status
+
+# Planted faults in copies of the inputs, which both checks must catch
+SHIFT_BAD_DIR ?= $(CHECKS)/shift_exception_bad
+
+check-shift-exception-bad:
+	python3 signoff/check_shift_exception.py bad $(SHIFT_INPUTS) --netlist $(FLOW)/final.v --out $(SHIFT_BAD_DIR)
+
 # The project's own checks run on after a failure, so that every result
 # is known; the target fails if any of them did.
 own-checks:
 	@failed=""; \
-	for check in check-clocks check-final check-feed scan-sim xcheck-netlist; do \
+	for check in check-clocks check-final check-shift-exception check-feed scan-sim xcheck-netlist; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
@@ -431,3 +451,13 @@ ir-estimate: $(FLOW)/7_route.def $(FLOW)/1_synth.v
 	python3 signoff/feed_pattern.py write $(ESTIMATE)/final.def $(FEED_OPTIONS) --vdd $(FEED_VDD) --vss $(FEED_VSS) \
 	    --config $(ESTIMATE)/config.toml
 	signoff run $(ESTIMATE)/config.toml --only ir --out $(ESTIMATE)/signoff -j 4
+
+# =============================================================================
+# Idle power
+# =============================================================================
+
+include power/power.mk
+
+# Power of the block waiting between bursts, on the routed netlist
+.PHONY: idle-power
+idle-power: $(POWER_REPORT)

@@ -19,7 +19,10 @@ proc read_liberties {corner} {
 
 # Reads a mode's constraints and stops if any query in them matched
 # nothing, so that a renamed instance can't drop a constraint silently.
-proc read_mode_sdc {mode} {
+proc read_mode_sdc {mode {file ""}} {
+    if {$file eq ""} {
+        set file constraints/$mode.sdc
+    }
     set ::unmatched {}
     foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         rename ::$query ::sdc_$query
@@ -32,7 +35,7 @@ proc read_mode_sdc {mode} {
         }]
     }
     try {
-        read_sdc constraints/$mode.sdc
+        read_sdc $file
     } finally {
         foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
             rename ::$query {}
@@ -43,8 +46,90 @@ proc read_mode_sdc {mode} {
         foreach miss $::unmatched {
             puts "SDC query matched nothing: $miss"
         }
-        error "constraints/$mode.sdc: [llength $::unmatched] queries matched nothing"
+        error "$file: [llength $::unmatched] queries matched nothing"
     }
+}
+
+# The test-mode repairs read a copy of the shift SDC in which scan_en is
+# held at 1 on the pins it feeds, except the test enables of the register
+# clock gates. The timer passes no edge through a gate whose test enable is
+# constant, so with the port held every gated flop would go untimed, while
+# the sign-off times them. Returns the copy's path.
+proc write_flow_shift_sdc {file} {
+    set block [ord::get_db_block]
+    set held_pins {1 {} 0 {}}
+    set gates 0
+    set nets [list [[$block findBTerm $::scan_enable_port] getNet] 1]
+    while {[llength $nets]} {
+        lassign $nets net value
+        set nets [lrange $nets 2 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet] $value
+            } elseif {[string match INV* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend nets [[$inst findITerm Y] getNet] [expr {1 - $value}]
+            } elseif {[string match ICG* $master]} {
+                incr gates
+            } else {
+                dict lappend held_pins $value [string map {\\ {} [ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    set in [open constraints/shift.sdc]
+    set text [read $in]
+    close $in
+    set held {set_case_analysis 1 [get_ports scan_en]}
+    set lines [split $text \n]
+    set index [lsearch -exact $lines $held]
+    if {$index < 0} {
+        error "constraints/shift.sdc does not hold scan_en at 1 on its port"
+    }
+    set case_lines {}
+    foreach value {1 0} {
+        if {[llength [dict get $held_pins $value]]} {
+            lappend case_lines "set_case_analysis $value \[get_pins {[join [dict get $held_pins $value] { }]}\]"
+        }
+    }
+    lset lines $index [join $case_lines \n]
+    set text [join $lines \n]
+    set text [string map {{[file dirname [info script]]} constraints} $text]
+    set out [open $file w]
+    puts -nonewline $out $text
+    close $out
+    puts "flow shift SDC: scan_en held on [llength [dict get $held_pins 1]] pins at 1 and\
+        [llength [dict get $held_pins 0]] at 0, $gates clock gate test enables left free"
+    return $file
+}
+
+# Stops on a register or latch clock pin that no clock reaches in the
+# mode at hand, because the repair would leave it untimed.
+proc check_clocked {report} {
+    with_output_to_variable text { check_setup -verbose -no_clock }
+    set out [open $report w]
+    puts $out $text
+    close $out
+    if {[string trim $text] ne ""} {
+        puts $text
+        error "registers without a clock, see $report"
+    }
+}
+
+# A mode's constraints as the flow's repairs read them, with the clocks
+# propagated: shift from the copy above, the others as written. Stops on
+# a register that no clock reaches.
+proc read_repair_sdc {mode reports} {
+    if {$mode eq "shift"} {
+        read_mode_sdc shift [write_flow_shift_sdc $::flow_build/shift_flow.sdc]
+    } else {
+        read_mode_sdc $mode
+    }
+    set_propagated_clock [all_clocks]
+    check_clocked $reports/clocked_$mode.txt
 }
 
 # Stops on endpoints that no constraint reaches.

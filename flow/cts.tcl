@@ -24,14 +24,23 @@ foreach {layer share} $layer_adjust {
 set_wire_rc -clock -layer $clock_estimate_layer
 
 # =============================================================================
-# Memory clock pins off the tree builder
+# Memory clock gates off the tree builder
 # =============================================================================
 
-# The tree builder would clock the memories from a tree of their own, far
-# ahead of the registers, so their pins leave the root nets here and join
-# the register tree's leaves once it stands.
-set memory_pins {}
-set root_members [dict create]
+# Each memory clock pin is driven by the clock gate of its port. The tree
+# builder would clock the memories from a tree of their own, far ahead of
+# the registers, so the gates leave the root nets here and join the
+# register tree once it stands.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set memory_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -40,11 +49,17 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getName] ni $memory_clock_pins} {
             continue
         }
-        set root [$iterm getNet]
-        lappend memory_pins [list $iterm [$root getName]]
-        $iterm disconnect
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        set gate [$driver getInst]
+        set gate_clock [$gate findITerm CLK]
+        lappend memory_gates [list $iterm $gate [[$gate_clock getNet] getName]]
+        $gate_clock disconnect
     }
 }
+set root_members [dict create]
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
@@ -60,11 +75,19 @@ foreach inst [$block getInsts] {
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels {*}$cts_options
 
-# Each memory clock pin gets a leaf buffer of its own, at the pin, beside
-# the nearest leaf buffer of its tree and driven from the same net.
+# Each memory gate stands at its pin and drives it through a clock buffer
+# of the tree's size; a gate on the pin itself would give about 170 ps and
+# 200 ps of slew at SS. The gate is first tapped from the net that feeds
+# the nearest leaf buffer of its root, then moved up the tree by timing
+# below, so that the pin keeps the arrival of that leaf's flops.
+# Leaf buffers are those that drive flops; those that drive register
+# gates stand earlier by the gates' delay.
 proc leaf_buffers {registers} {
     set leaves [dict create]
     foreach inst $registers {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
         foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
                 dict set leaves [[$iterm getInst] getName] [$iterm getInst]
@@ -76,10 +99,10 @@ proc leaf_buffers {registers} {
 
 set tech_db [ord::get_db]
 set leaves_of_root [dict create]
-set memory_report {}
+set memory_hookups {}
 set memory_index 0
-foreach pin $memory_pins {
-    lassign $pin iterm root
+foreach entry $memory_gates {
+    lassign $entry iterm gate root
     if {![dict exists $leaves_of_root $root]} {
         dict set leaves_of_root $root [leaf_buffers [dict get $root_members $root]]
     }
@@ -96,30 +119,85 @@ foreach pin $memory_pins {
             set nearest_distance $distance
         }
     }
-    set parent [[$nearest findITerm A] getNet]
+    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+
+    set gated [$iterm getNet]
     set buffer [odb::dbInst_create $block [$tech_db findMaster $memory_clock_buffer] "u_memory_clock_buffer_$memory_index"]
     set net [odb::dbNet_create $block "memory_clock_$memory_index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    $gated setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     place_near $buffer $box
+    place_near $gate $box
     incr memory_index
-    lappend memory_report [format "%-50s %-5s %-12s %-28s %-28s %.1f um" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $root [$nearest getName] [$buffer getName] [expr {$nearest_distance / 1000.0}]]
+    lappend memory_hookups [list $iterm $gate $nearest $root $nearest_distance]
 }
-write_lines $reports/cts_memory_clocks.txt $memory_report
 
 # Port budgets follow the mean clock arrival once the trees stand.
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tap of each memory gate: of the nets from the leaf's input up to the
+# root, the one whose arrival plus the gate's and buffer's delay comes
+# nearest to the arrival at the leaf's flops.
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+set memory_report {}
+foreach hookup $memory_hookups {
+    lassign $hookup iterm gate nearest root distance
+    set flop ""
+    foreach load [[[$nearest findITerm Y] getNet] getITerms] {
+        if {![$load isOutputSignal] && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+            set flop $load
+            break
+        }
+    }
+    set target [pin_arrival $flop]
+    set gate_clock [$gate findITerm CLK]
+    set offset [expr {[pin_arrival $iterm] - [pin_arrival $gate_clock]}]
+
+    set best [$gate_clock getNet]
+    set best_error ""
+    set net $best
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+            break
+        }
+        set miss [expr {abs([pin_arrival $driver] + $offset - $target)}]
+        if {$best_error eq "" || $miss < $best_error} {
+            set best $net
+            set best_error $miss
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$best ne [$gate_clock getNet]} {
+        $gate_clock disconnect
+        $gate_clock connect $best
+        estimate_parasitics -placement
+    }
+    set arrival [pin_arrival $iterm]
+    lappend memory_report [format "%-50s %-5s %-12s %-28s %-28s %6.1f um  pin %6.1f ps  leaf flops %6.1f ps" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $root [$nearest getName] [$best getName] \
+        [expr {$distance / 1000.0}] $arrival $target]
+}
+write_lines $reports/cts_memory_clocks.txt $memory_report
 
 # =============================================================================
 # Repair at both corners
 # =============================================================================
 
-estimate_parasitics -placement
 report_clock_tree_summary $reports/cts_clocks_before_repair.txt
 
 repair_timing -setup -setup_margin $setup_margin

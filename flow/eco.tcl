@@ -34,8 +34,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set spef $flow_build/8_eco_${mode}_$repair.spef
 extract_for_timing $spef $corners
-read_mode_sdc $mode
-set_propagated_clock [all_clocks]
+read_repair_sdc $mode $reports
 read_parasitics $spef $corners
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]

@@ -278,11 +278,18 @@ proc used_area {} {
     return $area
 }
 
-lassign [core_size [expr {$cell_area + $macro_area}]] core_width core_height
-build_floorplan $core_width $core_height
-lassign [core_size [used_area]] core_width core_height
-clear_floorplan
-build_floorplan $core_width $core_height
+# The outline was sized on the netlist of the RTL freeze and stays, so a
+# later netlist starts below the sizing utilization.
+if {[llength $frozen_core] == 2} {
+    lassign $frozen_core core_width core_height
+    build_floorplan $core_width $core_height
+} else {
+    lassign [core_size [expr {$cell_area + $macro_area}]] core_width core_height
+    build_floorplan $core_width $core_height
+    lassign [core_size [used_area]] core_width core_height
+    clear_floorplan
+    build_floorplan $core_width $core_height
+}
 
 set utilization [expr {[used_area] / ($core_width * $core_height)}]
 puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%" $core_width $core_height [expr {100 * $utilization}]]

@@ -9,6 +9,7 @@
 # Same netlist at 65% starting utilization, which gives a core of about
 # 229.2 x 153.1 um.
 set core_utilization 0.65
+set frozen_core      {229.392 152.820}
 
 # The release's two facing columns don't fit east of the macro row here.
 # RATE_LAYOUT picks a floorplan candidate for a trial build of its own.

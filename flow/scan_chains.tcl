@@ -25,6 +25,17 @@ proc scan_input {inst} {
     return [$mux findITerm B1]
 }
 
+# Clock net of a flop up through a register clock gate to its tree's root
+# net; before the trees stand nothing else lies between them.
+proc ungated_clock_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm CLK] getNet]
+        }
+    }
+    return $net
+}
+
 proc stitch_scan_chains {report} {
     set block [ord::get_db_block]
     set tech_db [ord::get_db]
@@ -46,7 +57,7 @@ proc stitch_scan_chains {report} {
                 continue
             }
         }
-        set clock [[$inst findITerm CLK] getNet]
+        set clock [ungated_clock_net [[$inst findITerm CLK] getNet]]
         if {![dict exists $tree_of_net [$clock getName]]} {
             error "scan flop [$inst getName] is clocked by [$clock getName], which is no tree root"
         }

@@ -15,6 +15,15 @@ proc net_driver {net} {
     return NULL
 }
 
+# Clock or data input of a cell on a clock tree: pin A of a buffer or
+# inverter, CLK of a clock gate
+proc tree_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
 # Input pins and their nets of a cell, which name a clock tree's root
 # driver and its clones alike
 proc input_nets {inst} {
@@ -83,8 +92,9 @@ proc restitch_scan_chains {report} {
     set leaf_stripe [expr {int($::scan_leaf_stripe_rows * $::row_height * $dbu)}]
 
     # Chain elements by leaf. A leaf's tree is found up through the tree's
-    # buffers at the root's driver, or at a clone of it that repair made,
-    # which has the driver's inputs.
+    # buffers and clock gates at the root's driver, or at a clone of it that
+    # repair made, which has the driver's inputs. A gated leaf is a leaf of
+    # its own, so its elements stay together on a chain.
     set tree_of_root [dict create]
     foreach {tree driver} $::scan_tree_roots {
         dict set tree_of_root [input_nets [$block findInst $driver]] $tree
@@ -113,10 +123,11 @@ proc restitch_scan_chains {report} {
                     set tree [dict get $tree_of_root $key]
                     break
                 }
-                if {[[$driver getInst] findITerm A] eq "NULL"} {
+                set input [tree_input [$driver getInst]]
+                if {$input eq "NULL"} {
                     break
                 }
-                set net [[[$driver getInst] findITerm A] getNet]
+                set net [$input getNet]
             }
             if {$tree eq ""} {
                 error "scan flop [$inst getName] is clocked by $name, which reaches no tree root"

@@ -89,6 +89,57 @@ foreach inst [$block getInsts] {
 }
 
 # =============================================================================
+# Register clock gates
+# =============================================================================
+
+# The test enable of each gate that synthesis made joins scan_en, so that
+# shift clocks every flop and capture tests the enables. The tie cells
+# that held them low go once they drive nothing.
+proc rtl_clock_gate {inst} {
+    foreach pattern $::rtl_clock_gates {
+        if {[string match $pattern [plain_name $inst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set gated {}
+set ties [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [rtl_clock_gate $inst]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set tie_net [$test_enable getNet]
+    if {$tie_net ne "NULL"} {
+        dict set ties [$tie_net getName] $tie_net
+        $test_enable disconnect
+    }
+    $test_enable connect $scan_enable
+    lappend gated [$inst getName]
+}
+set ties_removed 0
+dict for {name net} $ties {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach driver $drivers {
+            odb::dbInst_destroy $driver
+            incr ties_removed
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# =============================================================================
 # Reports
 # =============================================================================
 
@@ -97,12 +148,14 @@ set report [open $flow_build/reports/scan_swap.txt w]
 puts $report "swapped_flops   [llength $swapped]"
 puts $report "muxed_flops     [llength $muxed]"
 puts $report "excluded_flops  [expr {[llength $excluded] / 2}]"
+puts $report "gates_on_scan_en [llength $gated]"
 puts $report ""
 foreach {name reason} $excluded {
     puts $report [format "%-60s %s" $name $reason]
 }
 close $report
-puts "scan swap: [llength $swapped] swapped, [llength $muxed] muxed, [expr {[llength $excluded] / 2}] excluded"
+puts "scan swap: [llength $swapped] swapped, [llength $muxed] muxed, [expr {[llength $excluded] / 2}] excluded,\
+    [llength $gated] clock gates on $scan_enable_port, $ties_removed tie cells removed"
 
 write_db $flow_build/2_scan_swap.odb
 write_verilog $flow_build/2_scan_swap.v

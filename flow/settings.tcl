@@ -54,6 +54,15 @@ set synth_threads   8
 set synth_effort    high
 set slvt_share_max  0.28
 
+# Register clock gates. The gate is freed by name for synthesis alone, so
+# that the layout's repairs never pick a clock gate. A gate drives at most
+# one leaf cluster of the tree (32 sinks), so it needs no tree behind it;
+# sets under 8 bits keep their multiplexers, because a gate costs about
+# the area of a flop and one more sink of the tree.
+set clock_gate_cell      ICGx2_ASAP7_75t_R
+set clock_gate_min_bits  8
+set clock_gate_max_bits  32
+
 # =============================================================================
 # Scan
 # =============================================================================
@@ -63,7 +72,7 @@ set scan_enable_port scan_en
 
 # 1 stitches the chains again after the clock trees, leaf by leaf, so that
 # fewer shift hops see leaf-to-leaf skew and need hold buffers.
-set scan_restitch 0
+set scan_restitch 1
 
 # Plain flops and their scan twins; the Vt suffix is kept.
 set scan_swap_map {
@@ -80,6 +89,10 @@ set scan_clear_flop DFFASRHQNx1
 set scan_mux_master AO22x1_ASAP7_75t_R
 set scan_inv_master INVx2_ASAP7_75t_R
 
+# Clock gates that the RTL places (memory ports, OCC pulse gates) keep
+# their test enables; the gates of synthesis get theirs from scan_en.
+set rtl_clock_gates {*.u_icg}
+
 # Flops kept off the chains, as instance name patterns with the reason.
 set scan_exclusions {
     {u_core_occ.*}     "OCC control flops switch the clock that shifts the chain"
@@ -93,6 +106,10 @@ set scan_exclusions {
 
 set core_utilization 0.56
 set core_aspect      1.5
+
+# Core of the RTL freeze, sized at 56% of its scan netlist with taps; empty
+# sizes the core from the netlist at hand.
+set frozen_core      {247.320 164.700}
 
 # Die margin around the core, in rows and sites, so that die and core both
 # keep the 1.5 aspect.

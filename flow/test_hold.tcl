@@ -26,8 +26,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -placement
-read_mode_sdc $mode
-set_propagated_clock [all_clocks]
+read_repair_sdc $mode $reports
 estimate_parasitics -placement
 report_hold_paths $reports/test_hold_${mode}_before.txt
 

@@ -98,7 +98,15 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-if {$stage eq "floorplan"} {
+if {[llength $frozen_core] == 2} {
+    # A frozen outline is held to its size; the utilization of the
+    # netlist at hand is reported.
+    lassign $frozen_core frozen_width frozen_height
+    result outline_frozen [expr {[near [expr {$core_x1 - $core_x0}] $frozen_width 0.001] && [near [expr {$core_y1 - $core_y0}] $frozen_height 0.001]}] \
+        [format "core %.3f x %.3f um, frozen at %.3f x %.3f um (sized at %.0f%%)" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+            $frozen_width $frozen_height [expr {100 * $core_utilization}]]
+    lappend results [format "%-6s %-26s %s" INFO utilization [format "%.2f%% of the core" [expr {100 * $utilization}]]]
+} elseif {$stage eq "floorplan"} {
     result utilization [near $utilization $core_utilization 0.003] \
         [format "%.2f%% of the core, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 } else {
