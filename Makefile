@@ -46,7 +46,7 @@ include tb/formal/formal.mk
 include model/model.mk
 -include tools/sim.mk
 
-.PHONY: judge hold-cells synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
+.PHONY: check-shift-stop judge hold-cells synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
 FORCE:
 
 # =============================================================================
@@ -353,6 +353,12 @@ $(CHECKS)/clocks_%.txt: $(FLOW)/final.def signoff/check_clocks.tcl $(wildcard co
 	@grep -E 'PASS|FAIL' $@
 
 check-clocks: $(addprefix $(CHECKS)/clocks_,$(addsuffix .txt,$(CLOCK_CHECKS)))
+
+# The test-mode repairs' check for unclocked registers must stop when
+# the register clock gates are shut.
+check-shift-stop: $(FLOW)/6_cts.odb
+	$(call run_stage,shift_stop_probe,$(LAYOUT) flow/shift_stop_probe.tcl)
+	@grep -h -A3 'shift SDC with' $(FLOW)/logs/shift_stop_probe.log
 
 # Outline, utilization, SLVT share, macros, pins and chains of the routed layout
 check-final: $(FLOW)/final.def

@@ -144,13 +144,38 @@ estimate_parasitics -placement
 
 # Tap of each memory gate: of the nets from the leaf's input up to the
 # root, the one whose arrival plus the gate's and buffer's delay comes
-# nearest to the arrival at the leaf's flops.
+# nearest to the arrival at the leaf's flops, less a lead. A memory pin
+# behind its flops asks for hold cells on all its inputs, since the
+# views want about 50 ps of hold at every corner.
 proc sta_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 proc pin_arrival {iterm} {
     return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+# Arrival on a tree net at its load nearest to a cell, which counts the
+# net's wire to that place
+proc nearest_load_arrival {net inst} {
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set nearest_distance 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] eq $inst} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $iterm
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        return [pin_arrival [net_driver $net]]
+    }
+    return [pin_arrival $nearest]
 }
 
 set memory_report {}
@@ -163,32 +188,56 @@ foreach hookup $memory_hookups {
             break
         }
     }
-    set target [pin_arrival $flop]
+    set target [expr {[pin_arrival $flop] - $memory_clock_lead}]
     set gate_clock [$gate findITerm CLK]
-    set offset [expr {[pin_arrival $iterm] - [pin_arrival $gate_clock]}]
 
-    set best [$gate_clock getNet]
-    set best_error ""
-    set net $best
-    while {$net ne "NULL"} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    # The gate's delay and wire change with the tap, so the choice is made
+    # again from the new tap's offset until it settles, and the tap that
+    # came nearest stands.
+    set tried [dict create]
+    for {set round 0} {$round < 4} {incr round} {
+        set current [$gate_clock getNet]
+        dict set tried [$current getName] [list $current [expr {abs([pin_arrival $iterm] - $target)}]]
+        set offset [expr {[pin_arrival $iterm] - [pin_arrival $gate_clock]}]
+        set best $current
+        set best_miss ""
+        set net $current
+        while {$net ne "NULL"} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+                break
+            }
+            set miss [expr {abs([nearest_load_arrival $net $gate] + $offset - $target)}]
+            if {$best_miss eq "" || $miss < $best_miss} {
+                set best $net
+                set best_miss $miss
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {[dict exists $tried [$best getName]]} {
             break
         }
-        set miss [expr {abs([pin_arrival $driver] + $offset - $target)}]
-        if {$best_error eq "" || $miss < $best_error} {
-            set best $net
-            set best_error $miss
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
+        $gate_clock disconnect
+        $gate_clock connect $best
+        estimate_parasitics -placement
     }
+    set current [$gate_clock getNet]
+    dict set tried [$current getName] [list $current [expr {abs([pin_arrival $iterm] - $target)}]]
+    set best ""
+    dict for {name entry} $tried {
+        if {$best eq "" || [lindex $entry 1] < [lindex $best 1]} {
+            set best $entry
+        }
+    }
+    set best [lindex $best 0]
     if {$best ne [$gate_clock getNet]} {
         $gate_clock disconnect
         $gate_clock connect $best
         estimate_parasitics -placement
     }
     set arrival [pin_arrival $iterm]
-    lappend memory_report [format "%-50s %-5s %-12s %-28s %-28s %6.1f um  pin %6.1f ps  leaf flops %6.1f ps" \
+    puts "memory gate taps and misses, [$gate getName]: [dict map {name entry} $tried {format %.1f [lindex $entry 1]}]"
+    lappend memory_report [format "%-50s %-5s %-12s %-28s %-28s %6.1f um  pin %6.1f ps  aim %6.1f ps" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] $root [$nearest getName] [$best getName] \
         [expr {$distance / 1000.0}] $arrival $target]
 }

@@ -207,6 +207,8 @@ set clock_root_buffer    BUFx12f_ASAP7_75t_SL
 set clock_buffers        {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set memory_clock_pins    {clk wclk rclk}
 set memory_clock_buffer  BUFx12f_ASAP7_75t_SL
+# Lead of a memory clock pin on its leaf's flops at SS, in ps
+set memory_clock_lead    15
 
 # Margins of the repairs after the tree, in ps
 set setup_margin    10
