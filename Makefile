@@ -240,7 +240,7 @@ function:
 
 # The function checks and the flows run side by side, with 6 and 8 threads:
 # the release outline through placement, then the compact one.
-ci-function: function model-check occ-sim xcheck formal
+ci-function: function model-check occ-sim xcheck xcheck-open-gates sim-open-gates formal
 
 ci-flows:
 	$(MAKE) --no-print-directory ci-flow OUTLINE=release
