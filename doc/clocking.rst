@@ -166,14 +166,39 @@ wire from the pin to the OCC and the tree below it together have about
 
 Each tree is built from its root behind the OCC or the clock mux, with
 SLVT buffers, clock wires estimated on M5, and a bound of 60 ps on skew
-that leaves 20 ps of the 80 ps limit to routing. The memories' clock pins
-leave the root nets while the trees are built, because the tree builder
-would clock them from an early tree of their own. Each then gets a leaf
-buffer of its own at the pin, driven from the same net as the nearest
-leaf buffer of its tree, so the memories are clocked with their
-registers. The constraints are read again after the trees, so that port
+that leaves 20 ps of the 80 ps limit to routing. Each memory clock pin is
+driven by the clock gate of its port (specification, section 10.3). The
+memory gates leave the root nets while the trees are built, because the
+tree builder would clock the memories from an early tree of their own.
+Each gate then stands at its pin and drives it through a BUFx12f, since an
+ICGx1 on a 25 fF pin gives about 170 ps of delay and 200 ps of slew at SS.
+The gate's clock pin is tapped from the tree net, on the way from the
+nearest leaf buffer of its root up to the root, whose arrival plus the
+gate's and buffer's delay comes nearest to 15 ps ahead of that leaf's
+flops. A memory pin behind its flops would need hold cells on all of its
+inputs, because the memory views ask for about 50 ps of hold at every
+corner. The constraints are read again after the trees, so that port
 budgets count from the mean arrival at the port registers. The figures of
 the routed trees are given in the run records.
+
+2.7 Register clock gates
+------------------------
+
+The register clock gates of synthesis (ICGx2, 8 to 32 bits each) stay
+sinks of the one tree of their clock, and the tree builder balances the
+branches behind them against the other sinks, so the gated flops arrive
+with the others. A gate drives its flops through one buffer of the tree.
+The gate and that buffer add about 55 ps to the insertion delay at SS,
+which stays inside the 350 ps limit through the OCC in func and capture.
+A gate's enable must meet the gate's setup at its clock pin, which is
+earlier than the flops' by the gate and its buffer.
+
+Each gate's test enable (SE) is driven by ``scan_en`` through the scan
+enable tree. In shift ``scan_en`` is 1, so every gate is open and every
+flop shifts. In capture ``scan_en`` is 0, so the gates follow their
+enables under the OCC's two pulses and the enables are tested like any
+other logic. The memory gates and the OCC pulse gates have their test
+enables tied low.
 
 3 Clock muxes
 =============
@@ -343,6 +368,43 @@ capture  ``u_core_occ.u_mode_switch/A2``      0      PLL branch closed
 capture  ``u_core_occ.u_mode_switch/B2``      1      test branch open
 =======  ===================================  =====  ===================================================
 
+The timing exceptions of the three modes are given in the following
+table. Every exception carries its reason in the SDC as well.
+
+=========  ================================================  =====================  ===================================================
+Mode       Paths                                             Exception              Reason
+=========  ================================================  =====================  ===================================================
+all        from the reset pins and ``occ_two_pulses``        max delay of the       asynchronous or static inputs, released by
+                                                             fastest period, no     synchronizers or sampled while static
+                                                             hold
+func       between the asynchronous clock domains            max delay of the       Gray pointers, toggles and handshakes through
+                                                             faster period, no      synchronizers
+                                                             hold
+func       scan lockup latches between trees                 max delay, no hold     scan data alone, deselected by ``scan_en`` = 0
+shift      ``core_clk`` and ``fm_clk`` to ``scan_clk``       max delay, no hold     OCC control handshake into the test side's
+                                                                                    synchronizer
+shift      D pins of the scan flops (SDFH, SDFL)             no hold                ``scan_en`` is held at 1, so every scan flop
+                                                                                    stores SI and D captures nothing
+capture    between ``scan_clk``, ``core_clk``, ``fm_clk``    max delay, no hold     paths between domains are not captured
+=========  ================================================  =====================  ===================================================
+
+The shift exception on the scan flops' D pins is proved in two parts by
+``make check-shift-exception``: from the kit's Liberty, every SDFH and
+SDFL cell stores SI and not D while SE is 1, for every input value; and in
+the routed netlist every scan flop's SE pin reaches ``scan_en`` through
+buffers and inverter pairs alone, while the shift SDC holds ``scan_en`` at
+1. The flops with an asynchronous clear take scan data through an AO22 on
+D, so their D pins and the lockup latches keep their hold checks.
+
+The flow's test-mode repairs read a copy of the shift SDC that holds
+``scan_en`` on the pins that it feeds except the register gates' test
+enables, and stop on any register that no clock reaches. OpenROAD's timer
+finds no path into the flops of a gate whose test enable is held at 1, so
+with the SDC as written a repair in it would leave those flops untimed,
+while the sign-off times them. The layout tool's timer passes the clock
+through such a gate, so there the copy changes no path. ``make
+check-shift-stop`` shows that the repairs stop when the gates are shut.
+
 ``u_pulse_gate.u_icg/SE`` is tied low and needs no case analysis. The
 gate's enable (``pulses_left[0]``) is launched on the rising PLL edge and
 is checked at the gate's latch like any clock gate. The OCC control flops
@@ -449,6 +511,13 @@ next. A lockup latch (``DLLx1``, open while the launching clock is low) is
 placed at each such passage. A chain that would end on a synchronizer's
 first stage has its last two flops swapped. The flow writes each chain's
 length, lockup latches and trees to its scan chain report.
+
+Once the trees stand, the chains are stitched again in order of clock
+leaf, the lockup latches, tree order, port buffers and balance staying
+those of the first stitch. A leaf is found up through the tree's buffers
+and through the clock pin of a register clock gate, and each gate's output
+net is a leaf of its own, so that a shift hop seldom crosses from one leaf
+to another and needs a hold cell.
 
 ASAP7's scan flop has only an inverted output, so the data inverts at
 every flop. A chain's output is therefore its input inverted once for each

@@ -501,6 +501,28 @@ port accepts a transfer after a reset asserts and no pointer pair is left
 half reset, even with a clock stopped. What each reset does alone, seen at
 the ports, is given in the interface specification, section 5.
 
+10.3 Clock gates
+----------------
+
+Every memory port is clocked through a clock gate of its own
+(``fbc_memory_clock_gate``, an ICGx1 with its test enable tied low),
+opened by that port's access enable: one gate for each fakeram_256x128
+macro, and one each for the write and read port of each
+fakeregfile_128x64 macro. A memory so sees a clock edge only in a cycle
+with an access, in every mode. Its read data then holds after an idle
+cycle instead of turning unknown, and the design never relies on this,
+because every reader takes a memory's read data only in the cycle after
+the read.
+
+Synthesis turns register enables into clock gates (ICGx2) where at least
+8 register bits share an enable, with at most 32 bits behind one gate, and
+keeps the multiplexer of smaller sets and of enables that are late or have
+no timing. Each such gate's test enable is driven by ``scan_en``, so every
+flop is clocked in shift and the enables are tested in capture. The gates
+are sinks of the one balanced tree of their clock, and the gated flops are
+balanced against the others. How the trees take the gates is given in the
+clocking and test specification, section 2.7.
+
 11 Timing budgets
 =================
 
@@ -532,13 +554,20 @@ asynchronous clear inactive. A lockup latch is placed wherever a chain
 passes from one clock tree to another. Flops are swapped after synthesis
 and chains stitched by location after the first global placement, by the
 project's own layout scripts (Capricorn-FBC clocking and test
-specification, section 9).
+specification, section 9). Once the trees stand the chains are stitched
+again in order of clock leaf, where the output of a register clock gate
+counts as a leaf of its own, so that few shift hops cross from one leaf
+to another.
 
 13 Floorplan
 ============
 
 The die is 250.56 x 166.86 um, with the core 1.62 um inside it east and
-west and 1.08 um north and south. The nine fakeram_256x128 macros stand
+west and 1.08 um north and south. The core was sized at 56% starting
+utilization on the scan netlist of the RTL freeze and stays at that size
+(flow setting ``frozen_core``). The netlist of release 1.2, whose clock
+gates replace most enable multiplexers, starts at 54.1% in it, and at
+62.7% in the compact outline, which was sized at 65%. The nine fakeram_256x128 macros stand
 in one row along the north edge of the core, the six of the renderer from
 the west and the three line stores of the engines east of them, with
 routing channels between facing pin edges. The three rate buffers stand

@@ -682,6 +682,29 @@ formal     runs the proof and cover tasks of section 9 and prints ``FORMAL PASS`
            only when every task passed
 =========  ==========================================================================
 
+Every memory is clocked through a clock gate opened by its access enable,
+so a memory model sees no edge in an idle cycle and its read data holds
+instead of turning unknown. To show that no reader takes read data after
+an idle cycle, the four-state runs are repeated with a simulation model of
+``fbc_memory_clock_gate`` that leaves the memory clock ungated
+(``verify/``), so the memory models turn idle read data unknown again.
+The targets are given in the following table. They write to
+``build/tb/open-gates``.
+
+=================  =========================================================================
+Target             Action
+=================  =========================================================================
+sim-open-gates     runs the twelve runs of ``sim`` with the memory clocks ungated
+xcheck-open-gates  runs the four-state check of section 8 with the memory clocks ungated
+=================  =========================================================================
+
+Both pass on the RTL of release 1.2, as do ``bench``, ``sim`` and
+``xcheck`` with the gates. They were seen to fail on a copy of the RTL in
+which the rate buffer's output register takes the macro's read data
+cycles after the read: ``sim-open-gates`` failed the workload and grant
+runs with unknown ``fm_data``, while the gated ``sim`` passed them.
+``xcheck-open-gates`` makes only six writes and does not reach that fault.
+
 A run's verdict is its last line, which must be the pass line, with no
 failure line and a zero exit status. A log that grows past 100 MB ends its
 run.
@@ -718,6 +741,18 @@ check-feed         the IR check's feed points are the layout's  the former feed 
                    contacts that feeds the fewest of them       fewest, 32
 equiv-final        routed netlist equal to the RTL in two       one AND2 changed to an OR2 (undecided
                    chained proofs                               after the budget, so failed)
+check-shift-       every SDFH and SDFL cell of the kit stores   a Liberty copy in which D matters at SE =
+exception          SI and not D at SE = 1 (all inputs); every   1, SI does not, a function is cut short
+                   scan flop's SE pin reaches ``scan_en``       or a cell is missing; netlist copies with
+                   through buffers and inverter pairs, and      one SE pin tied low, driven by logic or
+                   the shift SDC holds ``scan_en`` at 1         inverted; an SDC without the case
+                                                                (``make check-shift-exception-bad``)
+check-shift-stop   the flow's test-mode repairs stop on a       (the probe itself passes only when the
+                   register that no clock reaches               repairs' check stops, with the register
+                                                                gates shut: 6,790 unclocked pins)
+idle-power         power of the waiting block between bursts    a missing SPEF, an empty or short idle
+                   on the routed netlist and the sign-off's     window, a DEF that the sign-off did not
+                   SS parasitics (power/README.rst)             extract, parasitics of another layout
 check-handoff      LEF against the routed DEF; each model       a model without the hold arc of
                    against the flat netlist within 2% or        ``px_data[3]``, a LEF without the VDD M8
                    3 ps; each SDC read back in OpenROAD         shapes, an SDC naming an unknown pin, a
