@@ -47,10 +47,11 @@ set_case_analysis 0 [get_ports {px_clk apb_clk}]
 # With scan_en held at 1 every scan flop (SDFH, SDFL) stores SI, so its D
 # pin captures nothing in this mode and its hold check guards nothing. The
 # clear flops take scan data through a mux on D and the lockup latches
-# have no scan input, so both keep their checks. Proved from the cells'
-# functions and the scan_en tree by make check-shift-exception.
+# have no scan input, so both keep their checks, and so do the paths from
+# the ports, which the tester times. Proved from the cells' functions and
+# the scan_en tree by make check-shift-exception.
 set scan_flop_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* || ref_name =~ SDFL*"] -filter "lib_pin_name == D"]
-set_false_path -hold -to $scan_flop_data
+set_false_path -hold -from [all_registers] -to $scan_flop_data
 
 source [file join [file dirname [info script]] environment.sdc]
 source /opt/signoff/sdc.tcl

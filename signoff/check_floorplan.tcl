@@ -497,11 +497,12 @@ foreach inst [$block getInsts] {
         lappend scan_flops $inst
     } elseif {[string match DFFASRHQN* $master] && ![excluded $name]} {
         # Placement may buffer or resize the mux, so buffers and inverter
-        # pairs are passed and any size of its cell is taken.
+        # pairs (repair also takes clock inverters) are passed and any size
+        # of its cell is taken.
         set driver [[[$inst findITerm D] getNet] getFirstOutput]
         set inversions 0
-        while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
-            incr inversions [expr {$kind eq "INV"}]
+        while {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+            incr inversions [expr {$kind ne "BUF"}]
             set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
         }
         if {$driver eq "NULL" || $inversions % 2 || ![string match $mux_family [[[$driver getInst] getMaster] getName]]} {
@@ -527,7 +528,7 @@ proc next_cell {net {after_mux 0}} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
             set found [next_cell [[$inst findITerm Y] getNet] $after_mux]
             if {$found ne ""} {
                 return $found
