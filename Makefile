@@ -400,9 +400,10 @@ equiv-final: $(FLOW)/final.v
 # Every result from the RTL, then the whole sign-off and the own checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS := 6
 
 signoff: $(FLOW)/final.gds equiv equiv-final
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
