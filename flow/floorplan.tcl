@@ -456,7 +456,6 @@ set die_height [expr {$core_y1 + $core_margin_y}]
 # West: pixel port centred on the FIFO region; east: frame-memory port
 # centred below the macro row.
 set band_middle [expr {($core_y0 + $band_top) / 2}]
-set pin_span    15.0
 set_io_pin_constraint -pin_names [port_names [dict get $pin_sides west]] \
     -region left:[expr {$band_middle - $pin_span}]-[expr {$band_middle + $pin_span}]
 set_io_pin_constraint -pin_names [port_names [dict get $pin_sides east]] \

@@ -42,3 +42,8 @@ set feed_far_from [expr {$rate_layout eq "corner" ? {214.8 104.0} : {204.6 35.0}
 # Chains stitched again by clock leaf once the trees stand. SCAN_RESTITCH=0
 # builds the placement order alone, for comparison.
 set scan_restitch [expr {[info exists ::env(SCAN_RESTITCH)] ? $::env(SCAN_RESTITCH) : 1}]
+
+# The pin placer packs the 124 pixel pins (17.9 um of M4 tracks) toward
+# the north end of a wider span, which left them 5.7 um off the FIFO
+# region's middle with the gated netlist.
+set pin_span 10.0

@@ -134,6 +134,10 @@ set writer_strip    12.0
 # buffers and repair have room.
 set region_slack    1.25
 
+# Half the span of the west and east pin groups about the band's middle,
+# in um
+set pin_span        15.0
+
 # Pin placement, as fractions of the die width or height
 set pin_layer_h     M4
 set pin_layer_v     M5
