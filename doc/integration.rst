@@ -175,37 +175,40 @@ flops, so ``core_clk`` and ``fm_clk`` are also created in the shift SDC.
 The trees of ``core_clk`` and ``fm_clk`` must be balanced with the
 controller's other blocks on the same PLLs. Their insertion delay, the
 latest arrival at a register or memory clock pin measured from the block
-pin through the OCC on the extracted layout, and their skew are given in
-the following table (run R09, the project's own clock check).
+pin through the OCC and the clock gates on the extracted layout, and their
+skew are given in the following table (run R16, the project's own clock
+check). Release 1.2 puts a clock gate in front of every memory port and
+of about half of the flops, inside the trees, which added about 50 ps of
+insertion at SS against release 1.1.
 
 ============  =======  ===============  ============  ===============  ============
 Clock         Mode     SS latest (ps)   SS skew (ps)  FF latest (ps)   FF skew (ps)
 ============  =======  ===============  ============  ===============  ============
-``core_clk``  func     187.0            17.4          116.9            10.2
-``core_clk``  capture  191.4            17.4          115.8            10.2
-``fm_clk``    func     150.9            15.4          93.5             8.9
-``fm_clk``    capture  153.8            15.4          91.6             8.9
+``core_clk``  func     235.0            40.8          142.9            25.4
+``core_clk``  capture  238.8            40.8          141.2            25.4
+``fm_clk``    func     187.8            26.9          114.3            19.7
+``fm_clk``    capture  192.4            26.9          113.4            19.7
 ============  =======  ===============  ============  ===============  ============
 
 The port budgets of every clock count from the mean clock arrival at the
 registers behind the ports. That arrival, as the sign-off reads it with
 the block's port drivers and its 5% OCV derate, is given in the following
-table for each clock, mode and corner (run R09). The models carry the
+table for each clock, mode and corner (run R16). The models carry the
 earliest and the latest arrival of each tree at SS and FF.
 
 ============  =======  ==========  ==========  ==========
 Clock         Mode     SS (ps)     TT (ps)     FF (ps)
 ============  =======  ==========  ==========  ==========
-``core_clk``  func     243.2       187.2       157.5
-``core_clk``  shift    260.4       197.9       163.5
-``core_clk``  capture  248.4       188.6       156.9
-``fm_clk``    func     188.2       144.1       120.8
-``fm_clk``    shift    194.0       147.3       122.1
-``fm_clk``    capture  192.4       144.7       119.7
-``px_clk``    func     108.8       81.2        66.2
-``apb_clk``   func     146.4       111.5       93.7
-``scan_clk``  shift    218.4       166.1       138.3
-``scan_clk``  capture  157.6       121.4       101.5
+``core_clk``  func     274.8       209.2       174.1
+``core_clk``  shift    280.1       212.9       175.9
+``core_clk``  capture  279.9       210.5       173.3
+``fm_clk``    func     194.7       149.9       126.2
+``fm_clk``    shift    213.9       162.3       134.0
+``fm_clk``    capture  202.1       152.7       126.6
+``px_clk``    func     109.9       82.9        68.5
+``apb_clk``   func     141.6       108.6       91.7
+``scan_clk``  shift    247.3       185.9       153.1
+``scan_clk``  capture  204.1       147.1       116.7
 ============  =======  ==========  ==========  ==========
 
 For ``core_clk`` and ``fm_clk`` in func and capture, the design
@@ -305,20 +308,48 @@ against 40 to 43 at the best offsets.
 The static drop is limited by the specification to 3% of the rail for the
 block alone. The drops of the block and of the chip add, so the chip's
 drop up to the contacts must stay within the share of the rail that the
-block leaves. Both figures are given in the following table (run R09, VDD
+block leaves. Both figures are given in the following table (run R16, VDD
 fed at the worst offset (54.70, 12.00) um and VSS at (14.70, 12.00) um,
 the position of the first VDD contact from the die origin). The peaks
-stand at the rate buffers' memories near (195.6, 51.3) um for VDD and
-(219.9, 51.7) um for VSS.
+stand near the rate buffers, at (242.7, 47.8) um for VDD and (226.7,
+61.0) um for VSS. Release 1.1 dropped 1.62% and 1.83% at the same
+offsets, before the memories' clocks were gated.
 
 ===============================================  ==========  ==========
 Figure                                           VDD         VSS
 ===============================================  ==========  ==========
-Worst drop of the block at the worst offset      1.62%       1.83%
-                                                 (10.2 mV)   (11.5 mV)
-Share of the rail left to the chip               1.38%       1.17%
-                                                 (8.7 mV)    (7.4 mV)
+Worst drop of the block at the worst offset      0.58%       0.64%
+                                                 (3.6 mV)    (4.0 mV)
+Share of the rail left to the chip               2.42%       2.36%
+                                                 (15.3 mV)   (14.9 mV)
 ===============================================  ==========  ==========
+
+5.4 Consumption
+---------------
+
+The block's power at SS on the sign-off's workload (a burst of frames at
+the full pixel rate) and while it waits between bursts (``px_clk``
+stopped, ``make idle-power``) is given in the following table for the
+release outline (run R16) against release 1.1 (run R13). The memory
+figures hold the specification's fixed 3.0 mW for each 256x128 macro and
+1.5 mW for each 128x64 macro (31.5 mW in all), which do not depend on
+activity. Figures through the memories are estimates, because their
+views are typical-only.
+
+==================================  ============  ============  ============  ============
+Group (mW)                          Workload 1.1  Workload 1.2  Idle 1.1      Idle 1.2
+==================================  ============  ============  ============  ============
+Memories, with the fixed figures    69.04         36.85         68.57         33.05
+Clock buffers and gates             4.46          3.52          4.11          2.89
+Flops and latches                   9.61          5.21          8.06          3.67
+Other logic                         2.67          1.98          0.22          0.22
+Total                               85.78         47.55         80.95         39.82
+Total without the fixed figures     54.28         16.05         49.45         8.32
+==================================  ============  ============  ============  ============
+
+Leakage is included in every group (2.0 mW in all at workload). The
+memories' clock pins are charged only in cycles with an access, and the
+gated flops only when their enables are set.
 
 6 Test
 ======
@@ -374,13 +405,13 @@ Capricorn-FBC clocking and test specification, section 6.
 The block has sixteen scan chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and a lockup latch is placed where a chain passes from
 one clock tree to the next. The chains are given in the following table,
-12,546 flops in all, so a full load takes 785 shift cycles.
+12,551 flops in all, so a full load takes 785 shift cycles.
 
 ==========  ======  ===================================
 Chains      Flops   Lockup latch
 ==========  ======  ===================================
-0, 1        785     none
-2 to 11     784     none
+0 to 6      785     none
+7 to 11     784     none
 12          784     one, core_clk tree to fm_clk tree
 13          784     one, fm_clk tree to px_clk tree
 14          784     none
@@ -392,6 +423,12 @@ every flop and at every inverter on the chain. The inversion of each chain
 must be taken from the trace of the released netlist that the scan shift
 simulation makes (Capricorn-FBC clocking and test specification,
 section 9.2). ``test_mode`` holds every asynchronous clear inactive.
+
+The register clock gates that synthesis made (281 ICGx2) take their test
+enable from ``scan_en``, so every gate is open in shift and every flop
+shifts, and in capture the gates follow their enables. ``scan_en`` must
+therefore reach the gates as early as the scan flops in capture (clocking
+and test specification, section 7).
 
 Thirty-six flops are kept off the chains. These are the eleven control
 flops of each OCC, because scanning them would let shift data switch the
@@ -411,6 +448,12 @@ Type                    Count  Use
 ``fakeregfile_128x64``  3      one rate buffer for each engine, written on
                                core_clk and read on fm_clk
 ======================  =====  ==================================================
+
+Each memory port is clocked through a clock gate (ICGx1) opened by its
+access enable and buffered at the pin, so a memory sees a clock edge only
+in a cycle with an access, in every mode, and its read data holds after an
+idle cycle. The gates' test enables are tied low. The design takes a
+memory's read data only in the cycle after a read.
 
 The kit has no layout for either type. Both are black boxes in the
 block's GDS, and the top level's DRC and LVS must treat them as black
