@@ -215,20 +215,20 @@ C1     An ICGx1 on a 25 fF memory clock pin gives        high      Each memory g
        about 170 ps at SS and 200 ps of slew, so the               BUFx12f and is tapped up the tree by timing, 15   flops, core_clk skew 40.8 ps and insertion
        pin trails its flops by about 150 ps, insertion             ps ahead of its leaf's flops; the enables were    235.0 ps routed at SS; hold cells by kind
        reaches 334 ps and hold into about 1,430 memory             checked against the gates' setup on the first     (memory 1,429 before the lead, 478 after);
-       inputs needs about 110 ps; the tree stage stops             placed run (203 ps spare)                         R15: sign-off clocks and slack, own clock
+       inputs needs about 110 ps; the tree stage stops             placed run (203 ps spare)                         R16: sign-off clocks and slack, own clock
        on the gated net                                                                                              check per mode and corner
 C2     The shift SDC holds ``scan_en`` at 1, so a        medium    The flow's test-mode repairs read a copy of the   R14: ``make check-shift-stop`` stopped on
        timer that passes no edge through a gate with               shift SDC that leaves the gates' test enables     6,790 unclocked pins with the gates shut; the
        SE held leaves the gated flops untimed in the               free, and stop on any unclocked register; the     layout tool's timer was seen to time gated
        flow's shift repairs while the sign-off times               sign-off keeps the case                           flops with the case held, OpenROAD's not;
-       them                                                                                                          R15: shift hold at SS and FF in the sign-off
-C3     The flow bars every ICG, the scan stitch wants    medium    The gate is freed by name for synthesis alone;    R14, R15: 16 chains of 784 and 785 flops, the
+       them                                                                                                          R16: shift hold at SS and FF in the sign-off
+C3     The flow bars every ICG, the scan stitch wants    medium    The gate is freed by name for synthesis alone;    R14, R16: 16 chains of 784 and 785 flops, the
        each element's clock net to be a root net, and              both scan scripts step through a gate's clock     chain trace and the scan shift simulation on
        the leaf re-stitch walks up through pin A,                  pin, and a gated leaf is a leaf of its own        the routed netlist
        which an ICG lacks
 C4     A gated net given to the tree builder as a root   medium    The gates stay sinks of the one tree of their     R14: skew per mode read on the first tree
        of its own is not balanced against the other                clock, which balances the branches behind them    (core_clk 61.5 ps at CTS, 40.8 ps routed);
-       roots, and the 80 ps skew limit is at risk                                                                    R15: own clock check per mode and corner
+       roots, and the 80 ps skew limit is at risk                                                                    R16: own clock check per mode and corner
 =====  ================================================  ========  ================================================  =============================================
 
 6 Checked and found sound

@@ -15,8 +15,8 @@ outlines in trial folders (build/r14 and build/r14c, the flow's 8
 threads) from synthesis to the routed database, and decides the gate
 settings, the memory gates' taps and the flow's test-mode changes. The
 committed flow then gave the same release layout from a clean clone in
-R15 (final DEF SHA-256 89ea31df...), whose sign-off gives the power and
-timing figures.
+R15 (final DEF SHA-256 89ea31df...). The shift exception changed once
+more after R15, and R16 and R17 give the signed-off figures.
 
 2 Register clock gates
 ======================
@@ -81,16 +81,9 @@ builder balanced their branches: on the first tree of the release outline
 the ``core_clk`` skew read 61.5 ps at CTS (estimated wires) and 40.8 ps
 routed, against 18.9 ps and 17.4 ps in release 1.1. A gate and its buffer
 add about 55 ps of insertion at SS. The own clock check of the routed
-trial, the same layout as R15, read the following.
-
-============  =======  ====================  ====================
-Clock         Mode     SS skew, insertion    FF skew, insertion
-============  =======  ====================  ====================
-``core_clk``  func     40.8 ps, 235.0 ps     see R15
-``core_clk``  capture  see R15               25.4 ps, 141.2 ps
-``fm_clk``    func     25.7 ps, 185.0 ps     see R15
-``fm_clk``    capture  see R15               14.2 ps, 111.8 ps
-============  =======  ====================  ====================
+trial read 40.8 ps of skew and 235.0 ps of insertion for ``core_clk`` and
+25.7 ps and 185.0 ps for ``fm_clk`` at SS in func. The signed-off figures
+of every mode and corner are those of R16.
 
 4 Shift hold and the hold cells
 ===============================
@@ -130,8 +123,8 @@ because two renderer memories stand up to 29 ps behind their aim.
 5 Not checked
 =============
 
-- The trial layouts were not signed off; R15 signs off the same release
-  layout and the compact layout of the committed flow.
+- The trial layouts were not signed off. R15 signed off the same release
+  layout but for one check, and R16 and R17 the committed flow's.
 - Only the settings of section 2 were compared, on synthesis alone, and
   only 8 to 32 bits was taken through layout.
 - No other memory lead than 15 ps was tried.
