@@ -538,37 +538,37 @@ level must take each bit's position from the compact LEF.
 ----------
 
 The insertion delay and skew of the PLL trees, measured as in section 3,
-are given in the following table (run R12, the project's own clock check).
+are given in the following table (run R17, the project's own clock check).
 The rate buffers' read clocks lie up to 100 um further from the
-``fm_clk`` pin than in the release, so ``fm_clk`` arrives about 9 ps later
-at its latest sink and about 44 ps later at the port reference.
+``fm_clk`` pin than in the release, and ``fm_clk`` arrives about 50 ps
+later at the port reference.
 
 ============  =======  ===============  ============  ===============  ============
 Clock         Mode     SS latest (ps)   SS skew (ps)  FF latest (ps)   FF skew (ps)
 ============  =======  ===============  ============  ===============  ============
-``core_clk``  func     184.0            22.2          115.2            12.7
-``core_clk``  capture  181.6            22.2          109.3            12.7
-``fm_clk``    func     159.8            7.6           100.4            4.5
-``fm_clk``    capture  163.4            7.6           99.0             4.5
+``core_clk``  func     220.2            32.4          133.8            20.2
+``core_clk``  capture  231.5            32.4          137.5            20.2
+``fm_clk``    func     187.4            29.0          113.6            13.7
+``fm_clk``    capture  197.0            29.0          115.9            13.7
 ============  =======  ===============  ============  ===============  ============
 
 The mean clock arrival at the registers behind the ports, against which
 the port budgets count, is given in the following table for each clock,
-mode and corner (run R12).
+mode and corner (run R17).
 
 ============  =======  ==========  ==========  ==========
 Clock         Mode     SS (ps)     TT (ps)     FF (ps)
 ============  =======  ==========  ==========  ==========
-``core_clk``  func     243.7       185.4       154.9
-``core_clk``  shift    251.0       190.4       157.6
-``core_clk``  capture  241.6       181.2       149.5
-``fm_clk``    func     232.2       181.0       154.4
-``fm_clk``    shift    241.1       184.4       154.1
-``fm_clk``    capture  238.0       182.9       154.2
-``px_clk``    func     101.3       76.2        62.4
-``apb_clk``   func     153.4       118.0       99.4
-``scan_clk``  shift    215.5       162.5       135.3
-``scan_clk``  capture  146.7       109.1       89.3
+``core_clk``  func     266.0       200.4       165.3
+``core_clk``  shift    277.7       210.2       173.4
+``core_clk``  capture  278.8       207.7       169.6
+``fm_clk``    func     242.4       186.7       157.8
+``fm_clk``    shift    248.6       189.9       158.4
+``fm_clk``    capture  254.0       192.9       161.0
+``px_clk``    func     106.1       79.8        65.4
+``apb_clk``   func     124.1       92.9        76.1
+``scan_clk``  shift    234.3       176.2       144.9
+``scan_clk``  capture  146.2       112.1       93.6
 ============  =======  ==========  ==========  ==========
 
 8.3 Power feed and drop
@@ -580,27 +580,31 @@ those of VSS at x = 3.62 + 6n um (n = 0 to 37), 38 for each net. The chip
 feeds them through the same contacts of 16 um at 40 um as the release
 (section 5.2). At the worst offset each net has 28 landings, against 32 in
 the release. The block's drop at that offset and the share that it leaves
-to the chip are given in the following table (run R13, VDD fed at the
+to the chip are given in the following table (run R17, VDD fed at the
 worst offset (0.00, 24.00) um and VSS at (33.70, 24.00) um, the position
-of the first VDD contact from the die origin). The VDD peak stands at
-the middle rate buffer of the column (212.8, 103.1) um, and the VSS peak
-at a clock buffer under the macro row (63.8, 69.1) um.
+of the first VDD contact from the die origin). The VDD peak stands at a
+clock buffer beside the rate buffer column (220.9, 93.7) um, and the VSS
+peak at a buffer of ``core_clk`` ahead of the OCC, under the macro row
+(123.6, 69.1) um. Release 1.1 dropped 2.07% and 2.00% at the same offsets.
 
 ===============================================  ==========  ==========
 Figure                                           VDD         VSS
 ===============================================  ==========  ==========
-Worst drop of the block at the worst offset      2.07%       2.00%
-                                                 (13.1 mV)   (12.6 mV)
-Share of the rail left to the chip               0.93%       1.00%
-                                                 (5.8 mV)    (6.3 mV)
+Worst drop of the block at the worst offset      0.75%       2.05%
+                                                 (4.8 mV)    (12.9 mV)
+Share of the rail left to the chip               2.25%       0.95%
+                                                 (14.1 mV)   (6.0 mV)
 ===============================================  ==========  ==========
+
+The compact outline draws 47.67 mW on the workload and 8.39 mW while it
+waits (39.89 mW with the memories' fixed figures), against 85.82 mW and
+80.93 mW in release 1.1 (run R17, measured as in section 5.4).
 
 8.4 Test and memories
 ---------------------
 
-The chains keep their count, lengths (two of 785 flops, fourteen of 784)
-and tree crossings, but the compact flow stitches them again by clock
-leaf after the trees are built, so the order of the flops along each
-chain differs from the release's. The memories, their black boxes and
+The chains keep their count, lengths and tree crossings (section 6.2).
+Both outlines stitch them again by clock leaf after the trees are built,
+so the order of the flops along each chain differs between them. The memories, their black boxes and
 their typical-only views are those of section 7, and the figures of this
 section that depend on them are estimates for the same reasons.

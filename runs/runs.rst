@@ -11,10 +11,9 @@ last. Slacks are at SS with 5% OCV and the locked uncertainty, with ideal
 clocks before the clock tree. From R03 on they are the sign-off command's
 worst over all modes and corners, setup and hold alike. Area is the
 standard-cell area. runs/signoff.csv holds the figures that the sign-off
-command wrote with ``--record``, in R09 for the release outline and in R12
-for the compact one, against which it compares later runs. From R11 on
-the runs are of the compact outline unless they say otherwise; R13 gives
-the compact outline's figures.
+command wrote with ``--record``, in R16 for the release outline and in R17
+for the compact one, against which it compares later runs. From R11 to
+R13 the runs are of the compact outline unless they say otherwise.
 
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 Run    Stage reached                Commit            WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area um2
@@ -43,7 +42,22 @@ R12    compact: closure, sign-off   7493118,          +129.1     0         +12.1
 R13    release 1.1, clean clone:    73fbd08           +129.1     0         +12.1      0         0      9,863
        both outlines signed off,
        compact with --release
+R14    clock gates and shift hold   1395d6a           +117.8     0         not run    108       0      n/a
+       exception, trial layouts of
+       both outlines (release row)
+R15    gated release outline,       1395d6a           +112.9     0         +14.6      108       0      8,981
+       sign-off (constrained
+       failed)
+R16    release 1.2, clean clone:    2f88de6           +112.9     0         +14.6      108       0      8,992
+       release outline signed off
+R17    release 1.2, clean clone:    633e434           +147.0     0         +14.9      74        0      9,064
+       compact outline signed off,
+       release bars of both
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
+
+From R14 on, the overflow is the global route's last count of tracks over
+capacity (release 1.1 left 14), which the detailed router cleared with no
+violation. R14's slack is the layout tool's, on its own extraction.
 
 The RTL was frozen at R06, whose outline (die 250.56 x 166.86 um, core
 247.32 x 164.70 um) is the block's outline from then on. Each run has its
