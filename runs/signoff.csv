@@ -18,16 +18,16 @@ capricorn_fbc,wire_length_um,639907
 capricorn_fbc_compact,bench_throughput_mpix_s,1200.1
 capricorn_fbc_compact,bench_workload_end_ns,15448.8
 capricorn_fbc_compact,bench_workload_start_ns,3453.4
-capricorn_fbc_compact,cell_area_um2,9862.82
+capricorn_fbc_compact,cell_area_um2,9063.57
 capricorn_fbc_compact,core_area_um2,35055.7
 capricorn_fbc_compact,die_area_um2,36053.3
-capricorn_fbc_compact,excepted_endpoints,2592
-capricorn_fbc_compact,exceptions,61
-capricorn_fbc_compact,hold_slack_ns,0.012127
+capricorn_fbc_compact,excepted_endpoints,14816
+capricorn_fbc_compact,exceptions,62
+capricorn_fbc_compact,hold_slack_ns,0.014854
 capricorn_fbc_compact,max_delays_ns,15.509
 capricorn_fbc_compact,period_ns,1.176
-capricorn_fbc_compact,power_mw,85.8201
-capricorn_fbc_compact,setup_slack_ns,0.129078
-capricorn_fbc_compact,synth_cells,56950
-capricorn_fbc_compact,timed_endpoints,79661
-capricorn_fbc_compact,wire_length_um,688921
+capricorn_fbc_compact,power_mw,47.672
+capricorn_fbc_compact,setup_slack_ns,0.146967
+capricorn_fbc_compact,synth_cells,48424
+capricorn_fbc_compact,timed_endpoints,80462
+capricorn_fbc_compact,wire_length_um,620198
