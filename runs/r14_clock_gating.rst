@@ -120,7 +120,34 @@ The data-pin cells of shift are gone, and the release outline gains the
 re-stitch. The compact outline's memory pins need more cells than in 1.1,
 because two renderer memories stand up to 29 ps behind their aim.
 
-5 Not checked
+5 Power
+=======
+
+The trial release layout is the one that R15 signed off but for one
+check, and its sign-off gives the power on the workload at SS against
+release 1.1 (R13) in the following table. The idle figures are from
+``make idle-power`` on the same netlists and parasitics.
+
+==================================  ===============  ===============
+Figure                              1.1 (R13)        R14 layout (R15)
+==================================  ===============  ===============
+Workload power                      85.78 mW         47.55 mW
+Memories (views and fixed figures)  69.04 mW         36.85 mW
+Clock network                       4.46 mW          3.52 mW
+Sequential                          9.61 mW          5.21 mW
+Combinational                       2.67 mW          1.98 mW
+Idle power, without fixed figures   49.45 mW         8.32 mW
+Idle power, with fixed figures      80.95 mW         39.82 mW
+==================================  ===============  ===============
+
+The memories' own views fell from 37.5 mW to 5.4 mW on the workload, near
+the 6.7 mW that the review estimated from the access rates, and the gated
+flops from 9.6 mW to 5.2 mW. The layout is shown below.
+
+.. image:: img/r14_routed.png
+   :width: 480
+
+6 Not checked
 =============
 
 - The trial layouts were not signed off. R15 signed off the same release
