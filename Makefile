@@ -46,7 +46,7 @@ include tb/formal/formal.mk
 include model/model.mk
 -include tools/sim.mk
 
-.PHONY: check-shift-stop judge hold-cells synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
+.PHONY: eco-metal signoff-eco check-shift-stop judge hold-cells synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
 FORCE:
 
 # =============================================================================
@@ -145,12 +145,13 @@ $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.odb &: $(FLOW)/digest/final
 # types stay black boxes.
 setting = $(shell echo 'source flow/settings.tcl; puts [set $(1)]' | tclsh)
 
-$(FLOW)/final.gds: $(FLOW)/final.def flow/gds_merge.py
+%/final.gds: %/final.def flow/gds_merge.py
+	@mkdir -p $*/logs
 	GDS_LEFS="$(call setting,tech_lef) $(call setting,cell_lefs) $(call setting,macro_lefs)" \
 	GDS_CELLS="$(call setting,cell_gds)" GDS_BLACK_BOXES="$(call setting,macro_names)" \
-	    python3 flow/gds_merge.py $< $@ $(call setting,layer_tech) > $(FLOW)/logs/gds.log 2>&1 \
-	    || (tail -20 $(FLOW)/logs/gds.log; exit 1)
-	@cat $(FLOW)/logs/gds.log
+	    python3 flow/gds_merge.py $< $@ $(call setting,layer_tech) > $*/logs/gds.log 2>&1 \
+	    || (tail -20 $*/logs/gds.log; exit 1)
+	@cat $*/logs/gds.log
 
 synth:     $(FLOW)/1_synth.v
 swap:      $(FLOW)/2_scan_swap.odb
@@ -162,6 +163,61 @@ route:     $(FLOW)/7_route.odb
 eco:       $(FLOW)/8_eco.odb
 final:     $(FLOW)/final.def
 gds:       $(FLOW)/final.gds
+
+# =============================================================================
+# Metal-only ECO
+# =============================================================================
+
+# An ECO of an outline changes its routed database with spare cells alone.
+# Its RTL and testbench changes are patches in eco/NAME, applied to a copy
+# in the ECO's build folder, which synthesis takes with the release's
+# settings. The release's sources and scripts stay as they are.
+ECO           := $(LEVEL)_eco
+ECO_BUILD     := build/eco/$(ECO)
+ECO_SOURCE    := $(ECO_BUILD)/source
+ECO_CONFIG    := signoff/$(ECO).toml
+ECO_SIGNOFF   := build/signoff/eco$(BUILD_SUFFIX)
+ECO_PATCHES   := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SOURCES   := $(RTL_FILES) $(shell find tb -type f 2>/dev/null)
+
+# Design description of the copy: the same design, with the copy's RTL and
+# testbench files
+define eco_design
+import json, sys
+design = json.load(open("design.json"))
+design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]
+design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]
+print(json.dumps(design, indent=2))
+endef
+export eco_design
+
+$(ECO_BUILD)/design.json: design.json $(ECO_SOURCES) $(ECO_PATCHES)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --quiet < $$patch || exit 1; done
+	python3 -c "$$eco_design" $(ECO_SOURCE) > $@
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/design.json tools/synth.tcl tools/tools.mk flow/settings.tcl $(CONSTRAINTS)
+	@rm -rf $(ECO_BUILD)/stages $(ECO_BUILD)/hints
+	@mkdir -p $(ECO_BUILD)/logs
+	$(SYNTHESIZE) $(ECO_BUILD) $(ECO_RTL_FILES) > $(ECO_BUILD)/logs/synth.log 2>&1 \
+	    || (tail -40 $(ECO_BUILD)/logs/synth.log; exit 1)
+	@cat $(ECO_BUILD)/synth_summary.txt
+
+# The stage edits the outline's final database and writes the ECO's own.
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.odb &: $(FLOW)/final.odb eco/$(ECO)/patch.tcl \
+        flow/eco_metal.tcl flow/eco_spares.tcl flow/spares.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_NAME=$(ECO) ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/eco_metal.tcl > $(ECO_BUILD)/logs/eco_metal.log 2>&1 \
+	    || (tail -40 $(ECO_BUILD)/logs/eco_metal.log; exit 1)
+	@cat $(ECO_BUILD)/reports/eco_patch.txt
+
+eco-metal: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
+
+# The ECO's sign-off, in a folder of its own
+signoff-eco: eco-metal
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # =============================================================================
 # Pictures and maps
@@ -402,9 +458,11 @@ equiv-final: $(FLOW)/final.v
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS := 6
 
+# The outline's ECO, where it has one, is signed off after the outline.
 signoff: $(FLOW)/final.gds equiv equiv-final
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(if $(wildcard eco/$(ECO)/patch.tcl),$(MAKE) --no-print-directory signoff-eco || status=1;) \
 	exit $$status
 
 # =============================================================================
