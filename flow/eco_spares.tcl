@@ -169,12 +169,12 @@ proc eco_input_pins {inst} {
     return $pins
 }
 
-# Island and tie-low net nearest to a point
-proc eco_nearest_tie {x y} {
+# Island and tie net (lo or hi) nearest to a point
+proc eco_nearest_tie {x y {level lo}} {
     set best ""
     set best_distance 0
     dict for {name row} $::eco_spares {
-        if {[lindex $row 3] ne "tie" || ![string match *_tielo $name]} {
+        if {[lindex $row 3] ne "tie" || ![string match *_tie$level $name]} {
             continue
         }
         set distance [expr {abs([lindex $row 4] - $x) + abs([lindex $row 5] - $y)}]
@@ -184,34 +184,44 @@ proc eco_nearest_tie {x y} {
         }
     }
     if {$best eq ""} {
-        error "the listing has no tie-low cell"
+        error "the listing has no tie-$level cell"
     }
     set tie [eco_find_inst $best]
-    return [list [lindex [dict get $::eco_spares $best] 0] [[$tie findITerm L] getNet]]
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list [lindex [dict get $::eco_spares $best] 0] [$iterm getNet]]
+        }
+    }
+    error "$best drives no net"
 }
 
-# A cell that the change leaves dead keeps its place: its output is cut,
-# its inputs go to the nearest island's tie-low net, and it joins the
-# listing as a spare of that island. A flop keeps its clock, SE and scan
-# pins, as the spare flops do, and only its D is tied.
+# A cell that the change leaves dead keeps its place, its inputs go to the
+# nearest island's tie-low net, and it joins the listing as a spare of that
+# island. A gate loses its output net. A flop keeps its clock, SE and scan
+# connections, as the spare flops do, and only its D is tied, so the patch
+# must have moved its functional loads first.
 proc eco_tie_dead {inst} {
     lassign [eco_center $inst] x y
     lassign [eco_nearest_tie $x $y] island tie_net
     set master [[$inst getMaster] getName]
     set role [expr {[[$inst getMaster] isSequential] ? "flop" : "gate"}]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set net [$iterm getNet]
-            eco_touch $net
-            $inst setDoNotTouch 0
-            $iterm disconnect
-            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-                dict unset ::eco_touched [$net getName]
-                odb::dbNet_destroy $net
+    $inst setDoNotTouch 0
+    if {$role eq "gate"} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                eco_touch $net
+                $iterm disconnect
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    dict unset ::eco_touched [$net getName]
+                    odb::dbNet_destroy $net
+                }
             }
         }
+        set pins [eco_input_pins $inst]
+    } else {
+        set pins {D}
     }
-    set pins [expr {$role eq "flop" ? {D} : [eco_input_pins $inst]}]
     foreach pin $pins {
         eco_connect $inst $pin $tie_net
     }
@@ -219,6 +229,51 @@ proc eco_tie_dead {inst} {
     set name [plain_name $inst]
     dict set ::eco_spares $name [list $island $name $master $role {*}[$inst getLocation]]
     lappend ::eco_dead $name
+}
+
+# Loads of a net: the input pins on it
+proc eco_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Ties the driver of a net that has no load left, then the drivers of its
+# inputs that this leaves without loads, back to registers, ports and
+# dont_touch cells.
+proc eco_sweep {net} {
+    if {$net eq "NULL" || [llength [eco_loads $net]] || [llength [$net getBTerms]]} {
+        return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential] || [$driver isDoNotTouch]} {
+        return
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [eco_loads [$iterm getNet]]]} {
+            return
+        }
+    }
+    set inputs {}
+    foreach pin [eco_input_pins $driver] {
+        set input [[$driver findITerm $pin] getNet]
+        if {$input ne "NULL"} {
+            lappend inputs [$input getName]
+        }
+    }
+    eco_tie_dead $driver
+    foreach name $inputs {
+        eco_sweep [[ord::get_db_block] findNet $name]
+    }
 }
 
 # =============================================================================

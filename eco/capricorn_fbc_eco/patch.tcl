@@ -15,6 +15,15 @@
 #
 # Every other net of the register file is kept. The terms of t are taken
 # from nets of the routed read-data cone whose signatures equal them.
+#
+# Synthesis of the patched RTL also drops one register that the routed
+# netlist keeps: bit 126 of engine 0's ring-writer assembly. Every word
+# write loads 88'd0 into assembly bits 127:40, and a bit above 119 is only
+# read where the incoming pair covers it, so the bit holds 0 from its first
+# write on and is never read before. The new netlist reads it as 0, so its
+# one functional load goes to the island's tie-high (QN of a 0), its
+# next-state gates die, and the flop stays in its chain with D tied low,
+# as a spare flop.
 
 set patch_flops {
     {u_registers.apb_prdata[0]$_DFF_P_}
@@ -38,7 +47,54 @@ for {set bit 0} {$bit < 12} {incr bit} {
     lappend patch_registers "address_q\[$bit\]\$_DFF_P_" 3
 }
 
+# Flops that the new netlist drops, from the release's
+set patch_dropped {
+    {g_engine[0].u_slice_engine.u_ring_writer.assembly[126]}
+}
+
+proc register_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            lappend names [regsub {\$_.*} [plain_name $inst] {}]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+proc find_register {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isSequential] && [regsub {\$_.*} [plain_name $inst] {}] eq $name} {
+            return $inst
+        }
+    }
+    error "no register $name"
+}
+
+proc netlist_register_names {file} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s+(?:DFF|SDF)\S*\s+\\(\S+)} $text] {
+        lappend names [regsub {\$_.*} $name {}]
+    }
+    return [lsort -unique $names]
+}
+
 proc patch_plan {} {
+    set new_registers [netlist_register_names $::eco_build/1_synth.v]
+    set dropped {}
+    foreach name [register_names] {
+        if {[lsearch -sorted -exact $new_registers $name] < 0} {
+            lappend dropped $name
+        }
+    }
+    puts "registers of the routed netlist that the new netlist drops: $dropped"
+    if {[lsort $dropped] ne [lsort $::patch_dropped]} {
+        error "the new netlist drops other registers than the patch derives: $dropped"
+    }
+
     set ::patch_data_nets {}
     foreach name $::patch_flops {
         set flop [eco_find_inst $name]
@@ -169,6 +225,24 @@ proc patch_apply {} {
         set new_data [eco_connect $gate Y eco_prdata_d$bit]
         eco_connect $flop D $new_data
         lappend ::eco_watch "[plain_name $gate]/Y"
+    }
+
+    # Dropped register read as 0
+    foreach name $::patch_dropped {
+        set flop [find_register $name]
+        set output [[$flop findITerm QN] getNet]
+        foreach load [eco_loads $output] {
+            if {[[$load getMTerm] getName] eq "SI"} {
+                continue
+            }
+            set inst [$load getInst]
+            lassign [eco_center $inst] x y
+            lassign [eco_nearest_tie $x $y hi] island tie_high
+            eco_connect $inst [[$load getMTerm] getName] $tie_high
+        }
+        set data [[$flop findITerm D] getNet]
+        eco_tie_dead $flop
+        eco_sweep $data
     }
 
     # The new next state against the derivation, on the same vectors
