@@ -4,6 +4,8 @@
 
 include = ["signoff/capricorn_fbc.limits.toml", "signoff/capricorn_fbc_common.toml"]
 
+design = "design.json"
+
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow/final.def"

@@ -1,10 +1,8 @@
 # -----------------------------------------------------------------------------
 # capricorn_fbc_common.toml : modes, ports, memories, scan and crossings
 # -----------------------------------------------------------------------------
-# Included by the configuration of each outline, which adds its limits, its
-# layout files and its power feed.
-
-design = "design.json"
+# Included by the configuration of each outline and of each ECO, which adds
+# its limits, its design, its layout files and its power feed.
 
 # =============================================================================
 # Modes

@@ -4,6 +4,8 @@
 
 include = ["signoff/capricorn_fbc_compact.limits.toml", "signoff/capricorn_fbc_common.toml"]
 
+design = "design.json"
+
 # The layout's folder; the IR estimate of a placed candidate points it
 # elsewhere.
 [vars]
