@@ -43,8 +43,10 @@ set row_height      0.270
 set site_width      0.054
 
 # Sub-minimum sizes crowd the pins, DFFHQx4 has no scan twin, and clock
-# gates, latches and scan flops are placed only by name.
-set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
+# gates, latches and scan flops are placed only by name. Clock inverters
+# stay on the trees, because resizing took them for inverters on data and
+# scan paths.
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL* CKINVDC*}
 
 # =============================================================================
 # Synthesis

@@ -497,11 +497,11 @@ foreach inst [$block getInsts] {
         lappend scan_flops $inst
     } elseif {[string match DFFASRHQN* $master] && ![excluded $name]} {
         # Placement may buffer or resize the mux, so buffers and inverter
-        # pairs (repair also takes clock inverters) are passed and any size
-        # of its cell is taken.
+        # pairs are passed and any size of its cell is taken. A clock
+        # inverter is a tree cell and ends the path.
         set driver [[[$inst findITerm D] getNet] getFirstOutput]
         set inversions 0
-        while {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+        while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
             incr inversions [expr {$kind ne "BUF"}]
             set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
         }
@@ -528,7 +528,9 @@ proc next_cell {net {after_mux 0}} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        if {[string match CKINV* $master]} {
+            lappend ::tree_cells_on_hops [string map {\\ {}} [$inst getName]]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
             set found [next_cell [[$inst findITerm Y] getNet] $after_mux]
             if {$found ne ""} {
                 return $found
@@ -564,6 +566,7 @@ if {!$stitched} {
 } else {
     set lengths {}
     set chain_faults {}
+    set ::tree_cells_on_hops {}
     for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
@@ -585,6 +588,9 @@ if {!$stitched} {
         if {[string match *first_stage* $last]} {
             lappend chain_faults "chain $chain ends on synchronizer stage $last"
         }
+    }
+    foreach cell [lsort -unique $::tree_cells_on_hops] {
+        lappend chain_faults "clock tree cell $cell on a scan hop"
     }
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     foreach fault $chain_faults {
