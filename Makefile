@@ -30,7 +30,7 @@ ifeq ($(RTL_FILES),)
 RTL_FILES := rtl/fbc_pkg.sv $(filter-out rtl/fbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-FLOW_COMMON  := flow/settings.tcl flow/common.tcl tools/tools.mk $(wildcard flow/outline_$(OUTLINE).tcl)
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/spares.tcl tools/tools.mk $(wildcard flow/outline_$(OUTLINE).tcl)
 EQUIV_DIR    := build/equiv$(BUILD_SUFFIX)
 SCAN_NETLIST := $(FLOW)/final.v
 SCAN_REPORT  := $(FLOW)/reports/scan_chains.txt
@@ -46,7 +46,7 @@ include tb/formal/formal.mk
 include model/model.mk
 -include tools/sim.mk
 
-.PHONY: check-shift-stop judge hold-cells synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
+.PHONY: check-spares-bad check-shift-stop judge hold-cells synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
 FORCE:
 
 # =============================================================================
@@ -215,9 +215,14 @@ check-floorplan: $(FLOW)/4_pdn.def $(FLOW)/5_place.def
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW)/4_pdn.def openroad -no_splash -exit signoff/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW)/5_place.def openroad -no_splash -exit signoff/check_floorplan.tcl
 
+# Faults planted in the placed database, which the spare census must catch
+check-spares-bad: $(FLOW)/5_place.odb flow/spares_bad.tcl
+	$(call run_stage,spares_bad,SPARES_DB=$(FLOW)/5_place.odb SPARES_STAGE=place $(LAYOUT) flow/spares_bad.tcl)
+	@grep -E '^(caught|MISSED|spare census:)' $(FLOW)/logs/spares_bad.log
+
 # The flow through placement, its equivalence with the RTL, the early
-# sign-off and the floorplan check
-ci-flow: place equiv early check-floorplan
+# sign-off, the floorplan check and the spare census's own test
+ci-flow: place equiv early check-floorplan check-spares-bad
 
 clean-flow:
 	rm -rf $(FLOW) $(EARLY)

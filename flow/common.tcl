@@ -335,3 +335,5 @@ proc keep_port_buffers {} {
     }
     return $kept
 }
+
+source flow/spares.tcl

@@ -280,6 +280,14 @@ if {$scan_restitch} {
     check_placement -verbose
 }
 
+# The spare flops are sinks of the trees now and are kept as they stand.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+check_spares cts $flow_build/spares.txt $reports/spares_cts.txt
+
 write_db $flow_build/6_cts.odb
 write_def $flow_build/6_cts.def
 write_verilog -remove_cells [list $tap_master] $flow_build/6_cts.v

@@ -110,5 +110,6 @@ if {$repair eq "setup"} {
     report_clock_paths $reports/eco_paths.txt {core_clk fm_clk px_clk apb_clk}
 }
 
+check_spares eco_${mode}_$repair $flow_build/spares.txt $reports/spares_eco_${mode}_$repair.txt
 write_db $flow_build/$::env(ECO_TO).odb
 write_def $flow_build/$::env(ECO_TO).def

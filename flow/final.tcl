@@ -44,6 +44,7 @@ write_lines $reports/final_checks.txt [list $text]
 # Views
 # =============================================================================
 
+check_spares final $flow_build/spares.txt $reports/spares_final.txt
 write_db $flow_build/final.odb
 write_def $flow_build/final.def
 write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $flow_build/final.v

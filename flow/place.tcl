@@ -34,9 +34,12 @@ puts "port buffers kept: [keep_port_buffers]"
 # goes on from there. The empty regions stay for the record.
 global_placement -density $place_density
 
+# Spare islands over the first placement, fixed from here on
+source flow/scan_chains.tcl
+create_spares $flow_build/spares.txt $reports/spares_created.txt
+
 # Scan chains by the first placement, so that the timing-driven pass sees
 # the chain wires, lockup latches and port buffers.
-source flow/scan_chains.tcl
 stitch_scan_chains $reports/scan_chains.txt
 
 foreach group [$block getGroups] {
@@ -91,6 +94,7 @@ set out [open $reports/place_checks.txt w]
 puts $out $text
 close $out
 
+check_spares place $flow_build/spares.txt $reports/spares_place.txt
 write_db $flow_build/5_place.odb
 write_def $flow_build/5_place.def
 write_verilog -remove_cells [list $tap_master] $flow_build/5_place.v

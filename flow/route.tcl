@@ -58,6 +58,7 @@ check_antennas -report_file $reports/route_antennas.txt
 global_connect
 check_supplies
 
+check_spares route $flow_build/spares.txt $reports/spares_route.txt
 write_db $flow_build/7_route.odb
 write_def $flow_build/7_route.def
 

@@ -202,6 +202,33 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set layer_adjust    {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.40}
 
+# Spare islands on a grid over the free core, for metal-only changes. The
+# mix follows the synthesized netlist: inverters, NAND2 and NOR2 (with an
+# inverter, also AND2 and OR2) and OAI22 are its most used simple kinds,
+# at the sizes and Vt that most of its cells have (x1, RVT). The free core
+# is about 27,300 um2 in the release outline, so a 15 um grid would need
+# some 137 islands (2.2% of the cell area); 18 um needs about 98 (1.6%)
+# and leaves every free site within about 13 um of an island. Islands are
+# added where a free site is still further than the reach.
+set spare_pitch        18.0
+set spare_reach        14.0
+set spare_islands_max  200
+set spare_tile_share   0.5
+set spare_lattice      1.5
+set spare_domain_flops 16
+set spare_mix {
+    flop  SDFHx1_ASAP7_75t_R   1
+    xor2  XOR2x2_ASAP7_75t_R   1
+    aoi22 AOI22x1_ASAP7_75t_R  1
+    oai22 OAI22x1_ASAP7_75t_R  1
+    nand2 NAND2x1_ASAP7_75t_R  2
+    nor2  NOR2x1_ASAP7_75t_R   2
+    buf   BUFx2_ASAP7_75t_R    1
+    inv   INVx1_ASAP7_75t_R    2
+    tielo TIELOx1_ASAP7_75t_R  1
+    tiehi TIEHIx1_ASAP7_75t_R  1
+}
+
 # =============================================================================
 # Clock trees
 # =============================================================================

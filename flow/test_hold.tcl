@@ -40,4 +40,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_hold_paths $reports/test_hold_$mode.txt
 
+check_spares test_hold_$mode $flow_build/spares.txt $reports/spares_test_hold_$mode.txt
 write_db $flow_build/$::env(TEST_HOLD_TO).odb
