@@ -344,14 +344,19 @@ proc read_spare_listing {listing} {
 # moved, resized or connected. A spare gate has every input on its island's
 # tie net and no load; a tie cell feeds only its island's spares; a flop
 # has D tied and its clock, SE, SI and scan output on nets. Every cell named
-# as a spare must be listed.
+# as a spare must be listed. An ECO lists the spares that it used with the
+# role "used", which keeps only their masters and places, and adds the
+# cells that it left dead as spares of their islands.
 proc check_spares {stage listing report} {
     set block [ord::get_db_block]
     set faults {}
     set listed [dict create]
-    foreach spare [read_spare_listing $listing] {
+    set spares [read_spare_listing $listing]
+    foreach spare $spares {
+        dict set listed [lindex $spare 1] $spare
+    }
+    foreach spare $spares {
         lassign $spare island name master role x y
-        dict set listed $name $spare
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             lappend faults "$name was removed"
@@ -362,6 +367,9 @@ proc check_spares {stage listing report} {
         }
         if {[$inst getLocation] ne [list $x $y] || ![$inst isFixed]} {
             lappend faults "$name moved or is no longer fixed"
+        }
+        if {$role eq "used"} {
+            continue
         }
         set tie_net [spare_tie_net $island]
         foreach iterm [$inst getITerms] {
@@ -383,7 +391,8 @@ proc check_spares {stage listing report} {
                     if {$net ne "NULL"} {
                         foreach load [$net getITerms] {
                             set load_name [[$load getInst] getName]
-                            if {$load_name ne $name && ![string match [format "spare_%03d_*" $island] $load_name]} {
+                            set load_island [expr {[dict exists $listed $load_name] ? [lindex [dict get $listed $load_name] 0] : ""}]
+                            if {$load_name ne $name && ![string match [format "spare_%03d_*" $island] $load_name] && $load_island ne $island} {
                                 lappend faults "$name drives $load_name"
                             }
                         }
@@ -431,7 +440,12 @@ proc report_spares {stage listing report {faults {}}} {
     set area 0.0
     foreach spare $spares {
         lassign $spare island name master role x y
-        regexp {^spare_\d+_([a-z0-9]+)_} $name -> kind
+        if {![regexp {^spare_\d+_([a-z0-9]+)_} $name -> kind]} {
+            set kind dead
+        }
+        if {$role eq "used"} {
+            set kind used
+        }
         dict incr kinds "$kind $master"
         set cell [[ord::get_db] findMaster $master]
         set area [expr {$area + [$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
