@@ -206,8 +206,8 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/design.json tools/synth.tcl tools/tools.mk 
 	@cat $(ECO_BUILD)/synth_summary.txt
 
 # The stage edits the outline's final database and writes the ECO's own.
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.odb &: $(FLOW)/final.odb eco/$(ECO)/patch.tcl \
-        flow/eco_metal.tcl flow/eco_spares.tcl flow/spares.tcl $(FLOW_COMMON)
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.odb &: $(FLOW)/final.odb $(ECO_BUILD)/1_synth.v \
+        eco/$(ECO)/patch.tcl flow/eco_metal.tcl flow/eco_spares.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO_BUILD)/logs
 	ECO_NAME=$(ECO) ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/eco_metal.tcl > $(ECO_BUILD)/logs/eco_metal.log 2>&1 \
 	    || (tail -40 $(ECO_BUILD)/logs/eco_metal.log; exit 1)

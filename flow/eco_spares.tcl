@@ -7,8 +7,9 @@
 # =============================================================================
 
 # A listing row holds island, name, master, role (gate, tie or flop) and
-# the lower-left corner in DBU. The free spares stay in ::eco_spares by
-# name; the spares that a patch takes move to ::eco_used.
+# the lower-left corner in DBU, by name in ::eco_spares. A spare that a
+# patch takes stays listed with the role "used" and is also kept in
+# ::eco_used.
 proc eco_read_spares {file} {
     set ::eco_spares [dict create]
     set ::eco_spare_header {}
@@ -19,9 +20,8 @@ proc eco_read_spares {file} {
             lappend ::eco_spare_header $line
             continue
         }
-        set row [regexp -all -inline {\S+} $line]
-        if {[llength $row] == 6} {
-            dict set ::eco_spares [lindex $row 1] $row
+        if {[string is list $line] && [llength $line] == 6} {
+            dict set ::eco_spares [lindex $line 1] [list {*}$line]
         }
     }
     close $in
@@ -31,7 +31,7 @@ proc eco_read_spares {file} {
 proc eco_write_spares {file} {
     set lines $::eco_spare_header
     dict for {name row} $::eco_spares {
-        lappend lines [join $row " "]
+        lappend lines $row
     }
     write_lines $file $lines
 }
@@ -93,10 +93,15 @@ proc eco_take_spare {kind x y} {
         error "no free spare of kind $kind"
     }
     set inst [eco_find_inst $best]
-    dict set ::eco_used $best [dict get $::eco_spares $best]
-    dict unset ::eco_spares $best
+    eco_mark_used $best
     $inst setDoNotTouch 0
     return $inst
+}
+
+proc eco_mark_used {name} {
+    set row [dict get $::eco_spares $name]
+    dict set ::eco_used $name $row
+    dict set ::eco_spares $name [lreplace $row 3 3 used]
 }
 
 # =============================================================================
@@ -189,10 +194,19 @@ proc eco_nearest_tie {x y {level lo}} {
     set tie [eco_find_inst $best]
     foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [list [lindex [dict get $::eco_spares $best] 0] [$iterm getNet]]
+            return [list [lindex [dict get $::eco_spares $best] 0] [$iterm getNet] $best]
         }
     }
     error "$best drives no net"
+}
+
+# Tie-high net of the nearest island, for a constant 1 on a functional
+# pin. The tie cell then counts as used, since it no longer feeds spares
+# alone.
+proc eco_take_tie_high {x y} {
+    lassign [eco_nearest_tie $x $y hi] island net name
+    eco_mark_used $name
+    return $net
 }
 
 # A cell that the change leaves dead keeps its place, its inputs go to the
@@ -226,7 +240,8 @@ proc eco_tie_dead {inst} {
         eco_connect $inst $pin $tie_net
     }
     $inst setDoNotTouch 1
-    set name [plain_name $inst]
+    $inst setPlacementStatus FIRM
+    set name [$inst getName]
     dict set ::eco_spares $name [list $island $name $master $role {*}[$inst getLocation]]
     lappend ::eco_dead $name
 }

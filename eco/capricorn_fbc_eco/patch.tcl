@@ -237,8 +237,7 @@ proc patch_apply {} {
             }
             set inst [$load getInst]
             lassign [eco_center $inst] x y
-            lassign [eco_nearest_tie $x $y hi] island tie_high
-            eco_connect $inst [[$load getMTerm] getName] $tie_high
+            eco_connect $inst [[$load getMTerm] getName] [eco_take_tie_high $x $y]
         }
         set data [[$flop findITerm D] getNet]
         eco_tie_dead $flop
