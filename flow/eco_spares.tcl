@@ -179,7 +179,7 @@ proc eco_nearest_tie {x y {level lo}} {
     set best ""
     set best_distance 0
     dict for {name row} $::eco_spares {
-        if {[lindex $row 3] ne "tie" || ![string match *_tie$level $name]} {
+        if {[lindex $row 3] ni {tie used} || ![string match *_tie${level}* $name]} {
             continue
         }
         set distance [expr {abs([lindex $row 4] - $x) + abs([lindex $row 5] - $y)}]
@@ -191,13 +191,18 @@ proc eco_nearest_tie {x y {level lo}} {
     if {$best eq ""} {
         error "the listing has no tie-$level cell"
     }
+    # A tie-high has no net until its first load.
     set tie [eco_find_inst $best]
     foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [list [lindex [dict get $::eco_spares $best] 0] [$iterm getNet] $best]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [eco_connect $tie [[$iterm getMTerm] getName] [regsub {_tie(lo|hi).*$} $best {_tie_\1}]]
+            }
+            return [list [lindex [dict get $::eco_spares $best] 0] $net $best]
         }
     }
-    error "$best drives no net"
+    error "$best has no output"
 }
 
 # Tie-high net of the nearest island, for a constant 1 on a functional

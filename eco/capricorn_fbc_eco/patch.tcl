@@ -10,18 +10,18 @@
 # the old next state of apb_prdata[0] is 1 and that of apb_prdata[1] is 0
 # whenever t is 1, which gives
 #
-#   D0' = D0 ^ t = XNOR(D0, ~t)
-#   D1' = D1 ^ t = XNOR(D1, ~t)
+#   D0' = D0 ^ t
+#   D1' = D1 ^ t
 #
 # Every other net of the register file is kept. The terms of t are taken
 # from nets of the routed read-data cone whose signatures equal them.
 #
-# Synthesis of the patched RTL also drops one register that the routed
-# netlist keeps: bit 126 of engine 0's ring-writer assembly. Every word
+# Synthesis of the patched RTL also drops some registers that the routed
+# netlist keeps: bits 120 to 127 of the ring writers' assembly. Every word
 # write loads 88'd0 into assembly bits 127:40, and a bit above 119 is only
-# read where the incoming pair covers it, so the bit holds 0 from its first
-# write on and is never read before. The new netlist reads it as 0, so its
-# one functional load goes to the island's tie-high (QN of a 0), its
+# read where the incoming pair covers it, so such a bit holds 0 from its
+# first write on and is never read before. The new netlist reads it as 0,
+# so the functional loads of its QN go to the island's tie-high, its
 # next-state gates die, and the flop stays in its chain with D tied low,
 # as a spare flop.
 
@@ -47,10 +47,8 @@ for {set bit 0} {$bit < 12} {incr bit} {
     lappend patch_registers "address_q\[$bit\]\$_DFF_P_" 3
 }
 
-# Flops that the new netlist drops, from the release's
-set patch_dropped {
-    {g_engine[0].u_slice_engine.u_ring_writer.assembly[126]}
-}
+# Flops that the new netlist may drop from the release's
+set patch_droppable {g_engine\[[0-9]\].u_slice_engine.u_ring_writer.assembly\[12[0-7]\]}
 
 proc register_names {} {
     set names {}
@@ -86,13 +84,27 @@ proc patch_plan {} {
     set new_registers [netlist_register_names $::eco_build/1_synth.v]
     set dropped {}
     foreach name [register_names] {
-        if {[lsearch -sorted -exact $new_registers $name] < 0} {
+        if {[lsearch -sorted -exact $new_registers $name] < 0 && ![dict exists $::eco_spares $name]} {
             lappend dropped $name
         }
     }
     puts "registers of the routed netlist that the new netlist drops: $dropped"
-    if {[lsort $dropped] ne [lsort $::patch_dropped]} {
-        error "the new netlist drops other registers than the patch derives: $dropped"
+    foreach name $dropped {
+        if {![regexp "^$::patch_droppable\$" $name]} {
+            error "the new netlist drops $name, which the patch does not derive"
+        }
+    }
+    set ::patch_dropped $dropped
+    foreach name $dropped {
+        foreach load [eco_loads [[[find_register $name] findITerm QN] getNet]] {
+            if {[[$load getMTerm] getName] ne "SI"} {
+                foreach iterm [[$load getInst] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        lappend ::eco_watch "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+                    }
+                }
+            }
+        }
     }
 
     set ::patch_data_nets {}
@@ -184,44 +196,42 @@ proc patch_plan {} {
 # Edits
 # =============================================================================
 
+# Net of a piece of the term in the polarity asked for (1 as it is, 0
+# inverted), through a spare inverter where the net has the other one
+proc piece_net {name polarity want x y} {
+    if {$polarity == $want} {
+        return $name
+    }
+    set inverter [eco_take_spare inv $x $y]
+    eco_connect $inverter A $name
+    return [[eco_connect $inverter Y ${name}_eco_n] getName]
+}
+
 proc patch_apply {} {
     set first [eco_find_inst [lindex $::patch_flops 0]]
     lassign [eco_center $first] x y
 
-    # ~t from the pieces
+    # XNOR takes ~t, XOR takes t; ~t = NAND(A, B), t = NOR(~A, ~B)
+    set kind [expr {[eco_free_count xnor2] >= 2 ? "xnor2" : "xor2"}]
+    set term_polarity [expr {$kind eq "xnor2" ? 0 : 1}]
     lassign $::patch_pieces net_a polarity_a net_b polarity_b
     if {$net_b eq ""} {
-        if {$polarity_a == 0} {
-            set not_term $net_a
-        } else {
-            set inverter [eco_take_spare inv $x $y]
-            eco_connect $inverter A $net_a
-            set not_term [eco_connect $inverter Y eco_id_read_n]
-        }
+        set term [piece_net $net_a $polarity_a $term_polarity $x $y]
     } else {
-        set inputs {}
-        foreach name [list $net_a $net_b] polarity [list $polarity_a $polarity_b] {
-            if {$polarity == 0} {
-                set inverter [eco_take_spare inv $x $y]
-                eco_connect $inverter A $name
-                set name [[eco_connect $inverter Y ${name}_eco_n] getName]
-            }
-            lappend inputs $name
-        }
-        set nand [eco_take_spare nand2 $x $y]
-        eco_connect $nand A [lindex $inputs 0]
-        eco_connect $nand B [lindex $inputs 1]
-        set not_term [eco_connect $nand Y eco_id_read_n]
-        lappend ::eco_watch "[plain_name $nand]/Y"
+        set gate [eco_take_spare [expr {$term_polarity ? "nor2" : "nand2"}] $x $y]
+        eco_connect $gate A [piece_net $net_a $polarity_a [expr {1 - $term_polarity}] $x $y]
+        eco_connect $gate B [piece_net $net_b $polarity_b [expr {1 - $term_polarity}] $x $y]
+        set term [[eco_connect $gate Y eco_id_read] getName]
+        lappend ::eco_watch "[plain_name $gate]/Y"
     }
 
-    # D' = XNOR(D, ~t) in front of each flop
+    # D' = D ^ t in front of each flop
     foreach name $::patch_flops data $::patch_data_nets bit {0 1} {
         set flop [eco_find_inst $name]
         lassign [eco_center $flop] x y
-        set gate [eco_take_spare xnor2 $x $y]
+        set gate [eco_take_spare $kind $x $y]
         eco_connect $gate A $data
-        eco_connect $gate B $not_term
+        eco_connect $gate B $term
         set new_data [eco_connect $gate Y eco_prdata_d$bit]
         eco_connect $flop D $new_data
         lappend ::eco_watch "[plain_name $gate]/Y"
