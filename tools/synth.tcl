@@ -35,7 +35,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 
 # Registers keep their names and polarity so that every flop pairs with the
 # RTL in the equivalence check, and no constant or duplicate register goes.
-set_register_policy keep
+if {[info exists ::env(SYNTH_KEEP_ALSO)] && $::env(SYNTH_KEEP_ALSO) ne ""} {
+    set_register_policy -also $::env(SYNTH_KEEP_ALSO) keep
+} else {
+    set_register_policy keep
+}
 set_keep_registers
 set_design_rules -same_polarity
 
