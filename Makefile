@@ -198,10 +198,18 @@ $(ECO_BUILD)/design.json: design.json $(ECO_SOURCES) $(ECO_PATCHES)
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --quiet < $$patch || exit 1; done
 	python3 -c "$$eco_design" $(ECO_SOURCE) > $@
 
-$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/design.json tools/synth.tcl tools/tools.mk flow/settings.tcl $(CONSTRAINTS)
+# Registers of the outline's synthesis, which the ECO's synthesis keeps, so
+# that the two netlists pair register by register. Left alone, it dropped
+# five register bits that hold 0 after a first write and are never read.
+$(ECO_BUILD)/registers.txt: $(FLOW)/1_synth.v
+	@mkdir -p $(@D)
+	sed -n 's/^ *\(DFF\|SDF\)[A-Za-z0-9_]* *\\\?\([^ ]*\) *(.*/\2/p' $< | sed 's/\$$_[A-Z0-9_]*_$$//' | sort -u > $@
+	@wc -l < $@
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/design.json $(ECO_BUILD)/registers.txt tools/synth.tcl tools/tools.mk flow/settings.tcl $(CONSTRAINTS)
 	@rm -rf $(ECO_BUILD)/stages $(ECO_BUILD)/hints
 	@mkdir -p $(ECO_BUILD)/logs
-	$(SYNTHESIZE) $(ECO_BUILD) $(ECO_RTL_FILES) > $(ECO_BUILD)/logs/synth.log 2>&1 \
+	SYNTH_KEEP_ALSO=$(ECO_BUILD)/registers.txt $(SYNTHESIZE) $(ECO_BUILD) $(ECO_RTL_FILES) > $(ECO_BUILD)/logs/synth.log 2>&1 \
 	    || (tail -40 $(ECO_BUILD)/logs/synth.log; exit 1)
 	@cat $(ECO_BUILD)/synth_summary.txt
 
