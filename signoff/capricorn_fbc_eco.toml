@@ -24,8 +24,6 @@ start = "build/flow/final.def"
 keep = ["base_layers", "pins", "outline"]
 
 # The change is carried by a handful of spares and the nets around them.
-# The base layers already hold every cell; a tie-high that the patch puts
-# to use appears in the netlist as an added cell.
 [[goal]]
 figure = "nets_rerouted"
 max = 40
