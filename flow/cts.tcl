@@ -79,7 +79,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 # of the tree's size; a gate on the pin itself would give about 170 ps and
 # 200 ps of slew at SS. The gate is first tapped from the net that feeds
 # the nearest leaf buffer of its root, then moved up the tree by timing
-# below, so that the pin keeps the arrival of that leaf's flops.
+# below, so that the pin leads the arrival of that leaf's flops.
 # Leaf buffers are those that drive flops; those that drive register
 # gates stand earlier by the gates' delay.
 proc leaf_buffers {registers} {
@@ -142,11 +142,16 @@ read_mode_sdc func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Tap of each memory gate: of the nets from the leaf's input up to the
-# root, the one whose arrival plus the gate's and buffer's delay comes
-# nearest to the arrival at the leaf's flops, less a lead. A memory pin
-# behind its flops asks for hold cells on all its inputs, since the
-# views want about 50 ps of hold at every corner.
+# Tap of each memory gate. Tree levels stand about 40 ps apart and the
+# gate with its pin buffer takes about 75 ps, so a gate hung on a tree net
+# seldom lands near its aim, and its wire to the memory (up to 100 um)
+# slows that net for every other load. The gate therefore takes its clock
+# through a branch buffer of its own at the tap, whose size adds 20 to
+# 45 ps. Nets from the leaf's input up to the root are tried with every
+# size, and the pair whose pin comes nearest to the arrival at the leaf's
+# flops, less a lead, stands. A memory pin behind its flops asks for hold
+# cells on all its inputs, since the views want about 50 ps of hold at
+# every corner.
 proc sta_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -155,30 +160,32 @@ proc pin_arrival {iterm} {
     return [get_property [sta_pin $iterm] arrival_max_rise]
 }
 
-# Arrival on a tree net at its load nearest to a cell, which counts the
-# net's wire to that place
-proc nearest_load_arrival {net inst} {
+# Load of a tree net nearest to a cell, or its driver if it has none
+proc nearest_load {net inst} {
     lassign [$inst getLocation] x y
-    set nearest ""
-    set nearest_distance 0
+    set nearest [net_driver $net]
+    set nearest_distance ""
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [$iterm getInst] eq $inst} {
+        if {[$iterm isOutputSignal]} {
             continue
         }
         lassign [[$iterm getInst] getLocation] load_x load_y
         set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
             set nearest $iterm
             set nearest_distance $distance
         }
     }
-    if {$nearest eq ""} {
-        return [pin_arrival [net_driver $net]]
-    }
-    return [pin_arrival $nearest]
+    return $nearest
 }
 
-set memory_report {}
+proc tap_branch {branch net gate} {
+    place_near $branch [[[nearest_load $net $gate] getInst] getBBox]
+    [$branch findITerm A] connect $net
+}
+
+set memory_taps {}
+set branch_index 0
 foreach hookup $memory_hookups {
     lassign $hookup iterm gate nearest root distance
     set flop ""
@@ -190,56 +197,60 @@ foreach hookup $memory_hookups {
     }
     set target [expr {[pin_arrival $flop] - $memory_clock_lead}]
     set gate_clock [$gate findITerm CLK]
+    set net [$gate_clock getNet]
 
-    # The gate's delay and wire change with the tap, so the choice is made
-    # again from the new tap's offset until it settles, and the tap that
-    # came nearest stands.
-    set tried [dict create]
-    for {set round 0} {$round < 4} {incr round} {
-        set current [$gate_clock getNet]
-        dict set tried [$current getName] [list $current [expr {abs([pin_arrival $iterm] - $target)}]]
-        set offset [expr {[pin_arrival $iterm] - [pin_arrival $gate_clock]}]
-        set best $current
-        set best_miss ""
-        set net $current
-        while {$net ne "NULL"} {
-            set driver [net_driver $net]
-            if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-                break
-            }
-            set miss [expr {abs([nearest_load_arrival $net $gate] + $offset - $target)}]
-            if {$best_miss eq "" || $miss < $best_miss} {
-                set best $net
-                set best_miss $miss
-            }
-            set net [[[$driver getInst] findITerm A] getNet]
-        }
-        if {[dict exists $tried [$best getName]]} {
+    set branch [odb::dbInst_create $block [$tech_db findMaster [lindex $clock_buffers 0]] "u_memory_branch_buffer_$branch_index"]
+    set branch_net [odb::dbNet_create $block "memory_branch_$branch_index"]
+    $branch_net setSigType CLOCK
+    $gate_clock disconnect
+    $gate_clock connect $branch_net
+    [$branch findITerm Y] connect $branch_net
+    incr branch_index
+
+    # Arrivals fall up the tree, so the climb ends at the first net at
+    # which every size leaves the pin early.
+    set tried {}
+    set best ""
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
             break
         }
-        $gate_clock disconnect
-        $gate_clock connect $best
-        estimate_parasitics -placement
-    }
-    set current [$gate_clock getNet]
-    dict set tried [$current getName] [list $current [expr {abs([pin_arrival $iterm] - $target)}]]
-    set best ""
-    dict for {name entry} $tried {
-        if {$best eq "" || [lindex $entry 1] < [lindex $best 1]} {
-            set best $entry
+        tap_branch $branch $net $gate
+        set early 1
+        foreach master $clock_buffers {
+            $branch swapMaster [$tech_db findMaster $master]
+            estimate_parasitics -placement
+            set miss [expr {[pin_arrival $iterm] - $target}]
+            lappend tried [format "%s %s %+.1f" [$net getName] $master $miss]
+            if {$best eq "" || abs($miss) < abs([lindex $best 2])} {
+                set best [list $net $master $miss]
+            }
+            if {$miss > 0} {
+                set early 0
+            }
         }
+        [$branch findITerm A] disconnect
+        if {$early} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    set best [lindex $best 0]
-    if {$best ne [$gate_clock getNet]} {
-        $gate_clock disconnect
-        $gate_clock connect $best
-        estimate_parasitics -placement
-    }
-    set arrival [pin_arrival $iterm]
-    puts "memory gate taps and misses, [$gate getName]: [dict map {name entry} $tried {format %.1f [lindex $entry 1]}]"
-    lappend memory_report [format "%-50s %-5s %-12s %-28s %-28s %6.1f um  pin %6.1f ps  aim %6.1f ps" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $root [$nearest getName] [$best getName] \
-        [expr {$distance / 1000.0}] $arrival $target]
+    lassign $best net master
+    tap_branch $branch $net $gate
+    $branch swapMaster [$tech_db findMaster $master]
+    estimate_parasitics -placement
+    puts "memory gate taps and misses, [$gate getName]: [join $tried {, }]"
+    lappend memory_taps [list $iterm $nearest $root $flop $net $master $distance]
+}
+
+# Later taps load the same nets, so the arrivals are read once all stand.
+set memory_report {}
+foreach tap $memory_taps {
+    lassign $tap iterm nearest root flop net master distance
+    lappend memory_report [format "%-50s %-5s %-12s %-28s %-28s %-22s %6.1f um  pin %6.1f ps  aim %6.1f ps" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $root [$nearest getName] [$net getName] $master \
+        [expr {$distance / 1000.0}] [pin_arrival $iterm] [expr {[pin_arrival $flop] - $memory_clock_lead}]]
 }
 write_lines $reports/cts_memory_clocks.txt $memory_report
 
