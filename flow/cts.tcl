@@ -142,16 +142,16 @@ read_mode_sdc func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Tap of each memory gate. Tree levels stand about 40 ps apart and the
+# Tap of each memory gate. Tree levels stand 15 to 40 ps apart and the
 # gate with its pin buffer takes about 75 ps, so a gate hung on a tree net
 # seldom lands near its aim, and its wire to the memory (up to 100 um)
 # slows that net for every other load. The gate therefore takes its clock
-# through a branch buffer of its own at the tap, whose size adds 20 to
-# 45 ps. Nets from the leaf's input up to the root are tried with every
-# size, and the pair whose pin comes nearest to the arrival at the leaf's
-# flops, less a lead, stands. A memory pin behind its flops asks for hold
-# cells on all its inputs, since the views want about 50 ps of hold at
-# every corner.
+# through a branch buffer of its own at the tap, whose size and Vt add 20
+# to 65 ps. Nets from the leaf's input up to the root net are tried with
+# each buffer, and the pair whose pin comes nearest to the arrival at the
+# leaf's flops, less a lead, stands. A memory pin behind its flops asks
+# for hold cells on all its inputs, since the views want about 50 ps of
+# hold at every corner.
 proc sta_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -184,6 +184,7 @@ proc tap_branch {branch net gate} {
     [$branch findITerm A] connect $net
 }
 
+# Branch buffers
 set memory_taps {}
 set branch_index 0
 foreach hookup $memory_hookups {
@@ -195,61 +196,78 @@ foreach hookup $memory_hookups {
             break
         }
     }
-    set target [expr {[pin_arrival $flop] - $memory_clock_lead}]
     set gate_clock [$gate findITerm CLK]
     set net [$gate_clock getNet]
-
-    set branch [odb::dbInst_create $block [$tech_db findMaster [lindex $clock_buffers 0]] "u_memory_branch_buffer_$branch_index"]
+    set branch [odb::dbInst_create $block [$tech_db findMaster [lindex $memory_branch_buffers 0]] "u_memory_branch_buffer_$branch_index"]
     set branch_net [odb::dbNet_create $block "memory_branch_$branch_index"]
     $branch_net setSigType CLOCK
     $gate_clock disconnect
     $gate_clock connect $branch_net
     [$branch findITerm Y] connect $branch_net
-    incr branch_index
-
-    # Arrivals fall up the tree, so the climb ends at the first net at
-    # which every size leaves the pin early.
-    set tried {}
-    set best ""
-    while {$net ne "NULL"} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-            break
-        }
-        tap_branch $branch $net $gate
-        set early 1
-        foreach master $clock_buffers {
-            $branch swapMaster [$tech_db findMaster $master]
-            estimate_parasitics -placement
-            set miss [expr {[pin_arrival $iterm] - $target}]
-            lappend tried [format "%s %s %+.1f" [$net getName] $master $miss]
-            if {$best eq "" || abs($miss) < abs([lindex $best 2])} {
-                set best [list $net $master $miss]
-            }
-            if {$miss > 0} {
-                set early 0
-            }
-        }
-        [$branch findITerm A] disconnect
-        if {$early} {
-            break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    lassign $best net master
     tap_branch $branch $net $gate
-    $branch swapMaster [$tech_db findMaster $master]
-    estimate_parasitics -placement
-    puts "memory gate taps and misses, [$gate getName]: [join $tried {, }]"
-    lappend memory_taps [list $iterm $nearest $root $flop $net $master $distance]
+    incr branch_index
+    lappend memory_taps [list $iterm $gate $branch $nearest $root $flop $distance]
 }
 
-# Later taps load the same nets, so the arrivals are read once all stand.
+# Every choice moves loads between tree nets and so shifts the arrivals
+# that the others were chosen on. The choice is repeated over all gates
+# until no tap changes.
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach tap $memory_taps {
+        lassign $tap iterm gate branch nearest root flop distance
+        set target [expr {[pin_arrival $flop] - $memory_clock_lead}]
+        set current [list [[$branch findITerm A] getNet] [[$branch getMaster] getName]]
+        [$branch findITerm A] disconnect
+
+        # Arrivals fall up the tree, so the climb ends at the first net at
+        # which every buffer leaves the pin early.
+        set tried {}
+        set best ""
+        set net [[$nearest findITerm A] getNet]
+        while {$net ne "NULL"} {
+            tap_branch $branch $net $gate
+            set early 1
+            foreach master $memory_branch_buffers {
+                $branch swapMaster [$tech_db findMaster $master]
+                estimate_parasitics -placement
+                set miss [expr {[pin_arrival $iterm] - $target}]
+                lappend tried [format "%s %s %+.1f" [$net getName] $master $miss]
+                if {$best eq "" || abs($miss) < abs([lindex $best 2])} {
+                    set best [list $net $master $miss]
+                }
+                if {$miss > 0} {
+                    set early 0
+                }
+            }
+            [$branch findITerm A] disconnect
+            set driver [net_driver $net]
+            if {$early || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        lassign $best net master
+        tap_branch $branch $net $gate
+        $branch swapMaster [$tech_db findMaster $master]
+        if {[list $net $master] ne $current} {
+            incr moved
+        }
+        puts "memory gate taps and misses, round $round, [$gate getName]: [join $tried {, }]"
+    }
+    if {$moved == 0} {
+        break
+    }
+}
+estimate_parasitics -placement
+
 set memory_report {}
 foreach tap $memory_taps {
-    lassign $tap iterm nearest root flop net master distance
+    lassign $tap iterm gate branch nearest root flop distance
     lappend memory_report [format "%-50s %-5s %-12s %-28s %-28s %-22s %6.1f um  pin %6.1f ps  aim %6.1f ps" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $root [$nearest getName] [$net getName] $master \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $root [$nearest getName] \
+        [[[$branch findITerm A] getNet] getName] [[$branch getMaster] getName] \
         [expr {$distance / 1000.0}] [pin_arrival $iterm] [expr {[pin_arrival $flop] - $memory_clock_lead}]]
 }
 write_lines $reports/cts_memory_clocks.txt $memory_report

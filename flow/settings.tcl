@@ -213,6 +213,10 @@ set memory_clock_pins    {clk wclk rclk}
 set memory_clock_buffer  BUFx12f_ASAP7_75t_SL
 # Lead of a memory clock pin on its leaf's flops at SS, in ps
 set memory_clock_lead    15
+# Branch buffers ahead of the memory gates, fastest first. The slower Vt
+# fill the gap between two tree levels, and they stand ahead of a memory
+# gate alone, off the registers' insertion delay.
+set memory_branch_buffers {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
 
 # Margins of the repairs after the tree, in ps
 set setup_margin    10
