@@ -208,21 +208,25 @@ foreach hookup $memory_hookups {
     incr branch_index
     lappend memory_taps [list $iterm $gate $branch $nearest $root $flop $distance]
 }
+estimate_parasitics -placement
 
 # Every choice moves loads between tree nets and so shifts the arrivals
-# that the others were chosen on. The choice is repeated over all gates
-# until no tap changes.
+# that the others were chosen on. Gates left more than 5 ps from their aim
+# are chosen again, for up to three rounds.
+set settled_miss 5.0
 for {set round 1} {$round <= 3} {incr round} {
-    estimate_parasitics -placement
     set moved 0
     foreach tap $memory_taps {
         lassign $tap iterm gate branch nearest root flop distance
         set target [expr {[pin_arrival $flop] - $memory_clock_lead}]
-        set current [list [[$branch findITerm A] getNet] [[$branch getMaster] getName]]
+        if {$round > 1 && abs([pin_arrival $iterm] - $target) <= $settled_miss} {
+            continue
+        }
         [$branch findITerm A] disconnect
 
-        # Arrivals fall up the tree, so the climb ends at the first net at
-        # which every buffer leaves the pin early.
+        # The buffers are tried fastest first, so that the first late one
+        # ends the net. Arrivals fall up the tree, so the climb ends at the
+        # first net at which every buffer leaves the pin early.
         set tried {}
         set best ""
         set net [[$nearest findITerm A] getNet]
@@ -239,6 +243,7 @@ for {set round 1} {$round <= 3} {incr round} {
                 }
                 if {$miss > 0} {
                     set early 0
+                    break
                 }
             }
             [$branch findITerm A] disconnect
@@ -251,16 +256,14 @@ for {set round 1} {$round <= 3} {incr round} {
         lassign $best net master
         tap_branch $branch $net $gate
         $branch swapMaster [$tech_db findMaster $master]
-        if {[list $net $master] ne $current} {
-            incr moved
-        }
+        estimate_parasitics -placement
+        incr moved
         puts "memory gate taps and misses, round $round, [$gate getName]: [join $tried {, }]"
     }
     if {$moved == 0} {
         break
     }
 }
-estimate_parasitics -placement
 
 set memory_report {}
 foreach tap $memory_taps {
