@@ -241,6 +241,20 @@ proc build_floorplan {core_width core_height} {
         create_blockage -region $rate_channel -max_density $::channel_density
     }
 
+    # Channel mouths and the pass above the rate-buffer columns take the
+    # channels' density too. Every net of a channel leaves it there, under
+    # the macro row, where the macros leave only M6 running east-west.
+    foreach channel $channels {
+        lassign $channel x0 x1
+        set x0 [expr {max($core_x0, $x0 - $::mouth_margin)}]
+        set x1 [expr {min($core_x1, $x1 + $::mouth_margin)}]
+        create_blockage -region [list $x0 [expr {$row_y - $::mouth_depth}] $x1 $row_y] -max_density $::channel_density
+    }
+    lassign $rate rate_x0 rate_y0 rate_x1 rate_y1
+    if {$rate_y1 < $row_y} {
+        create_blockage -region [list $rate_x0 $rate_y1 $rate_x1 $row_y] -max_density $::channel_density
+    }
+
     tapcell \
         -distance $::tap_distance \
         -tapcell_master $::tap_master \
@@ -308,8 +322,14 @@ lappend units writer {u_frame_writer.*}
 # Cells on a macro's data, address or control net stay free of the
 # regions, so that read registers and pin buffers can sit in the channel
 # beside their macro. Clock and reset nets are far larger than these.
+# With read_registers_in_units set, a register that reads a macro joins
+# its unit instead, beside the logic that it feeds.
 proc on_macro_net {inst} {
+    set reader_joins [expr {$::read_registers_in_units && [[$inst getMaster] isSequential]}]
     foreach iterm [$inst getITerms] {
+        if {$reader_joins && [$iterm isInputSignal]} {
+            continue
+        }
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} {
             continue

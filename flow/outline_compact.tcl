@@ -21,6 +21,11 @@ set rate_corner_gap     0.54
 set rate_stack_gap      0.54
 set writer_strip_corner 12.0
 
+# The compact band is too full for the line buffer's read registers
+# beside the window: there they overflowed the renderer's top rows. They
+# stay in the channels, whose outputs reach the window over the macro row.
+set read_registers_in_units 0
+
 # =============================================================================
 # Placement
 # =============================================================================
@@ -28,6 +33,11 @@ set writer_strip_corner 12.0
 # The rate buffers' tied pins stand up to 100 um apart in the column, and
 # the shared tie net's buffer tree broke the slew limit there (run R12).
 set tie_separation 0.5
+
+# The band is 53% full against the release's 41%. Under the channel
+# mouths its top rows filled to the density target while its bottom rows
+# stayed empty, so the target is lower here.
+set place_density 0.58
 
 # =============================================================================
 # Power grid

@@ -121,6 +121,17 @@ set channel_shared  12.0
 set channel_single  8.0
 set channel_density 40
 set macro_halo      0.54
+
+# Band under each channel mouth, in um: depth below the macro row, and
+# reach past each side of the channel under its two macros
+set mouth_depth     8.0
+set mouth_margin    8.0
+
+# Registers that read a macro join their unit's region. Left in the
+# channels, the line buffer's 720 read registers sent their outputs out
+# through the channel mouths into the band's top.
+set read_registers_in_units 1
+
 set macro_track_step 0.270
 set tap_distance    25
 
