@@ -37,7 +37,7 @@ set tie_separation 0.5
 # The band is 53% full against the release's 41%. Under the channel
 # mouths its top rows filled to the density target while its bottom rows
 # stayed empty, so the target is lower here.
-set place_density 0.58
+set place_density 0.55
 
 # =============================================================================
 # Power grid
