@@ -47,7 +47,30 @@ read_mode_sdc $mode
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 if {$routed} {
+    # The timer takes the extraction only once it is read back as SPEF.
+    set spef [file rootname $::env(CHECK_REPORT)].spef
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    # Drivers without a load (open outputs of adders) carry no wire.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+        error "no parasitic annotation report"
+    }
+    set unannotated {}
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {[regexp {^\S+/\S+$} $name] && [llength [get_pins -quiet $name]]} {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+            if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
+                lappend unannotated $name
+            }
+        }
+    }
+    if {[llength $unannotated]} {
+        puts "drivers of loaded nets without parasitics: [lrange $unannotated 0 9]"
+        error "[llength $unannotated] drivers of loaded nets have no extracted parasitics"
+    }
     set parasitics "extracted from the routed layout"
 } else {
     set_wire_rc -clock -layer $clock_estimate_layer
