@@ -36,6 +36,28 @@ proc ungated_clock_net {net} {
     return $net
 }
 
+# A synchronizer's first stage may feed only its second stage and the
+# next element's scan input. Where the order passes from one tree to the
+# next, a lockup latch would load it too, so the nearest element of the
+# same tree that is no first stage trades places with it.
+proc first_stages_off_crossings {order order_tree} {
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+        set tree [lindex $order_tree $index]
+        if {$tree eq [lindex $order_tree [expr {$index + 1}]] || ![string match *first_stage* [plain_name [lindex $order $index]]]} {
+            continue
+        }
+        for {set other [expr {$index - 1}]} {$other >= 0 && [lindex $order_tree $other] eq $tree} {incr other -1} {
+            set inst [lindex $order $other]
+            if {![string match *first_stage* [plain_name $inst]]} {
+                lset order $other [lindex $order $index]
+                lset order $index $inst
+                break
+            }
+        }
+    }
+    return $order
+}
+
 proc stitch_scan_chains {report} {
     set block [ord::get_db_block]
     set tech_db [ord::get_db]
@@ -76,6 +98,7 @@ proc stitch_scan_chains {report} {
             lappend order_tree $tree
         }
     }
+    set order [first_stages_off_crossings $order $order_tree]
     set total [llength $order]
     set count $::scan_chain_count
     set base [expr {$total / $count}]

@@ -180,6 +180,7 @@ proc restitch_scan_chains {report} {
             lappend order_tree $tree
         }
     }
+    set order [first_stages_off_crossings $order $order_tree]
     set total [llength $order]
     set count $::scan_chain_count
     set base [expr {$total / $count}]

@@ -580,6 +580,8 @@ if {!$stitched} {
             if {![string match DLL* $master] && ![string match DHL* $master]} {
                 incr length
                 set last [string map {\\ {}} [$cell getName]]
+            } elseif {[string match *first_stage* $last]} {
+                lappend chain_faults "chain $chain passes from synchronizer stage $last to a lockup latch"
             }
             set output [expr {[$cell findITerm QN] ne "NULL" ? [$cell findITerm QN] : [$cell findITerm Q]}]
             set net [$output getNet]
