@@ -116,6 +116,11 @@ foreach name $::eco_watch {
         lappend report_lines [format "%-52s %9s %9s %9s" $name - - [ps $after]]
     }
 }
+
+# A patch may budget its own paths, and stops the stage when they miss.
+if {[llength [info procs patch_budget]]} {
+    lappend report_lines "" {*}[patch_budget]
+}
 puts [join $report_lines \n]
 
 # =============================================================================
@@ -160,6 +165,9 @@ foreach name $::eco_watch {
         [ps [slack_of $slack_release $name 1]] [ps [slack_of $slack_after $name 1]]]
 }
 lappend report_lines "" [format "worst setup %s ps, worst hold %s ps" [ps [sta::worst_slack -max]] [ps [sta::worst_slack -min]]]
+if {[llength [info procs patch_report]]} {
+    lappend report_lines "" {*}[patch_report]
+}
 
 report_clock_paths $reports/eco_metal_paths.txt {core_clk fm_clk px_clk apb_clk}
 report_hold_paths $reports/eco_metal_hold.txt
