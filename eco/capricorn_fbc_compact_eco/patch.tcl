@@ -12,13 +12,19 @@
 # Limits
 # =============================================================================
 
-# Times in ps, distances in um
+# Times in ps, distances in um. One spare level with its detour costs up
+# to about 80 ps at SS, and every path that takes one must keep 100 ps of
+# setup after it, against the flow's extraction.
+set patch_level_cost   80
+set patch_reach        20.0
+
+# Hold endpoints
 set patch_hold_count   5
 set patch_hold_scan    3000
-set patch_level_cost   80
 set patch_hold_reserve 100
 set patch_hold_least   5
-set patch_reach        20.0
+
+# Setup split
 set patch_setup_scan   40
 set patch_setup_paths  20
 set patch_side_least   2
@@ -46,10 +52,6 @@ proc patch_endpoint_slacks {pin} {
 proc patch_path_slack {path} {
     lassign $path start through end
     return [patch_slack max slow -from $start -through $through -to $end]
-}
-
-proc patch_pin_name {pin} {
-    return [get_full_name $pin]
 }
 
 proc patch_iterm {name} {
@@ -135,7 +137,7 @@ proc patch_plan {} {
                 || [string match *_sync.* [plain_name $inst]]} {
             continue
         }
-        set name [patch_pin_name $pin]
+        set name [get_full_name $pin]
         lassign [patch_endpoint_slacks $name] setup hold
         if {$setup eq "" || $setup < $::patch_level_cost + $::patch_hold_reserve} {
             puts "hold endpoint $name passed over: setup at SS [patch_ps $setup] ps"
@@ -170,8 +172,8 @@ proc patch_plan {} {
             continue
         }
         set slack [get_property $end slack]
-        set start [patch_pin_name [get_property $end startpoint]]
-        set endpoint [patch_pin_name [get_property $end endpoint]]
+        set start [get_full_name [get_property $end startpoint]]
+        set endpoint [get_full_name [get_property $end endpoint]]
         foreach point [get_property $end points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "input" || [$pin is_top_level_port]} {
@@ -201,7 +203,7 @@ proc patch_plan {} {
             if {!$fit || [llength $sides] < $::patch_side_least} {
                 continue
             }
-            lappend ::patch_candidates [list [$net getName] [patch_pin_name $pin] [list $start [patch_pin_name $pin] $endpoint] $slack $sides]
+            lappend ::patch_candidates [list [$net getName] [get_full_name $pin] [list $start [get_full_name $pin] $endpoint] $slack $sides]
         }
     }
     puts "setup candidates: [llength $::patch_candidates] nets on $::patch_setup_paths core_clk paths"
