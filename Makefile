@@ -46,7 +46,7 @@ include tb/formal/formal.mk
 include model/model.mk
 -include tools/sim.mk
 
-.PHONY: eco-metal signoff-eco check-spares-bad check-shift-stop judge hold-cells synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
+.PHONY: eco-metal eco-checks signoff-eco check-spares-bad check-shift-stop judge hold-cells synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
 FORCE:
 
 # =============================================================================
@@ -215,9 +215,22 @@ $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.odb &: $(FLOW)/fi
 
 eco-metal: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
 
-# The ECO's sign-off, in a folder of its own
+# The clock, chain and scan-shift checks on the ECO's layout and netlist.
+# An ECO adds no flop, so the outline's chain report still holds.
+ECO_CHECKS := build/checks/$(ECO)
+
+eco-checks: eco-metal
+	@failed=""; \
+	$(MAKE) --no-print-directory check-clocks CHECK_LAYOUT=$(ECO_BUILD)/final.def CHECKS=$(ECO_CHECKS) || failed="$$failed check-clocks"; \
+	$(MAKE) --no-print-directory check-final CHECK_LAYOUT=$(ECO_BUILD)/final.def || failed="$$failed check-final"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_BUILD)/final.v || failed="$$failed scan-sim"; \
+	if [ -n "$$failed" ]; then echo "$(ECO) checks failed:$$failed"; exit 1; fi
+
+# The ECO's sign-off, in a folder of its own, and its own checks
 signoff-eco: eco-metal
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
 
 # =============================================================================
 # Pictures and maps
@@ -403,9 +416,10 @@ check-handoff: $(HANDOFF_RESULTS)
 SIGNOFF_OUT    := build/signoff/full$(BUILD_SUFFIX)
 CHECKS         := build/checks$(BUILD_SUFFIX)
 CLOCK_CHECKS   := func_slow func_fast capture_slow capture_fast
+CHECK_LAYOUT   := $(FLOW)/final.def
 
 # Skew and insertion delay of the PLL trees, one mode and corner a session
-$(CHECKS)/clocks_%.txt: $(FLOW)/final.def signoff/check_clocks.tcl $(wildcard constraints/*.sdc)
+$(CHECKS)/clocks_%.txt: $(CHECK_LAYOUT) signoff/check_clocks.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(CHECKS)
 	CHECK_DEF=$< CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_REPORT=$@.new \
 	    openroad -no_splash -threads 4 -exit signoff/check_clocks.tcl > $(CHECKS)/clocks_$*.log 2>&1 \
@@ -422,7 +436,7 @@ check-shift-stop: $(FLOW)/6_cts.odb
 	@grep -h -A3 'shift SDC with' $(FLOW)/logs/shift_stop_probe.log
 
 # Outline, utilization, SLVT share, macros, pins and chains of the routed layout
-check-final: $(FLOW)/final.def
+check-final: $(CHECK_LAYOUT)
 	CHECK_STAGE=stitched CHECK_DEF=$< openroad -no_splash -exit signoff/check_floorplan.tcl
 
 # Shift hold exception on scan flop D pins: the kit's scan flop functions,
