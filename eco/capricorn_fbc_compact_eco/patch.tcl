@@ -87,9 +87,10 @@ proc patch_level_spares {x y skip} {
     set by_island [dict create]
     foreach entry [patch_free_spares inv $x $y $skip] {
         set name [lindex $entry 0]
-        dict lappend by_island [lindex [dict get $::eco_spares $name] 0] $name
-        if {[llength [dict get $by_island [lindex [dict get $::eco_spares $name] 0]]] == 2} {
-            return [list inv {*}[dict get $by_island [lindex [dict get $::eco_spares $name] 0]]]
+        set island [lindex [dict get $::eco_spares $name] 0]
+        dict lappend by_island $island $name
+        if {[llength [dict get $by_island $island]] == 2} {
+            return [list inv {*}[dict get $by_island $island]]
         }
     }
     return {}
@@ -108,6 +109,8 @@ proc patch_take {name} {
 # Plan
 # =============================================================================
 
+# The stage reads the release's extraction only after the plan, so the
+# plan reads it itself.
 proc patch_plan {} {
     read_parasitics $::flow_build/final.spef {slow fast}
     set ::patch_release [dict create]
@@ -248,7 +251,6 @@ proc patch_plan {} {
 
 # Buffer of a side-load split: the nearest free one to the side loads
 proc patch_side_spare {candidate skip} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set x 0
     set y 0
     set sides [lindex $candidate 4]
