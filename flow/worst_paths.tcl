@@ -177,5 +177,58 @@ foreach entry $worst {
         lappend lines [format "%-84s-> %s" "" $end]
     }
 }
+# Setup also per capture clock, and into the clock gates' enables, whose
+# paths end at a gate and not at a register
+proc path_line {entry} {
+    upvar mode mode check check corner corner
+    set figures [path_figures [lindex $entry 1]]
+    dict with figures {
+        return [list \
+            [format "%-8s %-5s %-3s %8.2f %5d %4d %8.2f %8.2f %4d %4d %4d %5d  %s" \
+                $mode $check $corner $slack $depth $buffers $cell $wire \
+                [dict get $vt R] [dict get $vt L] [dict get $vt SL] [dict get $vt other] $start] \
+            [format "%-84s-> %s" "" $end]]
+    }
+}
+
+proc json_paths {text} {
+    set begin [string first "\{\"checks\"" $text]
+    if {$begin < 0} {
+        error "no path report in the timer's output: [string range $text 0 400]"
+    }
+    return [dict get [json::json2dict [string range $text $begin end]] checks]
+}
+
+if {$side eq "max"} {
+    foreach clock {core_clk fm_clk px_clk apb_clk scan_clk} {
+        if {[llength [get_clocks -quiet $clock]] == 0} {
+            continue
+        }
+        with_output_to_variable text [list report_checks -path_delay max -corner $timer_corner \
+            -to [get_clocks $clock] -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format json]
+        set clock_paths [lsort -real -index 0 [lmap path [json_paths $text] { list [dict get $path slack] $path }]]
+        if {[llength $clock_paths]} {
+            lappend lines "worst setup to $clock"
+            lappend lines {*}[path_line [lindex $clock_paths 0]]
+        }
+    }
+    set enables {}
+    foreach cell [get_cells -quiet *] {
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            lappend enables [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+        }
+    }
+    if {[llength $enables] == 0} {
+        error "no clock gate enable found"
+    }
+    with_output_to_variable text [list report_checks -path_delay max -corner $timer_corner \
+        -to $enables -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -format json]
+    set gate_paths [lsort -real -index 0 [lmap path [json_paths $text] { list [dict get $path slack] $path }]]
+    lappend lines "worst setup into clock gate enables ([llength $enables] gates)"
+    foreach entry [lrange $gate_paths 0 2] {
+        lappend lines {*}[path_line $entry]
+    }
+}
+
 write_lines $out_file $lines
 puts [join $lines \n]
