@@ -2,19 +2,19 @@ name,figure,value
 capricorn_fbc,bench_throughput_mpix_s,1200.1
 capricorn_fbc,bench_workload_end_ns,15448.8
 capricorn_fbc,bench_workload_start_ns,3453.4
-capricorn_fbc,cell_area_um2,8992
+capricorn_fbc,cell_area_um2,9073.12
 capricorn_fbc,core_area_um2,40733.6
 capricorn_fbc,die_area_um2,41808.4
 capricorn_fbc,excepted_endpoints,14816
 capricorn_fbc,exceptions,62
-capricorn_fbc,hold_slack_ns,0.014601
+capricorn_fbc,hold_slack_ns,0.014288
 capricorn_fbc,max_delays_ns,15.509
 capricorn_fbc,period_ns,1.176
-capricorn_fbc,power_mw,47.5544
-capricorn_fbc,setup_slack_ns,0.11285
-capricorn_fbc,synth_cells,48424
-capricorn_fbc,timed_endpoints,80462
-capricorn_fbc,wire_length_um,639907
+capricorn_fbc,power_mw,47.9567
+capricorn_fbc,setup_slack_ns,0.077545
+capricorn_fbc,synth_cells,48437
+capricorn_fbc,timed_endpoints,80771
+capricorn_fbc,wire_length_um,642424
 capricorn_fbc_compact,bench_throughput_mpix_s,1200.1
 capricorn_fbc_compact,bench_workload_end_ns,15448.8
 capricorn_fbc_compact,bench_workload_start_ns,3453.4
@@ -47,3 +47,19 @@ capricorn_fbc_compact_eco,setup_slack_ns,0.069406
 capricorn_fbc_compact_eco,synth_cells,48437
 capricorn_fbc_compact_eco,timed_endpoints,80708
 capricorn_fbc_compact_eco,wire_length_um,623706
+capricorn_fbc_eco,bench_throughput_mpix_s,1200.1
+capricorn_fbc_eco,bench_workload_end_ns,15448.8
+capricorn_fbc_eco,bench_workload_start_ns,3453.4
+capricorn_fbc_eco,cell_area_um2,9073.12
+capricorn_fbc_eco,core_area_um2,40733.6
+capricorn_fbc_eco,die_area_um2,41808.4
+capricorn_fbc_eco,excepted_endpoints,14816
+capricorn_fbc_eco,exceptions,62
+capricorn_fbc_eco,hold_slack_ns,0.014288
+capricorn_fbc_eco,max_delays_ns,15.509
+capricorn_fbc_eco,period_ns,1.176
+capricorn_fbc_eco,power_mw,47.9568
+capricorn_fbc_eco,setup_slack_ns,0.077545
+capricorn_fbc_eco,synth_cells,56839
+capricorn_fbc_eco,timed_endpoints,80771
+capricorn_fbc_eco,wire_length_um,642573
