@@ -172,12 +172,18 @@ memory gates leave the root nets while the trees are built, because the
 tree builder would clock the memories from an early tree of their own.
 Each gate then stands at its pin and drives it through a BUFx12f, since an
 ICGx1 on a 25 fF pin gives about 170 ps of delay and 200 ps of slew at SS.
-The gate's clock pin is tapped from the tree net, on the way from the
-nearest leaf buffer of its root up to the root, whose arrival plus the
-gate's and buffer's delay comes nearest to 15 ps ahead of that leaf's
-flops. A memory pin behind its flops would need hold cells on all of its
-inputs, because the memory views ask for about 50 ps of hold at every
-corner. The constraints are read again after the trees, so that port
+The gate takes its clock through a branch buffer of its own, which stands
+at a tap on the tree net, on the way from the nearest leaf buffer of its
+root up to the net ahead of the root buffer. A gate with its pin buffer
+takes about 75 ps and tree levels lie 15 to 40 ps apart, so the buffer is
+chosen with the tap from SLVT, LVT and RVT sizes, which together span a
+whole level. The tap and buffer whose arrival comes nearest to 15 ps
+ahead of the leaf's flops are taken, and the choice is repeated over all
+gates until none is more than 5 ps off, because each gate that leaves a
+net moves the flops' arrival. A memory pin behind its flops would need
+hold cells on all of its inputs, because the memory views ask for about
+50 ps of hold at every corner. The memory pins stand within about 12 ps
+of their aim on the routed trees (run R20). The constraints are read again after the trees, so that port
 budgets count from the mean arrival at the port registers. The figures of
 the routed trees are given in the run records.
 

@@ -405,17 +405,17 @@ Capricorn-FBC clocking and test specification, section 6.
 The block has sixteen scan chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and a lockup latch is placed where a chain passes from
 one clock tree to the next. The chains are given in the following table,
-12,551 flops in all, so a full load takes 785 shift cycles.
+12,654 flops in all with the 103 spare flops (section 9), so a full load
+takes 791 shift cycles.
 
 ==========  ======  ===================================
 Chains      Flops   Lockup latch
 ==========  ======  ===================================
-0 to 6      785     none
-7 to 11     784     none
-12          784     one, core_clk tree to fm_clk tree
-13          784     one, fm_clk tree to px_clk tree
-14          784     none
-15          784     one, px_clk tree to apb_clk tree
+0 to 11     791     none
+12          791     one, core_clk tree to fm_clk tree
+13          791     one, fm_clk tree to px_clk tree
+14          790     none
+15          790     one, px_clk tree to apb_clk tree
 ==========  ======  ===================================
 
 ASAP7's scan flop has only an inverted output, so the data inverts at
@@ -603,8 +603,37 @@ waits (39.89 mW with the memories' fixed figures), against 85.82 mW and
 8.4 Test and memories
 ---------------------
 
-The chains keep their count, lengths and tree crossings (section 6.2).
-Both outlines stitch them again by clock leaf after the trees are built,
-so the order of the flops along each chain differs between them. The memories, their black boxes and
-their typical-only views are those of section 7, and the figures of this
+The chains keep their count and tree crossings (section 6.2). The
+compact outline has 82 spare flops, so its chains hold 12,633 flops,
+chains 0 to 8 with 790 and chains 9 to 15 with 789, and a full load takes
+790 shift cycles. Both outlines stitch the chains again by clock leaf
+after the trees are built, so the order of the flops along each chain
+differs between them. The memories, their black boxes and their
+typical-only views are those of section 7, and the figures of this
 section that depend on them are estimates for the same reasons.
+
+9 Spare cells and metal-only changes
+====================================
+
+Both outlines carry islands of spare cells on an 18 um grid over the
+logic (design specification, section 13.2), so that a change of function
+or timing after the masks are made needs new metal layers alone. Their
+instances are named ``spare_<island>_<kind>_<index>`` and are in the
+hand-off netlist and the GDS like any other cell.
+The chip's flow must keep them: their inputs are tied by the island's own
+tie cells and their outputs are open, so an optimization that removes
+unloaded or constant logic would take them away. Each island's SDFHx1 is a
+working scan flop on its domain's tree and on a chain, and counts in the
+chain lengths of sections 6.2 and 8.4.
+
+A metal-only change is made in this repository as an ECO of the released
+layout (``make eco-metal``), from a patch of the RTL and testbench in
+``eco/`` that make applies to a copy. The released RTL, scripts and layout
+stay as they are. The ECO connects free spares near the change, routes only
+the changed nets again and is signed off in a configuration of its own,
+whose frozen check holds the cells, fill and taps, the pins and the
+outline to those of the release. Two such changes were rehearsed and are
+not released as designs: a new revision byte of the ID register on the
+release outline (run R21), and hold and setup repair on ``core_clk`` with
+spares alone on the compact outline (run R22). The use of a spare flop was
+not rehearsed.

@@ -635,6 +635,49 @@ area, and the global route left 405 routing cells over capacity, against
 57 with the corner column; the IR drop at the worst feed offset was also
 higher in the band (2.58% against 2.07%).
 
+13.2 Spare cells
+----------------
+
+Both outlines carry islands of spare cells, so that a change of function
+after the masks are made needs new metal layers alone. An island holds ten
+gates, one scan flop and its own tie cells, in one row, as the following
+table gives. The kinds are those that the synthesized netlist uses most,
+or that build them with an inverter (AND2 and OR2), at the size and
+threshold voltage that most of its cells have.
+
+=====================  ==========  =================================================
+Cell                   Per island  Use in a patch
+=====================  ==========  =================================================
+INVx1                  2           inversion, with NAND2 or NOR2 an AND2 or OR2
+NAND2x1                2           two-input logic
+NOR2x1                 2           two-input logic
+AOI22x1, OAI22x1       1 each      two-level logic, a multiplexer with an inverter
+XOR2x2                 1           parity, a changed constant under a condition
+BUFx2                  1           a hold delay or a split of a net's loads
+SDFHx1                 1           a register, scanned like every other flop
+TIELOx1, TIEHIx1       1 each      constants for the island's spare inputs
+=====================  ==========  =================================================
+
+The islands stand on an 18 um grid over the part of the core that no
+macro covers, one for each grid tile that is at least half free, with more
+added where a free site is still over 14 um from every island. The free
+core is about 27,300 um2 in the release outline, so a 15 um grid would
+need some 137 islands (2.2% of the standard-cell area). The 18 um grid
+needs about 100 and leaves every logic cell within about 13 um of an
+island, the distance that a patch's wires must bridge.
+
+The islands are created after the first global placement with their
+inputs tied low and their outputs open, and are fixed on free sites, so
+that no later placement moves them. Spare gates, tie cells and tie nets
+are dont_touch from then on, and the spare flops once the clock trees
+stand, because a dont_touch flop stops the tree builder. Each spare flop
+has its D tied, SE on ``scan_en`` and the clock of the domain of the
+flops around it, is a sink of that tree and is stitched into the chains
+like every other flop. An ECO that uses it rewires only D and the loads on
+its output. A census of the spares by kind and island after each stage of
+the flow stops the flow when a spare was removed, moved, resized or
+connected, other than a flop's clock, SE, SI and scan output.
+
 14 Sizing
 =========
 

@@ -714,23 +714,31 @@ run.
 
 Beside the sign-off command, the project judges the routed layout with the
 checks given in the following table (``make own-checks``, and ``make
-check-handoff`` for the hand-off views). Each passed on the layout of the
-release run R10 and on the compact outline's layout of run R12, and was
-seen to fail on the bad input named in the table.
+check-handoff`` for the hand-off views). Each passed on the layouts of
+release 1.3 (runs R23 and R24), and was seen to fail on the bad input
+named in the table. The clock check, the outline and chain check and the
+scan shift simulation also run on each metal-only ECO's layout and netlist
+(``make eco-checks``), and passed on both rehearsals (runs R21 and R22).
 
 =================  ===========================================  =========================================
 Check              What it judges                               Seen to fail on
 =================  ===========================================  =========================================
 check-clocks       skew under 80 ps and insertion under         the placed layout without clock trees
-                   350 ps of core_clk and fm_clk, from the      (skew 9,108 ps)
-                   pin through the OCC, in func and capture
-                   at SS and FF, on extracted wires
+                   350 ps of core_clk and fm_clk, from the      (skew 9,108 ps); the check without its
+                   pin through the OCC, in func and capture     SPEF read back (59,257 drivers of loaded
+                   at SS and FF, on extracted wires             nets without parasitics)
 check-final        outline and aspect, utilization, SLVT        the grid's layout before placement, whose
                    share, macros, channels, pins, routing       chains are not stitched; for the compact
-                   layers, 16 chains balanced to one flop;      outline, the band candidate's layout and a
-                   rate buffers in facing columns, or in the    layout with engine 1's rate buffer turned
-                   compact outline in one column east of the    to face west
-                   macro row facing east
+                   layers, 16 chains balanced to one flop,      outline, the band candidate's layout and a
+                   with no clock tree cell on a scan hop;       layout with engine 1's rate buffer turned
+                   rate buffers in facing columns, or in the    to face west; the release 1.2 layout, whose
+                   compact outline in one column east of the    scan hop through a CKINVDCx20 it now stops
+                   macro row facing east                        on
+check-spares-bad   the spare census, which runs after every     seven faults planted in the placed
+                   stage of the flow and stops it when a        database: a spare gate moved by one site,
+                   spare is removed, moved, resized or          resized, its output on a logic net, its
+                   connected (specification, section 13.2)      input on a logic net, a spare flop's D
+                                                                untied, an unlisted spare, a spare removed
 scan-sim           every chain traced and shifted on the        one SI moved to another chain, and one
                    routed netlist (clocking and test            SE tied low
                    specification, section 9.2)

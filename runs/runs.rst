@@ -11,8 +11,9 @@ last. Slacks are at SS with 5% OCV and the locked uncertainty, with ideal
 clocks before the clock tree. From R03 on they are the sign-off command's
 worst over all modes and corners, setup and hold alike. Area is the
 standard-cell area. runs/signoff.csv holds the figures that the sign-off
-command wrote with ``--record``, in R16 for the release outline and in R17
-for the compact one, against which it compares later runs. From R11 to
+command wrote with ``--record``, in R21 and R23 for the release outline
+and its ECO and in R22 and R24 for the compact one and its ECO, against
+which it compares later runs. From R11 to
 R13 the runs are of the compact outline unless they say otherwise.
 
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
@@ -53,11 +54,26 @@ R16    release 1.2, clean clone:    2f88de6           +112.9     0         +14.6
 R17    release 1.2, clean clone:    633e434           +147.0     0         +14.9      74        0      9,064
        compact outline signed off,
        release bars of both
+R18    spare islands, trial         73d1898           +94.9      0         not run    170       0      n/a
+       layouts of both outlines,
+       partial sign-off (release
+       row)
+R19    overflow fix, trial layouts  d0765df           +70.3      0         +5.4       14        0      9,087
+       without spares (release row)
+R20    memory clock taps, trial     42c70ea           +92.2      0         +14.6      n/a       0      n/a
+       layouts (release row)
+R21    ID revision ECO on R23's     a760351           +77.5      0         +14.3      n/a       0      9,073
+       layout, SIGNOFF PASS
+R23    release 1.3, clean clone:    a760351           +77.5      0         +14.3      8         0      9,073
+       release outline signed off
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 
 From R14 on, the overflow is the global route's last count of tracks over
 capacity (release 1.1 left 14), which the detailed router cleared with no
-violation. R14's slack is the layout tool's, on its own extraction.
+violation. The slacks of R14, R18 and R19 are the layout tool's, on its own
+extraction, and R20's the sign-off command's slack group alone. The ECO
+rows route only the changed nets, so they have no global route of their
+own.
 
 The RTL was frozen at R06, whose outline (die 250.56 x 166.86 um, core
 247.32 x 164.70 um) is the block's outline from then on. Each run has its
