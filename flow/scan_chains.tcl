@@ -58,6 +58,29 @@ proc first_stages_off_crossings {order order_tree} {
     return $order
 }
 
+# Past a lockup latch the next element must be a scan flop: in func the
+# path from the latch into its SI pin is what the lockup crossings'
+# exceptions bound, and behind a clear flop's scan mux scan_en = 0 cuts it.
+# The nearest scan flop of the same tree trades places with a clear flop
+# there. Used by the re-stitch, whose order the chains keep.
+proc scan_flops_after_crossings {order order_tree} {
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        set tree [lindex $order_tree $index]
+        if {$tree eq [lindex $order_tree [expr {$index - 1}]] || [string match SDF* [[[lindex $order $index] getMaster] getName]]} {
+            continue
+        }
+        for {set other [expr {$index + 1}]} {$other < [llength $order] && [lindex $order_tree $other] eq $tree} {incr other} {
+            set inst [lindex $order $other]
+            if {[string match SDF* [[$inst getMaster] getName]]} {
+                lset order $other [lindex $order $index]
+                lset order $index $inst
+                break
+            }
+        }
+    }
+    return $order
+}
+
 proc stitch_scan_chains {report} {
     set block [ord::get_db_block]
     set tech_db [ord::get_db]

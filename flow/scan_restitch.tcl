@@ -181,6 +181,7 @@ proc restitch_scan_chains {report} {
         }
     }
     set order [first_stages_off_crossings $order $order_tree]
+    set order [scan_flops_after_crossings $order $order_tree]
     set total [llength $order]
     set count $::scan_chain_count
     set base [expr {$total / $count}]
