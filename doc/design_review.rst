@@ -251,7 +251,7 @@ ID     Failing case                                      Severity  Fix          
 E1     A spare SDFHx1 with SE tied low is stitched by    high      Every spare flop is an SDFHx1 with D tied, SE on  R18: census after every stage, 16 chains of
        both scan scripts, loads its tied D in shift              ``scan_en`` and its domain's clock, stitched      790 or 791 (release) and 789 or 790 (compact),
        and breaks its chain; kept off the chains it              like any flop; spare gates, ties and tie nets     seven planted faults caught by
-       fails the chain trace, and a plain spare flop             are dont_touch from creation, spare flops from    ``make check-spares-bad``; R23: chain trace,
+       fails the chain trace, and a plain spare flop             are dont_touch from creation, spare flops from    ``make check-spares-bad``; R23, R24: chain
        used by an ECO is a register on no chain; free            after the trees, and spare places are fixed from  scan shift simulation and shift-exception
        tie cells are merged by the layout's repair               creation                                          check on both routed netlists
 E2     Whole fan-in cones as the patch: the ID change    high      The patch is the difference between the routed    R21: spares used, islands, distances and

@@ -176,39 +176,38 @@ The trees of ``core_clk`` and ``fm_clk`` must be balanced with the
 controller's other blocks on the same PLLs. Their insertion delay, the
 latest arrival at a register or memory clock pin measured from the block
 pin through the OCC and the clock gates on the extracted layout, and their
-skew are given in the following table (run R16, the project's own clock
-check). Release 1.2 puts a clock gate in front of every memory port and
-of about half of the flops, inside the trees, which added about 50 ps of
-insertion at SS against release 1.1.
+skew are given in the following table (run R23, the project's own clock
+check). The figures that release 1.2 gave were read without wire delay
+(run R20) and were about 90 ps too low.
 
 ============  =======  ===============  ============  ===============  ============
 Clock         Mode     SS latest (ps)   SS skew (ps)  FF latest (ps)   FF skew (ps)
 ============  =======  ===============  ============  ===============  ============
-``core_clk``  func     235.0            40.8          142.9            25.4
-``core_clk``  capture  238.8            40.8          141.2            25.4
-``fm_clk``    func     187.8            26.9          114.3            19.7
-``fm_clk``    capture  192.4            26.9          113.4            19.7
+``core_clk``  func     328.2            36.1          210.8            38.2
+``core_clk``  capture  333.4            36.1          210.0            38.2
+``fm_clk``    func     229.0            13.1          145.3            11.8
+``fm_clk``    capture  236.5            13.1          145.3            11.8
 ============  =======  ===============  ============  ===============  ============
 
 The port budgets of every clock count from the mean clock arrival at the
 registers behind the ports. That arrival, as the sign-off reads it with
 the block's port drivers and its 5% OCV derate, is given in the following
-table for each clock, mode and corner (run R16). The models carry the
+table for each clock, mode and corner (run R23). The models carry the
 earliest and the latest arrival of each tree at SS and FF.
 
 ============  =======  ==========  ==========  ==========
 Clock         Mode     SS (ps)     TT (ps)     FF (ps)
 ============  =======  ==========  ==========  ==========
-``core_clk``  func     274.8       209.2       174.1
-``core_clk``  shift    280.1       212.9       175.9
-``core_clk``  capture  279.9       210.5       173.3
-``fm_clk``    func     194.7       149.9       126.2
-``fm_clk``    shift    213.9       162.3       134.0
-``fm_clk``    capture  202.1       152.7       126.6
-``px_clk``    func     109.9       82.9        68.5
-``apb_clk``   func     141.6       108.6       91.7
-``scan_clk``  shift    247.3       185.9       153.1
-``scan_clk``  capture  204.1       147.1       116.7
+``core_clk``  func     283.8       216.3       180.2
+``core_clk``  shift    288.4       218.8       180.9
+``core_clk``  capture  288.1       217.2       179.3
+``fm_clk``    func     203.1       156.0       131.1
+``fm_clk``    shift    214.9       163.1       134.7
+``fm_clk``    capture  209.7       158.2       131.0
+``px_clk``    func     126.2       96.5        80.6
+``apb_clk``   func     147.5       112.3       94.0
+``scan_clk``  shift    251.5       188.4       155.1
+``scan_clk``  capture  154.6       116.1       95.8
 ============  =======  ==========  ==========  ==========
 
 For ``core_clk`` and ``fm_clk`` in func and capture, the design
@@ -308,20 +307,20 @@ against 40 to 43 at the best offsets.
 The static drop is limited by the specification to 3% of the rail for the
 block alone. The drops of the block and of the chip add, so the chip's
 drop up to the contacts must stay within the share of the rail that the
-block leaves. Both figures are given in the following table (run R16, VDD
+block leaves. Both figures are given in the following table (run R23, VDD
 fed at the worst offset (54.70, 12.00) um and VSS at (14.70, 12.00) um,
-the position of the first VDD contact from the die origin). The peaks
-stand near the rate buffers, at (242.7, 47.8) um for VDD and (226.7,
-61.0) um for VSS. Release 1.1 dropped 1.62% and 1.83% at the same
-offsets, before the memories' clocks were gated.
+the position of the first VDD contact from the die origin). Both peaks
+stand at a clock buffer beside the rate buffers, at (225.0, 53.7) um.
+Release 1.2 dropped 0.58% and 0.64% and release 1.1 1.62% and 1.83% at
+the same offsets.
 
 ===============================================  ==========  ==========
 Figure                                           VDD         VSS
 ===============================================  ==========  ==========
-Worst drop of the block at the worst offset      0.58%       0.64%
-                                                 (3.6 mV)    (4.0 mV)
-Share of the rail left to the chip               2.42%       2.36%
-                                                 (15.3 mV)   (14.9 mV)
+Worst drop of the block at the worst offset      0.71%       0.73%
+                                                 (4.5 mV)    (4.6 mV)
+Share of the rail left to the chip               2.29%       2.27%
+                                                 (14.4 mV)   (14.3 mV)
 ===============================================  ==========  ==========
 
 5.4 Consumption
@@ -347,7 +346,9 @@ Total                               85.78         47.55         80.95         39
 Total without the fixed figures     54.28         16.05         49.45         8.32
 ==================================  ============  ============  ============  ============
 
-Leakage is included in every group (2.0 mW in all at workload). The
+Release 1.3 draws 47.96 mW on the same workload (run R23), the spare
+islands and their clocked spare flops included. Leakage is included in
+every group (2.0 mW in all at workload). The
 memories' clock pins are charged only in cycles with an access, and the
 gated flops only when their enables are set.
 
