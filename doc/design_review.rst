@@ -249,22 +249,22 @@ the following table.
 ID     Failing case                                      Severity  Fix                                               Covered by
 =====  ================================================  ========  ================================================  =============================================
 E1     A spare SDFHx1 with SE tied low is stitched by    high      Every spare flop is an SDFHx1 with D tied, SE on  R18: census after every stage, 16 chains of
-       both scan scripts, loads its tied D in shift              ``scan_en`` and its domain's clock, stitched      790 or 791 (release) and 789 or 790 (compact),
-       and breaks its chain; kept off the chains it              like any flop; spare gates, ties and tie nets     seven planted faults caught by
-       fails the chain trace, and a plain spare flop             are dont_touch from creation, spare flops from    ``make check-spares-bad``; R23, R24: chain
-       used by an ECO is a register on no chain; free            after the trees, and spare places are fixed from  scan shift simulation and shift-exception
-       tie cells are merged by the layout's repair               creation                                          check on both routed netlists
+       both scan scripts, loads its tied D in shift                ``scan_en`` and its domain's clock, stitched      790 or 791 (release) and 789 or 790 (compact),
+       and breaks its chain; kept off the chains it                like any flop; spare gates, ties and tie nets     seven planted faults caught by
+       fails the chain trace, and a plain spare flop               are dont_touch from creation, spare flops from    ``make check-spares-bad``; R23, R24: chain
+       used by an ECO is a register on no chain; free              after the trees, and spare places are fixed from  scan shift simulation and shift-exception
+       tie cells are merged by the layout's repair                 creation                                          check on both routed netlists
 E2     Whole fan-in cones as the patch: the ID change    high      The patch is the difference between the routed    R21: spares used, islands, distances and
-       needs 3 to 5 gates, but its cones reach 32                netlist and the new synthesis, built from the     budget; the rehearsal's equivalence and
-       registers, 46 gates and 8 to 12 islands, and              nearest spares and budgeted before routing by     timing in its sign-off
-       two spare levels on a core_clk path miss                  spares per island and delay per level
+       needs 3 to 5 gates, but its cones reach 32                  netlist and the new synthesis, built from the     budget; the rehearsal's equivalence and
+       registers, 46 gates and 8 to 12 islands, and                nearest spares and budgeted before routing by     timing in its sign-off
+       two spare levels on a core_clk path miss                    spares per island and delay per level
 E3     The ID change is on apb_clk with 9 ns of slack,   medium    A second rehearsal, a timing ECO on core_clk in   R22: the compact rehearsal's sign-off (frozen,
-       so the ECO's timing repair never runs, and the            the compact outline: hold margin at FF on the     timing at SS and FF in every mode), own clock,
-       compact outline gets no rehearsal                         worst hold endpoints and setup gained on a        chain and scan-shift checks
-                                                                 near-critical path, with spares alone
+       so the ECO's timing repair never runs, and the              the compact outline: hold margin at FF on the     timing at SS and FF in every mode), own clock,
+       compact outline gets no rehearsal                           worst hold endpoints and setup gained on a        chain and scan-shift checks
+                                                                   near-critical path, with spares alone
 E4     The sign-off's lock wants each configuration to   medium    Limits locked as ``capricorn_fbc_eco`` and        R21, R22: the lock check of each rehearsal's
-       include locked limits of its own name, and only           ``capricorn_fbc_compact_eco``, each equal to      sign-off
-       the outlines' were locked                                 its outline's
+       include locked limits of its own name, and only             ``capricorn_fbc_compact_eco``, each equal to      sign-off
+       the outlines' were locked                                   its outline's
 =====  ================================================  ========  ================================================  =============================================
 
 7 Checked and found sound

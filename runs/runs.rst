@@ -59,7 +59,7 @@ R18    spare islands, trial         73d1898           +94.9      0         not r
        partial sign-off (release
        row)
 R19    overflow fix, trial layouts  d0765df           +70.3      0         +5.4       14        0      9,087
-       without spares (release row)
+       without spares (release)
 R20    memory clock taps, trial     42c70ea           +92.2      0         +14.6      n/a       0      n/a
        layouts (release row)
 R21    ID revision ECO on R23's     a760351           +77.5      0         +14.3      n/a       0      9,073
