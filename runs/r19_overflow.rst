@@ -72,8 +72,8 @@ the seeds tried.
 
 The route stage's first global route is compared in the following table
 (commits 427f0bc, 1.2, and d0765df and bf1ff4b, the fix without spares;
-the last rows are the integrated flows with the spare islands at
-ce5a90b). Slacks are the route stage's, on the layout tool's extraction.
+the last rows are the layouts of release 1.3, with the spare islands, at
+a760351 and c56d2fc). Slacks are the route stage's, on the layout tool's extraction.
 
 ========================  ============  ============  ==========  =========
 Run                       Place (trk)   Route (trk)   Setup (ps)  Hold (ps)
@@ -81,15 +81,15 @@ Run                       Place (trk)   Route (trk)   Setup (ps)  Hold (ps)
 Release 1.1               12            14            n/a         n/a
 Release 1.2               72            108           +107.2      +7.9
 Release, fix              11            14            +70.3       +5.4
-Release, fix and spares   11            7             +67.6       +9.3
+Release, fix and spares   11            8             +65.8       +8.8
 Compact 1.1               60            42            n/a         n/a
 Compact 1.2               61            74            +140.3      +0.8
 Compact, fix              20            18            +109.9      +6.5
-Compact, fix and spares   32            40            +120.6      +13.8
+Compact, fix and spares   32            38            +121.5      +14.0
 ========================  ============  ============  ==========  =========
 
 Detailed routing ended with no violation in every run. The compact
-outline with the spare islands is 2 tracks under its release 1.1 figure
+outline with the spare islands is 4 tracks under its release 1.1 figure
 (42) but above the release outline's 14: the islands add about 20 tracks
 there, mostly at the foot of the corner rate-buffer column (x 210 to
 220 um, y 80 to 100 um) and under the renderer's channel mouths. Over four

@@ -97,5 +97,5 @@ register.
 .. image:: img/r21_spares.png
    :width: 480
 
-The picture shows the spare islands of the release outline over its
-routed layout (metal hidden).
+The picture shows the spare islands of the release outline over the
+ECO's layout (metal hidden), the used spares in a colour of their own.

@@ -64,8 +64,12 @@ R20    memory clock taps, trial     42c70ea           +92.2      0         +14.6
        layouts (release row)
 R21    ID revision ECO on R23's     a760351           +77.5      0         +14.3      n/a       0      9,073
        layout, SIGNOFF PASS
+R22    core_clk timing ECO on       c56d2fc           +133.3     0         +14.5      n/a       0      9,123
+       R24's layout, SIGNOFF PASS
 R23    release 1.3, clean clone:    a760351           +77.5      0         +14.3      8         0      9,073
        release outline signed off
+R24    release 1.3, clean clone:    c56d2fc           +133.3     0         +14.5      38        0      9,123
+       compact outline signed off
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 
 From R14 on, the overflow is the global route's last count of tracks over

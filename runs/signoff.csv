@@ -18,35 +18,35 @@ capricorn_fbc,wire_length_um,642424
 capricorn_fbc_compact,bench_throughput_mpix_s,1200.1
 capricorn_fbc_compact,bench_workload_end_ns,15448.8
 capricorn_fbc_compact,bench_workload_start_ns,3453.4
-capricorn_fbc_compact,cell_area_um2,9063.57
+capricorn_fbc_compact,cell_area_um2,9123.14
 capricorn_fbc_compact,core_area_um2,35055.7
 capricorn_fbc_compact,die_area_um2,36053.3
 capricorn_fbc_compact,excepted_endpoints,14816
 capricorn_fbc_compact,exceptions,62
-capricorn_fbc_compact,hold_slack_ns,0.014854
+capricorn_fbc_compact,hold_slack_ns,0.014484
 capricorn_fbc_compact,max_delays_ns,15.509
 capricorn_fbc_compact,period_ns,1.176
-capricorn_fbc_compact,power_mw,47.672
-capricorn_fbc_compact,setup_slack_ns,0.146967
-capricorn_fbc_compact,synth_cells,48424
-capricorn_fbc_compact,timed_endpoints,80462
-capricorn_fbc_compact,wire_length_um,620198
+capricorn_fbc_compact,power_mw,47.9161
+capricorn_fbc_compact,setup_slack_ns,0.133258
+capricorn_fbc_compact,synth_cells,48437
+capricorn_fbc_compact,timed_endpoints,80708
+capricorn_fbc_compact,wire_length_um,668426
 capricorn_fbc_compact_eco,bench_throughput_mpix_s,1200.1
 capricorn_fbc_compact_eco,bench_workload_end_ns,15448.8
 capricorn_fbc_compact_eco,bench_workload_start_ns,3453.4
-capricorn_fbc_compact_eco,cell_area_um2,9138.71
+capricorn_fbc_compact_eco,cell_area_um2,9123.14
 capricorn_fbc_compact_eco,core_area_um2,35055.7
 capricorn_fbc_compact_eco,die_area_um2,36053.3
 capricorn_fbc_compact_eco,excepted_endpoints,14816
 capricorn_fbc_compact_eco,exceptions,62
-capricorn_fbc_compact_eco,hold_slack_ns,0.011913
+capricorn_fbc_compact_eco,hold_slack_ns,0.014484
 capricorn_fbc_compact_eco,max_delays_ns,15.509
 capricorn_fbc_compact_eco,period_ns,1.176
-capricorn_fbc_compact_eco,power_mw,47.8619
-capricorn_fbc_compact_eco,setup_slack_ns,0.069406
+capricorn_fbc_compact_eco,power_mw,47.9162
+capricorn_fbc_compact_eco,setup_slack_ns,0.133255
 capricorn_fbc_compact_eco,synth_cells,48437
 capricorn_fbc_compact_eco,timed_endpoints,80708
-capricorn_fbc_compact_eco,wire_length_um,623706
+capricorn_fbc_compact_eco,wire_length_um,668546
 capricorn_fbc_eco,bench_throughput_mpix_s,1200.1
 capricorn_fbc_eco,bench_workload_end_ns,15448.8
 capricorn_fbc_eco,bench_workload_start_ns,3453.4
