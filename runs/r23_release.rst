@@ -38,6 +38,13 @@ run at a760351 passed::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS capricorn_fbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The release bars, run next on the same build (``signoff run
+signoff/capricorn_fbc.toml --release``, 12 threads), passed with nothing
+open::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS capricorn_fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The own checks passed: 16 lines of the clock check (core_clk 36.1 ps of
 skew and 333.4 ps of insertion at SS in capture), the outline and chain
 check (16 chains of 790 or 791), the shift-exception proof (12,414 SE
