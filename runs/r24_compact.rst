@@ -35,6 +35,13 @@ layout unchanged. The run at c56d2fc passed::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS capricorn_fbc_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The release bars, run next on the same build (``signoff run
+signoff/capricorn_fbc_compact.toml --release``, 12 threads), passed with
+nothing open::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS capricorn_fbc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The own checks passed: the clock check (core_clk 35.9 ps of skew and
 318.7 ps of insertion at SS in capture, fm_clk 29.5 and 294.5 ps), the
 outline and chain check (16 chains of 789 or 790), the shift-exception
