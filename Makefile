@@ -6,8 +6,9 @@
 .SECONDARY:
 
 # The release outline builds in build/flow. OUTLINE=compact builds the
-# compact derivative of the same netlist from its own settings, with its own
-# configuration and build folders.
+# compact derivative of the same netlist from its own settings, and
+# OUTLINE=fast the speed grade with core_clk at 1.0 GHz in the release
+# outline, each with its own configuration and build folders.
 OUTLINE      ?= release
 ifeq ($(OUTLINE),release)
 LEVEL        := capricorn_fbc
@@ -24,6 +25,20 @@ FLOW_THREADS := 8
 export OUTLINE
 export FLOW_BUILD := $(FLOW)
 
+# core_clk's period and setup uncertainty in ps, which the mode constraints
+# read (constraints/core_clock.sdc): the level's own mode settings in its
+# sign-off configuration, exported to every tool that make runs. The file
+# beside the stages changes only with them, so that stages depend on their
+# content.
+CORE_CLOCK := $(shell python3 flow/core_clock.py $(CONFIG))
+ifneq ($(words $(CORE_CLOCK)),2)
+$(error $(CONFIG) gives no core_clk settings)
+endif
+export CORE_CLK_PERIOD_PS            := $(word 1,$(CORE_CLOCK))
+export CORE_CLK_SETUP_UNCERTAINTY_PS := $(word 2,$(CORE_CLOCK))
+CORE_CLOCK_FILE := $(FLOW)/core_clock.txt
+$(shell mkdir -p $(FLOW) && echo "$(CORE_CLOCK)" | cmp -s - $(CORE_CLOCK_FILE) || echo "$(CORE_CLOCK)" > $(CORE_CLOCK_FILE))
+
 # RTL in design.json's order
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(RTL_FILES),)
@@ -34,7 +49,7 @@ FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/spares.tcl tools/tools.mk
 EQUIV_DIR    := build/equiv$(BUILD_SUFFIX)
 SCAN_NETLIST := $(FLOW)/final.v
 SCAN_REPORT  := $(FLOW)/reports/scan_chains.txt
-CONSTRAINTS  := constraints/func.sdc constraints/environment.sdc
+CONSTRAINTS  := constraints/func.sdc constraints/environment.sdc constraints/core_clock.sdc $(CORE_CLOCK_FILE)
 
 include tools/tools.mk
 include flow/correlate.mk
@@ -81,7 +96,7 @@ $(FLOW)/digest/cts: $(FLOW)/5_place.odb FORCE
 	$(call digest,$< flow/cts.tcl flow/scan_restitch.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(FLOW)/digest/test_hold: $(FLOW)/6_cts.odb FORCE
-	$(call digest,$< flow/test_hold.tcl $(FLOW_COMMON) constraints/shift.sdc constraints/capture.sdc constraints/environment.sdc)
+	$(call digest,$< flow/test_hold.tcl $(FLOW_COMMON) constraints/shift.sdc constraints/capture.sdc constraints/environment.sdc constraints/core_clock.sdc $(CORE_CLOCK_FILE))
 
 $(FLOW)/digest/route: $(FLOW)/6_test_hold.odb FORCE
 	$(call digest,$< flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS))
@@ -281,7 +296,7 @@ hold-cells: $(FLOW)/reports/hold_cells.txt
 
 equiv: $(EQUIV_DIR)/pass
 
-$(EARLY)/report.json: $(FLOW)/5_place.def $(CONFIG) signoff/capricorn_fbc_common.toml $(wildcard constraints/*.sdc)
+$(EARLY)/report.json: $(FLOW)/5_place.def $(wildcard signoff/capricorn_fbc*.toml) $(wildcard constraints/*.sdc)
 	signoff run $(CONFIG) --early $< --out $(EARLY) -j $(FLOW_THREADS)
 
 early: $(EARLY)/report.json
@@ -321,12 +336,14 @@ function:
 # =============================================================================
 
 # The function checks and the flows run side by side, with 6 and 8 threads:
-# the release outline through placement, then the compact one.
+# the release outline through placement, then the compact one and the
+# speed grade.
 ci-function: function model-check occ-sim xcheck xcheck-open-gates sim-open-gates formal
 
 ci-flows:
 	$(MAKE) --no-print-directory ci-flow OUTLINE=release
 	$(MAKE) --no-print-directory ci-flow OUTLINE=compact
+	$(MAKE) --no-print-directory ci-flow OUTLINE=fast
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flows

@@ -6,8 +6,9 @@
 # core_clk
 # =============================================================================
 
-create_clock -name core_clk -period 1176 [get_ports core_clk]
-set_clock_uncertainty -setup 35.3 [get_clocks core_clk]
+source [file join [file dirname [info script]] core_clock.sdc]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold  10   [get_clocks core_clk]
 
 # The OCC's mode switch passes its test branch, which carries the one or
@@ -105,11 +106,11 @@ set_false_path -hold -from [get_clocks fm_clk] -to [get_clocks core_clk]
 
 # Not captured: the pixel and APB flops take scan_clk edges while the PLL
 # pulses reach the core and frame-memory flops.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks scan_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks scan_clk] -to [get_clocks core_clk]
 # No hold check across this bound
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks core_clk]
 # Not captured, for the same reason
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks scan_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks scan_clk]
 # No hold check across this bound
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks scan_clk]
 # Not captured, for the same reason

@@ -6,8 +6,9 @@
 # core_clk
 # =============================================================================
 
-create_clock -name core_clk -period 1176 [get_ports core_clk]
-set_clock_uncertainty -setup 35.3 [get_clocks core_clk]
+source [file join [file dirname [info script]] core_clock.sdc]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold  10   [get_clocks core_clk]
 
 # The OCC's mode switch passes the PLL clock once func_enable has risen
@@ -117,11 +118,11 @@ set_false_path -hold -from $async_inputs
 # =============================================================================
 
 # The pixel FIFO carries beats and Gray pointers between px_clk and core_clk.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks px_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks px_clk] -to [get_clocks core_clk]
 # No hold check across this bound
 set_false_path -hold -from [get_clocks px_clk] -to [get_clocks core_clk]
 # FIFO read pointer back to the write side
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks px_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks px_clk]
 # No hold check across this bound
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks px_clk]
 
@@ -135,11 +136,11 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks fm_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks fm_clk] -to [get_clocks core_clk]
 
 # The committed settings and load handshake cross from apb_clk to core_clk.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # No hold check across this bound
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Load request and error toggles
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # No hold check across this bound
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 

@@ -23,8 +23,9 @@ set_case_analysis 1 [get_pins {u_fm_occ.u_mode_switch/B2}]
 
 # The PLLs keep running during shift and clock only the OCCs' own control
 # flops, whose pulse gate stays closed.
-create_clock -name core_clk -period 1176 [get_ports core_clk]
-set_clock_uncertainty -setup 35.3 [get_clocks core_clk]
+source [file join [file dirname [info script]] core_clock.sdc]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold  10   [get_clocks core_clk]
 
 create_clock -name fm_clk -period 1000 [get_ports fm_clk]

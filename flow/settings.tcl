@@ -65,6 +65,13 @@ set clock_gate_cell      ICGx2_ASAP7_75t_R
 set clock_gate_min_bits  8
 set clock_gate_max_bits  32
 
+# A gate's clock pin leads its registers by the gate and the buffer behind
+# it, so synthesis times the enables against that lead at SS, in ps (0:
+# against the ideal clock). Registers named here keep their multiplexers:
+# those whose gate's enable still failed once the trees were built.
+set clock_gate_lead      0
+set clock_gate_except    {}
+
 # =============================================================================
 # Scan
 # =============================================================================
@@ -227,6 +234,9 @@ set spare_islands_max  200
 set spare_tile_share   0.5
 set spare_lattice      1.5
 set spare_domain_flops 16
+# Lattice points further than this from any logic cell, in um, are left out
+# of the free core that the islands serve (0: the whole free core)
+set spare_logic_reach  0
 set spare_mix {
     flop  SDFHx1_ASAP7_75t_R   1
     xor2  XOR2x2_ASAP7_75t_R   1

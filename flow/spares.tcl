@@ -149,6 +149,44 @@ proc spare_grid_points {block positions} {
     return [lsort -integer -index 0 [lsort -integer -index 1 $points]]
 }
 
+# Lattice points within the reach of a logic cell. Cells are binned on a
+# grid of the reach, so that each point looks at its own bin and the eight
+# around it.
+proc spare_near_logic {cells positions reach} {
+    set bins [dict create]
+    foreach inst $cells {
+        lassign [inst_centre $inst] x y
+        dict lappend bins [list [expr {$x / $reach}] [expr {$y / $reach}]] [list $x $y]
+    }
+    set near {}
+    foreach position $positions {
+        lassign $position x y
+        set i [expr {$x / $reach}]
+        set j [expr {$y / $reach}]
+        set found 0
+        foreach di {-1 0 1} {
+            foreach dj {-1 0 1} {
+                set bin [list [expr {$i + $di}] [expr {$j + $dj}]]
+                if {![dict exists $bins $bin]} {
+                    continue
+                }
+                foreach centre [dict get $bins $bin] {
+                    if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) <= $reach} {
+                        set found 1
+                        break
+                    }
+                }
+                if {$found} break
+            }
+            if {$found} break
+        }
+        if {$found} {
+            lappend near $position
+        }
+    }
+    return $near
+}
+
 # Distance of each logic cell to its nearest centre, after one more centre
 proc spare_nearest {positions nearest centre} {
     lassign $centre a b
@@ -234,6 +272,12 @@ proc create_spares {listing report} {
                 lappend positions [list $x $y]
             }
         }
+    }
+    # Where the setting asks it, only the core where logic lies counts
+    if {$::spare_logic_reach > 0} {
+        set count [llength $positions]
+        set positions [spare_near_logic $cells $positions [expr {round($::spare_logic_reach * $dbu)}]]
+        puts [format "spare lattice: %d of %d points within %.1f um of a logic cell" [llength $positions] $count $::spare_logic_reach]
     }
     set points [spare_grid_points $block $positions]
     set reach [expr {$::spare_reach * $dbu}]

@@ -10,7 +10,10 @@ module fbc_idle_tb;
   // Clocks
   // ===========================================================================
 
-  localparam int CORE_HALF_PS = 588;
+  // core_clk's half period follows the level: +core_period_ps=N (1176 for
+  // the 850 MHz levels, 1000 for the speed grade), and the run stops
+  // without it.
+  int          core_half_ps;
   localparam int FM_HALF_PS   = 500;
   localparam int APB_HALF_PS  = 5000;
   localparam int PX_HIGH_PS   = 1667;
@@ -27,6 +30,12 @@ module fbc_idle_tb;
   bit   px_running;
 
   initial begin
+    int period_ps;
+    if (!$value$plusargs("core_period_ps=%d", period_ps) || period_ps < 2) begin
+      $display("IDLE FAIL: no +core_period_ps");
+      $fatal(1, "no +core_period_ps");
+    end
+    core_half_ps = period_ps / 2;
     core_clk   = 1'b0;
     fm_clk     = 1'b0;
     apb_clk    = 1'b0;
@@ -35,7 +44,7 @@ module fbc_idle_tb;
     px_running = 1'b1;
   end
 
-  always #(CORE_HALF_PS) core_clk = ~core_clk;
+  always #(core_half_ps) core_clk = ~core_clk;
   always #(FM_HALF_PS)   fm_clk   = ~fm_clk;
   always #(APB_HALF_PS)  apb_clk  = ~apb_clk;
 

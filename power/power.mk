@@ -43,11 +43,11 @@ $(POWER_DIR)/netlist.v: idle-power-copy
 
 idle-power-copy:
 
-$(POWER_VCD): $(SCAN_VT_CELLS) $(POWER_DIR)/netlist.v $(BENCH_MACROS) power/fbc_idle_tb.sv tools/power.mk
+$(POWER_VCD): $(SCAN_VT_CELLS) $(POWER_DIR)/netlist.v $(BENCH_MACROS) power/fbc_idle_tb.sv tools/power.mk $(CORE_CLOCK_FILE)
 	@test -n "$(BENCH_CELLS)" || { echo "no ASAP7 cell models under FLOW_HOME"; exit 1; }
 	@rm -f $@
 	@failed=0; run=idle-window; log=$(POWER_DIR)/sim.log; start=$$(date +%s%N); \
-	$(call sim_idle,fbc_idle_tb,$(POWER_DESIGN),+vcd=$@ +window_cycles=$(POWER_WINDOW),$(POWER_DIR)/cache) > $$log 2>&1; \
+	$(call sim_idle,fbc_idle_tb,$(POWER_DESIGN),+vcd=$@ +window_cycles=$(POWER_WINDOW) +core_period_ps=$(CORE_CLK_PERIOD_PS),$(POWER_DIR)/cache) > $$log 2>&1; \
 	status=$$?; \
 	$(call bench_judge,$$log,$(SIM_OWN_LINES),IDLE PASS); \
 	grep -E '^IDLE WINDOW|rror' $$log | head -n 10; \
@@ -61,7 +61,7 @@ $(POWER_VCD): $(SCAN_VT_CELLS) $(POWER_DIR)/netlist.v $(BENCH_MACROS) power/fbc_
 # only if the sign-off read this very DEF. The DEF is no prerequisite, so
 # that the run judges the layout that is there and does not start the flow.
 $(POWER_REPORT): $(POWER_SPEF) $(POWER_VCD) $(POWER_DIR)/netlist.v power/idle_power.tcl \
-                 $(POWER_LIMITS) constraints/func.sdc constraints/environment.sdc
+                 $(POWER_LIMITS) $(CONSTRAINTS)
 	@rm -f $@
 	@test -n "$(POWER_CORNER)" || { echo "no power corner in $(POWER_LIMITS)"; exit 1; }
 	@test -f $(POWER_DEF) || { echo "no layout $(POWER_DEF)"; exit 1; }

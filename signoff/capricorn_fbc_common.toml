@@ -1,37 +1,18 @@
 # -----------------------------------------------------------------------------
 # capricorn_fbc_common.toml : modes, ports, memories, scan and crossings
 # -----------------------------------------------------------------------------
-# Included by the configuration of each outline and of each ECO, which adds
-# its limits, its design, its layout files and its power feed.
-
-# =============================================================================
-# Modes
-# =============================================================================
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
+# Included by the configuration of each outline, speed grade and ECO, which
+# adds its limits, its modes, its design, its layout files and its power feed.
 
 # =============================================================================
 # Clocks in shift
 # =============================================================================
 
 # The PLLs keep running through shift and clock the OCCs' control flops, so
-# their clocks exist in that mode too, with their functional limits.
-[[timing.clock]]
-name = ["core_clk"]
-modes = ["shift"]
-period_ns = 1.176
-uncertainty_ns = [0.010, 0.0353]
-
+# their clocks exist in that mode too, with their functional limits. The
+# mode entries and core_clk's shift entry follow the speed grade, so they
+# stand in the grade's own file (capricorn_fbc_grade_850.toml) or the
+# level's configuration.
 [[timing.clock]]
 name = ["fm_clk"]
 modes = ["shift"]

@@ -2,7 +2,7 @@
 # capricorn_fbc_compact.toml : sign-off configuration of the compact outline
 # -----------------------------------------------------------------------------
 
-include = ["signoff/capricorn_fbc_compact.limits.toml", "signoff/capricorn_fbc_common.toml"]
+include = ["signoff/capricorn_fbc_compact.limits.toml", "signoff/capricorn_fbc_common.toml", "signoff/capricorn_fbc_grade_850.toml"]
 
 design = "design.json"
 

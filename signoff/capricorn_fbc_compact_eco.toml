@@ -2,7 +2,7 @@
 # capricorn_fbc_compact_eco.toml : sign-off of the compact timing ECO
 # -----------------------------------------------------------------------------
 
-include = ["signoff/capricorn_fbc_compact_eco.limits.toml", "signoff/capricorn_fbc_common.toml"]
+include = ["signoff/capricorn_fbc_compact_eco.limits.toml", "signoff/capricorn_fbc_common.toml", "signoff/capricorn_fbc_grade_850.toml"]
 
 # The ECO changes timing alone, so the design and its synthesized netlist
 # are those of the compact outline.

@@ -2,7 +2,7 @@
 # capricorn_fbc_eco.toml : sign-off of the ID revision metal-only ECO
 # -----------------------------------------------------------------------------
 
-include = ["signoff/capricorn_fbc_eco.limits.toml", "signoff/capricorn_fbc_common.toml"]
+include = ["signoff/capricorn_fbc_eco.limits.toml", "signoff/capricorn_fbc_common.toml", "signoff/capricorn_fbc_grade_850.toml"]
 
 # The patched copy of the RTL and testbench that make writes
 design = "build/eco/capricorn_fbc_eco/design.json"

@@ -1,0 +1,104 @@
+# Capricorn-FBC sign-off limits of the 1.0 GHz speed grade, from the statement of work with core_clk at 1.0 GHz
+
+kind = "block"
+kit = "asap7"
+
+# Planned size is about 48,000 cells; this is a ceiling at twice that.
+cells = 96000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+# Memory figures of the statement of work scaled to the clock that accesses
+# them: 256x128 on core_clk (3.0 x 1.0/0.85), 128x64 written on core_clk and
+# read on fm_clk (1.5 x (1.0/0.85 + 1) / 2)
+macro_mw.fakeram_256x128 = 3.53
+macro_mw.fakeregfile_128x64 = 1.63
+
+# Clocks: periods, and uncertainty as [hold, setup], setup being 3% of the period
+
+# The PLL keeps running through shift and clocks the OCC's control flops there
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func", "shift", "capture"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["fm_clk"]
+modes = ["func", "capture"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["px_clk"]
+modes = ["func"]
+period_ns = 3.333
+uncertainty_ns = [0.010, 0.100]
+
+[[timing.clock]]
+name = ["apb_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# Pixel port, west edge: the receiver abuts
+
+[[timing.port]]
+name = ["px_valid", "px_data", "px_sof", "px_eol"]
+modes = ["func"]
+input_ns = [0.0, 1.35]
+
+[[timing.port]]
+name = ["px_ready"]
+modes = ["func"]
+output_ns = [0.0, 1.5]
+
+# Frame-memory port, east edge: the store sits across a channel
+
+[[timing.port]]
+name = ["fm_valid", "fm_addr", "fm_data"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["fm_grant"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+# APB, south edge
+
+[[timing.port]]
+name = ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["apb_prdata", "apb_pready", "apb_pslverr", "apb_irq"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+# Sustained throughput of the workload run, input pixels per microsecond
+
+[[goal]]
+figure = "bench_throughput_mpix_s"
+min = 1200
+
+# Outline at RTL freeze: 250.56 x 166.86 um die, 1.5:1, sized at 56% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 41809
