@@ -45,10 +45,17 @@ set_design_rules -same_polarity
 
 # Register enables become clock gates; a gate's test enable is tied low
 # here and joins scan_en in the scan swap.
-set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits
+# Registers named back from the layout keep their multiplexers.
+set gating_except [expr {[llength $clock_gate_except] ? [list -except $clock_gate_except] : {}}]
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits {*}$gating_except
 
 read_rtl -top $design_top {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# Enables of register clock gates against the gate's clock lead
+if {$clock_gate_lead > 0} {
+    set_clock_gating_check -setup $clock_gate_lead
+}
 
 # =============================================================================
 # Synthesis
