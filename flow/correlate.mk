@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# correlate.mk : flow against sign-off timing, worst paths
+# correlate.mk : flow against sign-off timing, worst paths, Vt census
 # -----------------------------------------------------------------------------
 
 CORRELATION       := build/correlation$(BUILD_SUFFIX)
@@ -19,12 +19,12 @@ WORST_DEF      ?= $(CORRELATE_DEF)
 WORST_SPEF_DIR ?= $(CORRELATE_SIGNOFF)/parasitics
 WORST_CASES    := func_SS_max func_FF_min shift_FF_min capture_FF_min
 
-.PHONY: correlate worst-paths
+.PHONY: correlate worst-paths grade-timing vt-by-unit
 
 # Each session reads the layout and the sign-off results that it needs and
 # stops if one is missing, so the targets name no flow stage and never run
 # the flow. Sessions run one after another with four threads each.
-correlate worst-paths: FLOW_THREADS = 4
+correlate worst-paths grade-timing: FLOW_THREADS = 4
 
 # =============================================================================
 # Flow against sign-off slack
@@ -73,3 +73,53 @@ worst-paths:
 	$(foreach case,$(WORST_CASES),$(call worst_session,$(case)))
 	cat $(addprefix $(CORRELATION)/worst_,$(addsuffix .txt,$(WORST_CASES))) > $(CORRELATION)/worst_paths.txt
 	@cat $(CORRELATION)/worst_paths.txt
+
+# =============================================================================
+# Failing endpoints by unit at a given core_clk
+# =============================================================================
+
+# A routed layout on its own extraction, at the core_clk period and setup
+# uncertainty given (the level's unless set on the command line), such as
+# a release layout at the speed grade's 1000 ps and 30 ps.
+GRADE_DIR    := build/grade-timing
+GRADE_DEF    ?= $(CORRELATE_DEF)
+GRADE_SPEF   ?= $(CORRELATE_SIGNOFF)/parasitics/$(GRADE_CORNER).spef
+GRADE_MODE   ?= func
+GRADE_CORNER ?= SS
+GRADE_NAME   ?= $(GRADE_MODE)_$(GRADE_CORNER)_$(CORE_CLK_PERIOD_PS)
+
+grade-timing:
+	@mkdir -p $(GRADE_DIR)/logs
+	rm -f $(GRADE_DIR)/$(GRADE_NAME).txt
+	sha256sum $(GRADE_DEF) $(GRADE_SPEF) > $(GRADE_DIR)/$(GRADE_NAME).inputs
+	GRADE_MODE=$(GRADE_MODE) GRADE_CORNER=$(GRADE_CORNER) GRADE_DEF=$(GRADE_DEF) GRADE_SPEF=$(GRADE_SPEF) \
+	GRADE_OUT=$(GRADE_DIR)/$(GRADE_NAME).txt \
+	    $(CORRELATE_OPENROAD) flow/grade_timing.tcl > $(GRADE_DIR)/logs/$(GRADE_NAME).log 2>&1 \
+	    || (tail -20 $(GRADE_DIR)/logs/$(GRADE_NAME).log; exit 1)
+	@sed -n '1,/^no failing endpoint/p' $(GRADE_DIR)/$(GRADE_NAME).txt
+
+# =============================================================================
+# Standard cells by Vt and unit
+# =============================================================================
+
+# One table for each netlist (flat Verilog or DEF), the synthesized and
+# the signed-off one of the level unless given
+VT_DIR     := build/vt-by-unit$(BUILD_SUFFIX)
+VT_NETLIST ?= $(FLOW)/1_synth.v $(CORRELATE_DEF)
+VT_LEFS    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+    asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+    fakeram_256x128.lef fakeregfile_128x64.lef)
+
+# vt_table NETLIST
+define vt_table
+	python3 flow/vt_by_unit.py $(1) $(VT_LEFS) >> $(VT_DIR)/vt_by_unit.txt.new
+	echo >> $(VT_DIR)/vt_by_unit.txt.new
+
+endef
+
+vt-by-unit:
+	@mkdir -p $(VT_DIR)
+	rm -f $(VT_DIR)/vt_by_unit.txt $(VT_DIR)/vt_by_unit.txt.new
+	$(foreach netlist,$(VT_NETLIST),$(call vt_table,$(netlist)))
+	@mv $(VT_DIR)/vt_by_unit.txt.new $(VT_DIR)/vt_by_unit.txt
+	@cat $(VT_DIR)/vt_by_unit.txt

@@ -41,7 +41,15 @@ read_liberties [expr {$corner eq "FF" ? "fast" : "slow"}]
 
 read_spef -corner $timer_corner $spef
 set ::clock_tree_built 1
-read_mode_sdc $mode
+# In shift, the copy of the shift SDC that leaves the register gates' SE
+# pins free: held at 1, OpenROAD's timer passes no clock through them, so
+# 6,790 gated flops went untimed and the scan inputs' budgets took another
+# reference register than the sign-off's (23.4 ps earlier at FF).
+if {$mode eq "shift"} {
+    read_mode_sdc shift [write_flow_shift_sdc $flow_build/worst_shift.sdc]
+} else {
+    read_mode_sdc $mode
+}
 set_propagated_clock [all_clocks]
 read_spef -corner $timer_corner $spef
 set_thread_count 4
@@ -191,6 +199,23 @@ proc path_line {entry} {
     }
 }
 
+# Cells of one path in order, launching register first, with master and Vt
+proc path_cells {path} {
+    set cells [dict create]
+    foreach point [dict get $path source_path] {
+        set instance [dict get $point instance]
+        if {$instance ne "" && ![dict exists $cells $instance]} {
+            dict set cells $instance [dict get $point cell]
+        }
+    }
+    set lines {}
+    dict for {instance master} $cells {
+        set vt [dict get {R RVT L LVT SL SLVT other -} [vt_flavour $master]]
+        lappend lines [format "    %-5s %-28s %s" $vt $master [string map {\\ {}} $instance]]
+    }
+    return $lines
+}
+
 proc json_paths {text} {
     set begin [string first "\{\"checks\"" $text]
     if {$begin < 0} {
@@ -207,9 +232,16 @@ if {$side eq "max"} {
         with_output_to_variable text [list report_checks -path_delay max -corner $timer_corner \
             -to [get_clocks $clock] -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format json]
         set clock_paths [lsort -real -index 0 [lmap path [json_paths $text] { list [dict get $path slack] $path }]]
+        if {$clock eq "core_clk" && [llength $clock_paths] == 0} {
+            error "no setup path to core_clk"
+        }
         if {[llength $clock_paths]} {
             lappend lines "worst setup to $clock"
             lappend lines {*}[path_line [lindex $clock_paths 0]]
+        }
+        if {$clock eq "core_clk"} {
+            lappend lines "cells on the worst setup path to core_clk"
+            lappend lines {*}[path_cells [lindex $clock_paths 0 1]]
         }
     }
     set enables {}
