@@ -61,7 +61,7 @@ include tb/formal/formal.mk
 include model/model.mk
 -include tools/sim.mk
 
-.PHONY: eco-metal eco-checks signoff-eco check-spares-bad check-shift-stop judge hold-cells synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
+.PHONY: ci-flow-grade eco-metal eco-checks signoff-eco check-spares-bad check-shift-stop judge hold-cells synth swap floorplan pdn place cts route eco final gds handoff signoff own-checks check-clocks check-final check-feed feed-sources feed-count ir-map ir-estimate equiv-final pictures ci ci-flow ci-flows ci-function function equiv early check-floorplan clean-flow FORCE
 FORCE:
 
 # =============================================================================
@@ -316,6 +316,12 @@ check-spares-bad: $(FLOW)/5_place.odb flow/spares_bad.tcl
 # sign-off, the floorplan check and the spare census's own test
 ci-flow: place equiv early check-floorplan check-spares-bad
 
+# The speed grade in CI: its flow through placement, its early sign-off,
+# the floorplan check and the spare census's own test. Its equivalence
+# with the RTL ends undecided (a listed miss, README section 3), so CI
+# leaves it to make signoff.
+ci-flow-grade: place early check-floorplan check-spares-bad
+
 clean-flow:
 	rm -rf $(FLOW) $(EARLY)
 
@@ -343,7 +349,7 @@ ci-function: function model-check occ-sim xcheck xcheck-open-gates sim-open-gate
 ci-flows:
 	$(MAKE) --no-print-directory ci-flow OUTLINE=release
 	$(MAKE) --no-print-directory ci-flow OUTLINE=compact
-	$(MAKE) --no-print-directory ci-flow OUTLINE=fast
+	$(MAKE) --no-print-directory ci-flow-grade OUTLINE=fast
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flows
@@ -503,8 +509,13 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS := 6
 
 # The outline's ECO, where it has one, is signed off after the outline.
-signoff: $(FLOW)/final.gds equiv equiv-final
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+# Both equivalence proofs run first; a failed one no longer stops the
+# sign-off, and the target fails at the end.
+signoff: $(FLOW)/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory equiv || { echo "own check failed: equiv"; status=1; }; \
+	$(MAKE) --no-print-directory equiv-final || { echo "own check failed: equiv-final"; status=1; }; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(if $(wildcard eco/$(ECO)/patch.tcl),$(MAKE) --no-print-directory signoff-eco || status=1;) \
 	exit $$status

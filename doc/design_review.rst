@@ -267,7 +267,40 @@ E4     The sign-off's lock wants each configuration to   medium    Limits locked
        the outlines' were locked                                   its outline's
 =====  ================================================  ========  ================================================  =============================================
 
-7 Checked and found sound
+7 Review of the 1.0 GHz speed grade
+===================================
+
+Release 1.4 adds a third level, ``capricorn_fbc_fast``: the release's RTL
+and testbench closed with ``core_clk`` at 1.0 GHz in the release outline.
+A reviewer who had no part in its plan read the statement of work, the
+plan, the grade's limits against the release's, the released README, run
+records and mode constraints, and the sign-off command's notes on the
+bench, timing and levels. The engine capacity, the loop budget, the port
+budgets, the power estimate, the SLVT room, the bench's period argument
+and the crossing bounds were found sound. The findings are given in the
+following table.
+
+=====  ================================================  ========  ================================================  =============================================
+ID     Failing case                                      Severity  Fix                                               Covered by
+=====  ================================================  ========  ================================================  =============================================
+F1     The shared configuration's shift entry holds      high      The mode files take ``core_clk``'s period and     R29: the grade's sign-off in shift
+       ``core_clk`` at 1.176 ns and 35.3 ps, so the                uncertainty from two settings; mode entries and   (constraints and slack pass); R27, R28: the
+       grade's constraint check fails in shift; the                ``core_clk``'s shift entry move into each         850 MHz levels' sign-off on the same files
+       mode entries sit in that shared file too                    level's own configuration
+F2     An RTL change for the grade moves the released    high      No RTL change; the 850 MHz levels build from      R27, R28: final DEF digests 38bc515b... and
+       layouts and breaks both ECO rehearsals                      the same inputs as release 1.3                    3017c3e1..., both rehearsals SIGNOFF PASS
+F3     The IR share left to the chip no longer adds up   medium    The grade's limits scale the memory figures to    R29: the grade's IR check; integration notes,
+       at 1.0 GHz, and the memory figures are those of             their clocks (3.53 and 1.63 mW); the grade has    drop table
+       850 MHz                                                     a row of its own in the integration notes
+F4     Useful skew bounded only by the skew cap breaks   medium    No useful skew was used: the grade met timing     R29: own clock check per mode and corner
+       the 350 ps insertion cap                                    without it, and its trees are built as the
+                                                                   release's
+F5     A gate whose enable fails once the tree is        medium    Synthesis times gate enables with an 80 ps        R26, R29: worst paths into the gate enables
+       built is kept, since synthesis sees an ideal                clock-gating setup check; gates that still fail   in the grade's record
+       clock                                                       after the trees can be named back
+=====  ================================================  ========  ================================================  =============================================
+
+8 Checked and found sound
 =========================
 
 The reviewers recomputed the following and found no fault: 1,920 against

@@ -323,6 +323,31 @@ Share of the rail left to the chip               2.29%       2.27%
                                                  (14.4 mV)   (14.3 mV)
 ===============================================  ==========  ==========
 
+The speed grade at 1.0 GHz (``capricorn_fbc_fast``, run R29) has the
+release outline, abstract and feed pattern, with the memory figures
+scaled to their clocks (3.53 mW for each 256x128 macro, 1.63 mW for each
+128x64 macro). At the same worst offsets its drop and the share it leaves
+to the chip are as follows. A chip that may take either grade budgets the
+smaller share of each rail: 2.29% VDD and 2.20% VSS.
+
+===============================================  ==========  ==========
+Figure, speed grade (R29)                        VDD         VSS
+===============================================  ==========  ==========
+Worst drop of the block at the worst offset      0.68%       0.80%
+                                                 (4.3 mV)    (5.04 mV)
+Share of the rail left to the chip               2.32%       2.20%
+                                                 (14.6 mV)   (13.9 mV)
+===============================================  ==========  ==========
+
+The speed grade takes ``core_clk`` at 1.0 ns from the same PLL tree, with
+30 ps of setup uncertainty in func, shift and capture and two capture
+pulses at 1.0 GHz; its insertion from the pin through the OCC is 347.7 ps
+at SS (capture) and its skew 48.1 ps. The other four clocks, the port
+budgets and the pins are those of the release outline. Its workload power
+at SS is 54.28 mW. Its hand-off views (``make handoff OUTLINE=fast``, in
+``build/handoff-fast``) take the grade's constraint settings; they were
+not built for release 1.4.
+
 5.4 Consumption
 ---------------
 

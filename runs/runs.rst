@@ -11,8 +11,9 @@ last. Slacks are at SS with 5% OCV and the locked uncertainty, with ideal
 clocks before the clock tree. From R03 on they are the sign-off command's
 worst over all modes and corners, setup and hold alike. Area is the
 standard-cell area. runs/signoff.csv holds the figures that the sign-off
-command wrote with ``--record``, in R21 and R23 for the release outline
-and its ECO and in R22 and R24 for the compact one and its ECO, against
+command wrote with ``--record``, in R21 and R23 (again in R27) for the
+release outline and its ECO, in R22 and R24 (again in R28) for the compact
+one and its ECO and in R29 for the speed grade, against
 which it compares later runs. From R11 to
 R13 the runs are of the compact outline unless they say otherwise.
 
@@ -70,6 +71,16 @@ R23    release 1.3, clean clone:    a760351           +77.5      0         +14.3
        release outline signed off
 R24    release 1.3, clean clone:    c56d2fc           +133.3     0         +14.5      38        0      9,123
        compact outline signed off
+R25    release 1.3's layout timed   fba8fc2           -93.2      -2,396    n/a        n/a       0      9,073
+       at 1.0 GHz (func, SS)
+R26    speed grade closure          5310331           +43.8      0         +14.9      10        0      n/a
+       (flow's own timing)
+R27    release 1.4, clean clone:    5310331           +77.5      0         +14.3      8         0      9,073
+       release outline signed off
+R28    release 1.4, clean clone:    5310331           +133.3     0         +14.5      38        0      9,123
+       compact outline signed off
+R29    speed grade sign-off,        5310331           +38.3      0         +14.6      10        0      9,060
+       SIGNOFF PASS at 1.0 GHz
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 
 From R14 on, the overflow is the global route's last count of tracks over

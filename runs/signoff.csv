@@ -63,3 +63,19 @@ capricorn_fbc_eco,setup_slack_ns,0.077545
 capricorn_fbc_eco,synth_cells,56839
 capricorn_fbc_eco,timed_endpoints,80771
 capricorn_fbc_eco,wire_length_um,642573
+capricorn_fbc_fast,bench_throughput_mpix_s,1200.1
+capricorn_fbc_fast,bench_workload_end_ns,15445.5
+capricorn_fbc_fast,bench_workload_start_ns,3450
+capricorn_fbc_fast,cell_area_um2,9060.07
+capricorn_fbc_fast,core_area_um2,40733.6
+capricorn_fbc_fast,die_area_um2,41808.4
+capricorn_fbc_fast,excepted_endpoints,14818
+capricorn_fbc_fast,exceptions,62
+capricorn_fbc_fast,hold_slack_ns,0.014603
+capricorn_fbc_fast,max_delays_ns,14.333
+capricorn_fbc_fast,period_ns,1
+capricorn_fbc_fast,power_mw,54.2817
+capricorn_fbc_fast,setup_slack_ns,0.038281
+capricorn_fbc_fast,synth_cells,48690
+capricorn_fbc_fast,timed_endpoints,80732
+capricorn_fbc_fast,wire_length_um,655456
