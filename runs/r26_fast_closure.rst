@@ -88,6 +88,44 @@ insertion leaves 2.3 ps under the 350 ps limit at SS, against 16.6 ps in
 the release outline: the grade's trees are built as the release's, with
 more SLVT logic and more sinks on the late leaves.
 
+Worst paths of R29's layout on the sign-off's extraction (``make
+worst-paths OUTLINE=fast``), setup at SS in func per capture clock and
+into the gate enables, hold at FF per mode::
+
+    worst setup to core_clk   +38.28 ps  g_engine[1]...u_bit_packer.head
+                                         -> ...u_bit_packer.word_data[10]/D
+    next, the predictor loop  +39.02 ps  ...u_predictor1.fetch_value[1]
+                                         -> ...u_predictor1.loop_term[10]/D
+    worst setup to fm_clk    +148.60 ps  u_frame_writer.frame_quarter[0]
+                                         -> u_frame_writer.frame_groups[7]/D
+    worst setup to px_clk    +435.10 ps  scan_in[14] -> u_pixel_fifo.entries[488]/SI
+    worst setup to apb_clk   +823.60 ps  u_settings.apb_request
+                                         -> u_registers.u_request_sync.first_stage/D
+    clock gate enable        +139.10 ps  g_engine[0]...u_bit_packer.head -> clockgate$_60/ENA
+    clock gate enable        +147.50 ps  g_engine[0]...u_bit_packer.head -> clockgate$_61/ENA
+    func, shift, capture
+    hold (FF)                 +14.60 ps  u_frame_writer.g_stream[1]...next_line_address[0]
+                                         -> ...next_line_address[4]/SI
+
+The worst ``core_clk`` path has 25 cells: 15 SLVT (among them the launch
+flop and the packer's shift logic), 4 LVT and 6 RVT (among them a hold
+buffer and the capture flop). Its depth is 23 cells, 890.5 ps of cell
+delay and 4.3 ps of wire. The gate enable that the review found at about
+-30 ps at 1.0 GHz (``clockgate$_61``) is at +147.5 ps. In shift the script
+now reads the flow's shift copy of the constraints and gives the
+sign-off's worst shift hold, +14.60 ps, on the same path (release 1.3:
+the script read +7.62 ps from ``scan_in[0]`` against the sign-off's
++14.29 ps, because with ``scan_en`` held at 1 its timer passed no clock
+through the register gates and took another reference register for the
+scan inputs' budgets, 23.4 ps earlier at FF).
+
+Idle power by the own script (``make idle-power``, 2,000 ``core_clk``
+cycles with ``px_clk`` stopped, SS): speed grade 9.55 mW without and
+46.21 mW with its scaled fixed memory figures (36.66 mW); compact outline
+(R28's layout) 8.64 and 40.14 mW; release outline 8.67 and 40.17 mW
+(release 1.3). Hold-repair cells of the grade: 1,501 (118.4 um2), against
+1,486 (118.1 um2) in the release outline.
+
 3 Misses and weaknesses
 =======================
 
