@@ -345,8 +345,10 @@ pulses at 1.0 GHz; its insertion from the pin through the OCC is 347.7 ps
 at SS (capture) and its skew 48.1 ps. The other four clocks, the port
 budgets and the pins are those of the release outline. Its workload power
 at SS is 54.28 mW. Its hand-off views (``make handoff OUTLINE=fast``, in
-``build/handoff-fast``) take the grade's constraint settings; they were
-not built for release 1.4.
+``build/handoff-fast``) take the grade's constraint settings. Their check
+(``make check-handoff OUTLINE=fast``) passes but for the shift SDC at FF,
+which reads hold -3.6 ps against the sign-off's +14.6 ps: use the shift
+SDC view of the grade only with that in mind.
 
 5.4 Consumption
 ---------------

@@ -140,6 +140,10 @@ cycles with ``px_clk`` stopped, SS): speed grade 9.55 mW without and
   the grade's synthesis, as the ECO synthesis does, is the likely fix.
 - ``core_clk`` insertion at SS is 347.7 ps in capture, 2.3 ps under the
   limit.
+- ``make check-handoff OUTLINE=fast`` fails on the shift SDC view at FF
+  (hold -3.6 ps against +14.6 ps); the abstract, the models and the other
+  SDC cases pass. Not traced; the view is written from the shift SDC with
+  ``scan_en`` held at 1, as the worst-path script was before its fix.
 - The worst setup margin is +38.3 ps, half the release outline's.
 
 4 Picture
