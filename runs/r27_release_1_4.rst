@@ -50,9 +50,16 @@ and of R28::
     SIGNOFF PASS capricorn_fbc_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS capricorn_fbc_compact_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-2 Not run
-=========
+2 Release bars
+==============
 
-The release bars (``signoff run ... --release``) were not run on the
-configurations of release 1.4; those of release 1.3 (R23, R24) passed on
-the same layouts under the earlier mode entries.
+``signoff run signoff/LEVEL.toml --release`` then ran side by side, 4
+threads each, on the two clones (release and compact outlines) and on
+the speed grade's layout in the working tree (R29)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS capricorn_fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS capricorn_fbc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS capricorn_fbc_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each read record 18 of 18 against runs/signoff.csv.
