@@ -172,9 +172,42 @@ switch -glob $view {
         # refers the port budgets to other registers than the sign-off does.
         # The slow corner chooses those registers, as in the sign-off's
         # slow-corner run.
+        #
+        # In shift mode the port budgets refer to the register nearest the
+        # mean clock arrival. With scan_en held at 1 on its port the timer
+        # passes no edge through the register clock gates, so the gated
+        # registers would have no arrival and the budgets would refer to
+        # another register than the sign-off's, which times them: the
+        # read-back then missed the sign-off's hold at FF by 18 ps. The
+        # session therefore reads the flow's copy of the shift SDC, which
+        # holds scan_en on the pins it feeds except the gates' test enables,
+        # and the written file holds the port again in place of those pins.
         set mode [lindex [split $view _] 1]
         read_routed_netlist ss
-        read_mode_sdc $mode
+        set held_pins {}
+        if {$mode eq "shift"} {
+            set flow_sdc [write_flow_shift_sdc $flow_build/handoff_shift.sdc]
+            # The pins are those of the copy's lines that the mode's own
+            # file lacks.
+            set own_input [open constraints/shift.sdc]
+            set own_lines [split [read $own_input] \n]
+            close $own_input
+            set flow_input [open $flow_sdc]
+            foreach line [split [read $flow_input] \n] {
+                if {$line ni $own_lines && [regexp {^set_case_analysis [01] \[get_pins \{(.*)\}\]$} $line -> pins]} {
+                    foreach pin $pins {
+                        dict set held_pins $pin 1
+                    }
+                }
+            }
+            close $flow_input
+            if {[dict size $held_pins] == 0} {
+                error "$flow_sdc holds scan_en on no pin"
+            }
+            read_mode_sdc $mode $flow_sdc
+        } else {
+            read_mode_sdc $mode
+        }
         set_propagated_clock [all_clocks]
         set sdc_file $out/${design_top}_$mode.sdc
         write_sdc -no_timestamp -digits 4 $sdc_file.raw
@@ -186,9 +219,18 @@ switch -glob $view {
         set input [open $sdc_file.raw]
         set lines {}
         set dropped 0
+        set released 0
         while {[gets $input line] >= 0} {
             if {[regexp {^set_input_delay } $line] && ![regexp { -clock } $line]} {
                 incr dropped
+                continue
+            }
+            if {[dict size $held_pins] && [regexp {^set_case_analysis [01] \[get_pins \{(.*)\}\]$} $line -> pin]
+                    && [dict exists $held_pins $pin]} {
+                if {$released == 0} {
+                    lappend lines "set_case_analysis 1 \[get_ports {$scan_enable_port}\]"
+                }
+                incr released
                 continue
             }
             if {[regexp {^set_driving_cell } $line]} {
@@ -200,6 +242,12 @@ switch -glob $view {
         write_lines $sdc_file $lines
         file delete $sdc_file.raw
         puts "$dropped input delays without a clock left out"
+        if {[dict size $held_pins]} {
+            if {$released != [dict size $held_pins]} {
+                error "the shift SDC holds $released of the [dict size $held_pins] pins that scan_en feeds"
+            }
+            puts "scan_en held on its port in place of $released pins"
+        }
     }
 
     default {
