@@ -22,6 +22,7 @@ EQUIV_THREADS = 6
 # RTL against the synthesized netlist
 # =============================================================================
 
+ifeq ($(EQUIV_THROUGH),)
 $(EQUIV_DIR)/synthesis/pass: $(FLOW)/1_synth.v tools/equiv_prepare.tcl tools/equiv.mk $(RTL_FILES)
 	@rm -rf $(@D) && mkdir -p $(@D)/in
 	gatesyn ref --top capricorn_fbc $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
@@ -33,6 +34,30 @@ $(EQUIV_DIR)/synthesis/pass: $(FLOW)/1_synth.v tools/equiv_prepare.tcl tools/equ
 	cd $$(realpath $(@D)) && eqcheck --config job.yaml > equiv.log 2>&1 || (tail -8 equiv.log; exit 1)
 	@grep -h Verdict $(@D)/equiv.log
 	@touch $@
+
+else
+# The proof goes through another level's netlist of the same RTL: that
+# netlist against the RTL in its own make, then this one against it. Both
+# steps claim that each power-up of the candidate acts as one of the
+# golden, so the two compose. The speed grade needs it, because the
+# ladder of its own synthesis stages leaves every compare point open
+# (INCONCLUSIVE at 300 s and at 1,200 s).
+EQUIV_THROUGH_FLOW := $(if $(filter release,$(EQUIV_THROUGH)),build/flow,build/$(EQUIV_THROUGH))
+EQUIV_THROUGH_DIR  := $(if $(filter release,$(EQUIV_THROUGH)),build/equiv,build/equiv-$(EQUIV_THROUGH))
+
+$(EQUIV_DIR)/synthesis/pass: $(FLOW)/1_synth.v tools/equiv_prepare.tcl tools/equiv.mk $(RTL_FILES) \
+        $(wildcard $(EQUIV_THROUGH_DIR)/synthesis/pass)
+	$(MAKE) --no-print-directory OUTLINE=$(EQUIV_THROUGH) EQUIV_DIR=$(EQUIV_THROUGH_DIR) EQUIV_THROUGH= \
+	    $(EQUIV_THROUGH_DIR)/synthesis/pass
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	tclsh tools/equiv_prepare.tcl netlist $(EQUIV_THROUGH_FLOW)/1_synth.v $(@D)/in/golden.v
+	tclsh tools/equiv_prepare.tcl netlist $(FLOW)/1_synth.v $(@D)/in/net.v
+	cp $(EQUIV_THROUGH_DIR)/synthesis/in/ref.v.boxes $(@D)/in/ref.v.boxes
+	tclsh tools/equiv_prepare.tcl through $(EQUIV_WALL) $(EQUIV_THREADS) > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && eqcheck --config job.yaml > equiv.log 2>&1 || (tail -8 equiv.log; exit 1)
+	@grep -h Verdict $(EQUIV_THROUGH_DIR)/synthesis/equiv.log $(@D)/equiv.log
+	@touch $@
+endif
 
 # =============================================================================
 # Synthesized against the placed netlist

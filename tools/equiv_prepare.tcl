@@ -67,6 +67,19 @@ switch [lindex $argv 0] {
         puts "hints: \['in/hints'\]"
     }
 
+    through {
+        # Another level's synthesized netlist of the same RTL against this
+        # one. The golden is gate-level, so it is read as cells.
+        lassign [lrange $argv 1 2] wall threads
+        puts "input_paths:"
+        puts "  - \['in/golden.v', 'in/ref.v.boxes'\]"
+        puts "  - \['in/net.v', 'in/ref.v.boxes'\]"
+        common_keys $wall $threads
+        puts "mode: replace"
+        puts "golden_x: free"
+        puts "coarse_cells: false"
+    }
+
     layout {
         # Synthesized against placed or routed netlist. The scan chains'
         # lockup latches have no partner in the synthesized netlist, so a
@@ -82,6 +95,6 @@ switch [lindex $argv 0] {
     }
 
     default {
-        error "usage: equiv_prepare.tcl libs | netlist SOURCE COPY | synthesis|layout WALL THREADS"
+        error "usage: equiv_prepare.tcl libs | netlist SOURCE COPY | synthesis|through|layout WALL THREADS"
     }
 }
