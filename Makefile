@@ -47,6 +47,10 @@ endif
 
 FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/spares.tcl tools/tools.mk $(wildcard flow/outline_$(OUTLINE).tcl)
 EQUIV_DIR    := build/equiv$(BUILD_SUFFIX)
+
+# The speed grade's synthesized netlist is proven equal to the RTL through
+# the release outline's netlist (tools/README.rst, section 7).
+EQUIV_THROUGH := $(if $(filter fast,$(OUTLINE)),release)
 SCAN_NETLIST := $(FLOW)/final.v
 SCAN_REPORT  := $(FLOW)/reports/scan_chains.txt
 CONSTRAINTS  := constraints/func.sdc constraints/environment.sdc constraints/core_clock.sdc $(CORE_CLOCK_FILE)
@@ -316,11 +320,10 @@ check-spares-bad: $(FLOW)/5_place.odb flow/spares_bad.tcl
 # sign-off, the floorplan check and the spare census's own test
 ci-flow: place equiv early check-floorplan check-spares-bad
 
-# The speed grade in CI: its flow through placement, its early sign-off,
-# the floorplan check and the spare census's own test. Its equivalence
-# with the RTL ends undecided (a listed miss, README section 3), so CI
-# leaves it to make signoff.
-ci-flow-grade: place early check-floorplan check-spares-bad
+# The speed grade in CI: its flow through placement, its equivalence with
+# the RTL, its early sign-off, the floorplan check and the spare census's
+# own test
+ci-flow-grade: place equiv early check-floorplan check-spares-bad
 
 clean-flow:
 	rm -rf $(FLOW) $(EARLY)
