@@ -84,7 +84,10 @@ names the block's ports and a few leaf pins of that netlist, namely the
 pins of the OCC mode switches that the mode sets by case analysis and the
 clock pin of the register to which each port budget refers. Port budgets
 count from the mean clock arrival at the port registers, and the SDC gives
-that arrival as the clock pin of one register. Read with the netlist and
+that arrival as the clock pin of one register. In shift mode that
+register is chosen with the register clock gates passing the clock, as
+the sign-off times them, and the SDC then holds ``scan_en`` on its port.
+Read with the netlist and
 the SPEF of a corner, an SDC times the block as the sign-off does, and
 ``make check-handoff`` reports its slack beside the sign-off's for every
 mode and corner.
@@ -345,10 +348,8 @@ pulses at 1.0 GHz; its insertion from the pin through the OCC is 347.7 ps
 at SS (capture) and its skew 48.1 ps. The other four clocks, the port
 budgets and the pins are those of the release outline. Its workload power
 at SS is 54.28 mW. Its hand-off views (``make handoff OUTLINE=fast``, in
-``build/handoff-fast``) take the grade's constraint settings. Their check
-(``make check-handoff OUTLINE=fast``) passes but for the shift SDC at FF,
-which reads hold -3.6 ps against the sign-off's +14.6 ps: use the shift
-SDC view of the grade only with that in mind.
+``build/handoff-fast``) take the grade's constraint settings, and their
+check (``make check-handoff OUTLINE=fast``) passes (run R32).
 
 5.4 Consumption
 ---------------

@@ -748,7 +748,9 @@ check-feed         the IR check's feed points are the layout's  the former feed 
                    M9 straps at an offset of the chip's         that feeds 42 straps against the
                    contacts that feeds the fewest of them       fewest, 32
 equiv-final        routed netlist equal to the RTL in two       one AND2 changed to an OR2 (undecided
-                   chained proofs                               after the budget, so failed)
+                   chained proofs, three for the speed grade,   after the budget, so failed), also in
+                   whose chain goes through the release         the grade's netlist
+                   outline's netlist
 check-shift-       every SDFH and SDFL cell of the kit stores   a Liberty copy in which D matters at SE =
 exception          SI and not D at SE = 1 (all inputs); every   1, SI does not, a function is cut short
                    scan flop's SE pin reaches ``scan_en``       or a cell is missing; netlist copies with

@@ -81,6 +81,13 @@ R28    release 1.4, clean clone:    5310331           +133.3     0         +14.5
        compact outline signed off
 R29    speed grade sign-off,        5310331           +38.3      0         +14.6      10        0      9,060
        SIGNOFF PASS at 1.0 GHz
+R30    release 1.3 rebuilt at       1a433ae           +77.5      0         +14.3      8         0      9,073
+       1a433ae, both outlines       (+ lock file)     +133.3     0         +14.5      38        0      9,123
+       SIGNOFF PASS
+R31    speed grade, clean clone:    9098f33           +38.3      0         +14.6      10        0      9,060
+       SIGNOFF PASS, release bars
+R32    hand-off views checked at    22d8e47           n/a        n/a       n/a        n/a       n/a    n/a
+       all three levels
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 
 From R14 on, the overflow is the global route's last count of tracks over
