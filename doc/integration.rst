@@ -247,9 +247,9 @@ Reset           Released on                 Alone
 
 The resets need no order. Each can be asserted and released at any time,
 alone or with the others. A release completes only once the clocks it
-reaches are running, because it takes two of their edges, and
-``px_ready`` rises within four ``px_clk`` cycles of the release. The
-register reset values code a 2,880 x 1,800 frame, so the block works
+reaches are running, because it takes two of their edges, and ``px_ready``
+rises within four ``px_clk`` cycles of the release if the FIFO has room.
+The register reset values code a 2,880 x 1,800 frame, so the block works
 after reset without any APB access.
 
 While ``test_mode`` is 1 the pin resets have no effect. After test mode
@@ -660,9 +660,9 @@ layout (``make eco-metal``), from a patch of the RTL and testbench in
 ``eco/`` that make applies to a copy. The released RTL, scripts and layout
 stay as they are. The ECO connects free spares near the change, routes only
 the changed nets again and is signed off in a configuration of its own,
-whose frozen check holds the cells, fill and taps, the pins and the
-outline to those of the release. Two such changes were rehearsed and are
-not released as designs: a new revision byte of the ID register on the
-release outline (run R21), and hold and setup repair on ``core_clk`` with
-spares alone on the compact outline (run R22). The use of a spare flop was
-not rehearsed.
+whose frozen check holds the cells, fill and taps, the pins and the outline
+to those of the release. Two such changes were rehearsed and are not
+released as designs: a new revision byte of the ID register (ID 0x46424302)
+on the release outline (run R21), and hold and setup repair on ``core_clk``
+with spares alone on the compact outline (run R22). The use of a spare flop
+was not rehearsed.

@@ -62,8 +62,7 @@ the last beat of a frame.
 while the settings for the new frame load (about 80 ns), whenever the
 engines fall behind the host, while an early ``px_sof`` waits for the zero
 fill of the frame it cuts short (up to 4.1 ms for a full-size frame), and
-while the APB domain is in reset or ``apb_clk`` is stopped at a
-``px_sof``.
+while the APB domain is in reset at a ``px_sof``.
 
 2.2 Frame-memory port
 ---------------------
@@ -85,13 +84,18 @@ stream's word is kept is free as well.
 2.3 APB
 -------
 
-The port is an APB slave with 12-bit byte addresses and 32-bit data.
-Every transfer has exactly one wait state: ``apb_pready`` is low in the
-first cycle of the access phase and high in the second, with
-``apb_prdata`` and ``apb_pslverr`` valid in that cycle. A write takes
-effect before the transfer completes. ``apb_pslverr`` is high for an
-address outside the register map and for a refused write. ``apb_irq`` is
-high while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is set.
+The port is an APB slave with 12-bit byte addresses and 32-bit data. A
+transfer has one wait state. ``apb_pready`` is low in the first cycle of
+the access phase and high in the second, with ``apb_prdata`` and
+``apb_pslverr`` valid in that cycle. ``apb_rst_n`` holds the register file
+until the second rising ``apb_clk`` edge after the pin rises, and a
+transfer whose setup phase is sampled at the first of these edges has two
+wait states. A read returns the register as it stands in the first cycle
+of its access phase. A write takes effect before the transfer completes.
+An address that is not a multiple of 4 is outside the register map.
+``apb_pslverr`` is high for an address outside the register map and for a
+refused write. ``apb_irq`` is high while any bit of IRQ_STATUS is set
+whose IRQ_ENABLE bit is set.
 
 3 Frame-store layout
 ====================
@@ -112,7 +116,8 @@ and the first frame after a datapath reset goes to the other buffer
 
 The registers are given in the following table. Offsets are byte
 addresses, and every register is 32 bits wide. Bits that the table does
-not name read 0 and ignore writes.
+not name read 0 and ignore writes. A write to ID or STATUS is ignored,
+without ``apb_pslverr``.
 
 ======  ============  ======  ===========  =========================================================
 Offset  Name          Access  Reset        Fields
@@ -159,16 +164,20 @@ access.
   COMMIT_PENDING to clear before it changes the staged set again.
 - LOAD_COUNT counts settings loads modulo 2^8, one for every frame that
   starts, so software can tell when the set that it committed has been
-  taken. A load that ``core_rst_n`` or ``fm_rst_n`` cuts short may or may
-  not be counted, so software must not rely on its count. FRAME_COUNT
-  counts completed frames modulo 2^16. FRAME_DONE is set once for every
-  completed frame, after its last word has been written on every slice.
-  A completed frame changes FRAME_COUNT, LAST_BUFFER and FRAME_DONE at the
-  same ``apb_clk`` edge, and the cycle that this edge starts is the cycle
-  of the change in section 4.3. If FRAME_DONE is the only bit enabled and
-  was clear, ``apb_irq`` rises at that edge.
+  taken. A load is counted when its request reaches the APB domain, which
+  fixes its set. A load that ``core_rst_n`` or ``fm_rst_n`` cuts short may
+  or may not be counted, so software must not rely on its count.
+  FRAME_COUNT counts completed frames modulo 2^16. FRAME_DONE is set once
+  for every completed frame, after its last word has been written on every
+  slice. A completed frame changes FRAME_COUNT, LAST_BUFFER and FRAME_DONE
+  at the same ``apb_clk`` edge, and the cycle that this edge starts is the
+  cycle of the change in section 4.3. If FRAME_DONE is the only bit enabled
+  and was clear, ``apb_irq`` rises at that edge.
 - SOF_MISSING, SOF_EARLY and EOL_ERROR are set by the input framer as the
   design specification, section 4, gives.
+- ``apb_clk`` must run while a frame can complete or an input error can
+  arise. Events cross to the register file as toggles, so two events of
+  one kind that come while ``apb_clk`` is stopped cancel and are lost.
 
 4.3 Requests that meet
 ----------------------
@@ -181,8 +190,8 @@ Case                                           Outcome
 =============================================  ============================================================
 IRQ_STATUS write of 1 and an event on the      The bit stays set
 same bit in the same cycle
-Read of STATUS in the cycle that a count       The read returns the value before the change
-or LAST_BUFFER changes
+Read of STATUS whose second access cycle is    The read returns the value before the change
+the cycle that a count or LAST_BUFFER changes
 COMMIT while a settings load is in progress    Deferred until the load ends (section 4.2)
 Load request and COMMIT in the same cycle      The request is served first and the COMMIT waits
 ``px_sof`` at the FIFO head while a COMMIT     The frame takes the set that was committed when the load
@@ -218,12 +227,11 @@ apb_rst_n     a ``px_sof`` waits at the FIFO       unaffected                   
               is full                                                                                                    the old or the reset set, never a mix
 ============  ===================================  ===================================  ===============================  ===========================================
 
-After a release, ``px_ready`` rises within four ``px_clk`` cycles and a beat
-offered in the first cycle with ``px_ready`` high is accepted. An APB
-transfer whose setup phase is in the first cycle after ``apb_rst_n`` is
-released completes normally. A ``px_rst_n`` pulse with ``px_clk`` stopped
-leaves the FIFO and its pointers as they are, and the clock may restart at
-any time after.
+After a release,
+``px_ready`` rises within four ``px_clk`` cycles if the FIFO has room, and
+a beat offered in the first cycle with ``px_ready`` high is accepted. The first APB transfers after ``apb_rst_n`` are given in
+section 2.3. A ``px_rst_n`` pulse with ``px_clk`` stopped leaves the FIFO
+and its pointers as they are, and the clock may restart at any time after.
 
 Events are reported from the release of ``apb_rst_n``. A frame whose last
 word is written while ``apb_rst_n`` is low is not reported: after the

@@ -430,9 +430,9 @@ follows, so that a load never takes a mix of two sets:
 - After a datapath reset the core side raises a request only once the
   synchronized acknowledge has been low for three core cycles, so that a
   handshake left open by the reset has ended on the APB side first.
-- While the APB domain is in reset, or ``apb_clk`` is stopped, no load can
-  complete. A ``px_sof`` then waits at the FIFO head and ``px_ready`` falls
-  when the FIFO is full.
+- While the APB domain is in reset, no load can complete. A ``px_sof``
+  then waits at the FIFO head and ``px_ready`` falls when the FIFO is
+  full.
 
 In steady state the load takes about 80 ns at the start of a frame and
 costs no throughput, because all units have taken the previous set long
@@ -446,17 +446,38 @@ unit running on its own copy.
 -----------
 
 The clocks are given in the following table. Each SDC clock is created on
-the input port of the same name.
+the input port of the same name. Within the range of each functional clock
+the block works and keeps up with a host that sends a beat in every
+``px_clk`` cycle, and timing is closed at the top of each range.
 
-=========  =====================================  =========  ===========  ===================  ================
-Clock      Source                                 Frequency  Period (ns)  Setup uncertainty    Modes
-=========  =====================================  =========  ===========  ===================  ================
-core_clk   PLL A through ``u_core_occ``           850 MHz    1.176        0.0353               func, capture
-fm_clk     PLL B through ``u_fm_occ``             1.0 GHz    1.000        0.030                func, capture
-px_clk     eDP receiver through a clock mux       300 MHz    3.333        0.100                func
-apb_clk    SoC fabric through a clock mux         100 MHz    10.000       0.300                func
-scan_clk   tester                                 100 MHz    10.000       0.300                shift, capture
-=========  =====================================  =========  ===========  ===================  ================
+=========  =================================  =========  ==================  ===========  =================  ==============
+Clock      Source                             Frequency  Range               Period (ns)  Setup uncertainty  Modes
+=========  =================================  =========  ==================  ===========  =================  ==============
+core_clk   PLL A through ``u_core_occ``       850 MHz    800 to 850 MHz      1.176        0.0353             func, capture
+fm_clk     PLL B through ``u_fm_occ``         1.0 GHz    600 MHz to 1.0 GHz  1.000        0.030              func, capture
+px_clk     eDP receiver through a clock mux   300 MHz    up to 300 MHz       3.333        0.100              func
+apb_clk    SoC fabric through a clock mux     100 MHz    80 to 100 MHz       10.000       0.300              func
+scan_clk   tester                             100 MHz    test only           10.000       0.300              shift, capture
+=========  =================================  =========  ==================  ===========  =================  ==============
+
+The lower ends of ``core_clk`` and ``fm_clk`` are given for ``px_clk`` at
+300 MHz and scale with it. ``core_clk`` must be at least 1,920 / 720 =
+2.67 times ``px_clk``, so that the engines code a line in the time that the
+host takes to send it (section 2). ``fm_clk`` must be at least twice
+``px_clk``, because the E x L = 360 words of a full-width row take 1,440
+``fm_clk`` cycles at one grant in four, and the host sends a row in 720
+``px_clk`` cycles. Below these ratios the block still works, but
+``px_ready`` throttles the host.
+
+Events cross to ``apb_clk`` as toggles, and the register file takes three
+``apb_clk`` cycles to settle one (two synchronizer stages, then the cycle
+that registers the change and the buffer bit beside the frame-done
+toggle). Each toggle must therefore stay unchanged for three ``apb_clk``
+periods. Frame-done toggles change at least 40 ``fm_clk`` cycles apart,
+and the input framer's hold-off keeps the error toggles of one kind at
+least 32 ``core_clk`` cycles apart. ``apb_clk`` must be at least 3/40 of
+``fm_clk`` and 3/32 of ``core_clk``, which is 80 MHz at the top of their
+ranges.
 
 Hold uncertainty is 0.010 ns on every clock. All functional clocks are
 asynchronous to each other. The modes are func, shift and capture, each
@@ -487,19 +508,23 @@ u_fm_event_reset_sync      fm_clk       apb_rst_n                               
 u_apb_reset_sync           apb_clk      apb_rst_n                               register file, apb_pready
 =========================  ===========  ======================================  ============================================
 
-The core and frame-memory domains form one datapath and are reset
-together, because the rate buffers and the frame writer's counts must
-agree with the engines. ``px_rst_n`` alone only holds ``px_ready`` low: the
-FIFO keeps the beats that it has accepted, and its pointers clear only with
-the datapath, so no accepted beat is lost and no load in progress loses its
-``px_sof`` beat. The toggles that carry events to the register file belong
-to the register file's reset, so a datapath reset raises no event and an
-APB reset restarts both ends of every event crossing together. Logic behind the synchronizers uses synchronous
-reset. Both pointers of every crossing and the handshake outputs
-``px_ready``, ``fm_valid`` and ``apb_pready`` clear asynchronously, so no
-port accepts a transfer after a reset asserts and no pointer pair is left
-half reset, even with a clock stopped. What each reset does alone, seen at
-the ports, is given in the interface specification, section 5.
+The core and frame-memory domains form one datapath and are reset together,
+because the rate buffers and the frame writer's counts must agree with the
+engines. ``px_rst_n`` alone only holds ``px_ready`` low: the FIFO keeps the
+beats that it has accepted, and its pointers clear only with the datapath,
+so no accepted beat is lost and no load in progress loses its ``px_sof``
+beat. The toggles that carry events to the register file belong to the
+register file's reset, so a datapath reset raises no event and an APB reset
+restarts both ends of every event crossing together. The sending toggles
+clear at an edge of their own clock, and the register file must see them
+clear before its release, so ``apb_rst_n`` must stay low until ``core_clk``
+and ``fm_clk`` have each given an edge and ``apb_clk`` an edge after that.
+Logic behind the synchronizers uses synchronous reset. Both pointers of
+every crossing and the handshake outputs ``px_ready``, ``fm_valid`` and
+``apb_pready`` clear asynchronously, so no port accepts a transfer after a
+reset asserts and no pointer pair is left half reset, even with a clock
+stopped. What each reset does alone, seen at the ports, is given in the
+interface specification, section 5.
 
 10.3 Clock gates
 ----------------
