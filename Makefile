@@ -190,7 +190,10 @@ gds:       $(FLOW)/final.gds
 # An ECO of an outline changes its routed database with spare cells alone.
 # Its RTL and testbench changes are patches in eco/NAME, applied to a copy
 # in the ECO's build folder, which synthesis takes with the release's
-# settings. The release's sources and scripts stay as they are.
+# settings. The release's sources and scripts stay as they are. The two
+# rehearsals in eco/ change the layouts of commit d67ed35 and run there;
+# the present layouts do not need them, so no sign-off or CI target calls
+# them.
 ECO           := $(LEVEL)_eco
 ECO_BUILD     := build/eco/$(ECO)
 ECO_SOURCE    := $(ECO_BUILD)/source
@@ -347,7 +350,8 @@ function:
 # The function checks and the flows run side by side, with 6 and 8 threads:
 # the release outline through placement, then the compact one and the
 # speed grade.
-ci-function: function model-check occ-sim xcheck xcheck-open-gates sim-open-gates formal
+ci-function: function model-check occ-sim xcheck xcheck-open-gates sim-open-gates formal \
+             reset-paths reset-paths-bad
 
 ci-flows:
 	$(MAKE) --no-print-directory ci-flow OUTLINE=release
@@ -511,8 +515,7 @@ equiv-final: $(FLOW)/final.v
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS := 6
 
-# The outline's ECO, where it has one, is signed off after the outline.
-# Both equivalence proofs run first; a failed one no longer stops the
+# Both equivalence proofs run first; a failed one does not stop the
 # sign-off, and the target fails at the end.
 signoff: $(FLOW)/final.gds
 	@status=0; \
@@ -520,7 +523,6 @@ signoff: $(FLOW)/final.gds
 	$(MAKE) --no-print-directory equiv-final || { echo "own check failed: equiv-final"; status=1; }; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(if $(wildcard eco/$(ECO)/patch.tcl),$(MAKE) --no-print-directory signoff-eco || status=1;) \
 	exit $$status
 
 # =============================================================================

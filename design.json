@@ -110,6 +110,8 @@
       "+test=reset_datapath",
       "+test=reset_px",
       "+test=reset_apb",
+      "+test=reset_done",
+      "+test=reset_apb_pulse",
       "+test=px_stop",
       "+test=grant",
       "+test=test_mode"

@@ -246,8 +246,11 @@ Reset           Released on                 Alone
 ==============  ==========================  ==================================================
 
 The resets need no order. Each can be asserted and released at any time,
-alone or with the others. A release completes only once the clocks it
-reaches are running, because it takes two of their edges, and ``px_ready``
+alone or with the others. ``core_clk`` and ``fm_clk`` must run while
+``apb_rst_n`` is asserted, so that the event toggles clear with the
+register file (design specification, section 10.2). A release completes
+only once the clocks it reaches are running, because it takes two of their
+edges, and ``px_ready``
 rises within four ``px_clk`` cycles of the release if the FIFO has room.
 The register reset values code a 2,880 x 1,800 frame, so the block works
 after reset without any APB access.

@@ -105,7 +105,8 @@ L = ceil(W / (8E)) words each. At 2,880 x 1,800 and E = 3 a row is 360
 words and a frame 648,000 words (5.2 MB). Frames alternate between BASE0
 and BASE1, so that the panel side can read one frame while the next is
 written. STATUS.LAST_BUFFER gives the buffer of the last completed frame,
-and the first frame after a datapath reset goes to the other buffer
+and the first frame after a datapath reset goes to the other buffer, as
+LAST_BUFFER stands when the frame's settings load
 (design specification, section 7).
 
 4 Registers
@@ -212,14 +213,16 @@ does alone is given in the following table.
 ============  ===================================  ===================================  ===============================  ===========================================
 Reset alone   Pixel port                           Frame-memory port                    APB                              Data and settings
 ============  ===================================  ===================================  ===============================  ===========================================
-px_rst_n      ``px_ready`` low from assertion to   unaffected                           unaffected                       Unaffected. Beats already accepted are
-              release                                                                                                    processed. A host that restarts a frame with
-                                                                                                                         ``px_sof`` gets SOF_EARLY and a zero-filled
+px_rst_n      ``px_ready`` low from the first      unaffected                           unaffected                       Unaffected. Beats already accepted are
+              rising ``px_clk`` edge after                                                                               processed. A host that restarts a frame with
+              assertion to release                                                                                       ``px_sof`` gets SOF_EARLY and a zero-filled
                                                                                                                          end of the old frame
 core_rst_n    ``px_ready`` low from assertion to   ``fm_valid`` low from assertion;     unaffected; registers keep       Every frame in flight is lost, FIFO content
-              release                              writes resume with the next frame    their values and no event is     too. The datapath waits for a ``px_sof``, and
-                                                                                        raised                           the next frame goes to the buffer that
-                                                                                                                         LAST_BUFFER does not name
+              release                              writes resume with the next frame    their values and no event is     too. A frame whose last word was written
+                                                                                        raised, except for a frame       is reported. The datapath waits for a
+                                                                                        completed before the reset       ``px_sof``, and the next frame goes to the
+                                                                                                                         buffer that LAST_BUFFER does not name when
+                                                                                                                         the frame's settings load
 fm_rst_n      as core_rst_n                        as core_rst_n                        as core_rst_n                    as core_rst_n
 apb_rst_n     a ``px_sof`` waits at the FIFO       unaffected                           ``apb_pready`` low from          Registers return to their reset values.
               head until the release, and                                               assertion to release             Frames keep their settings. A load that
@@ -227,7 +230,11 @@ apb_rst_n     a ``px_sof`` waits at the FIFO       unaffected                   
               is full                                                                                                    the old or the reset set, never a mix
 ============  ===================================  ===================================  ===============================  ===========================================
 
-After a release,
+``px_rst_n`` alone clears ``px_ready`` at a rising ``px_clk`` edge, the
+first after assertion or, if the assertion falls within that edge's setup
+time, the second. ``px_ready`` therefore changes only just after an edge,
+as in normal operation, and a beat offered at an edge is transferred
+exactly when ``px_ready`` was high before that edge. After a release,
 ``px_ready`` rises within four ``px_clk`` cycles if the FIFO has room, and
 a beat offered in the first cycle with ``px_ready`` high is accepted. The first APB transfers after ``apb_rst_n`` are given in
 section 2.3. A ``px_rst_n`` pulse with ``px_clk`` stopped leaves the FIFO

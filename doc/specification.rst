@@ -360,8 +360,13 @@ e goes to the word address::
 
 where BASE alternates between BASE0 and BASE1 from one frame to the next,
 counting only frames with ENABLE set. The first frame after a datapath
-reset goes to the buffer that STATUS.LAST_BUFFER does not name, so a reset
-never overwrites the frame on display. LAST_BUFFER resets to 1, so after a
+reset goes to the buffer that STATUS.LAST_BUFFER does not name when the
+frame's settings load, so a reset never overwrites the frame on display.
+The frame writer keeps the buffer of the last completed frame on the
+register file's reset and chooses from it, so a frame completed just
+before the reset counts even while its event is still on the way to
+LAST_BUFFER. Once a frame's last word is written on every stream, its
+event survives a datapath reset. LAST_BUFFER resets to 1, so after a
 reset of the whole block the first frame goes to BASE0. Each stream writes its words in address order.
 The order between streams is free (round robin in this design). A stream
 writes the first word of a frame only after the previous frame is done on
@@ -477,7 +482,7 @@ periods. Frame-done toggles change at least 40 ``fm_clk`` cycles apart,
 and the input framer's hold-off keeps the error toggles of one kind at
 least 32 ``core_clk`` cycles apart. ``apb_clk`` must be at least 3/40 of
 ``fm_clk`` and 3/32 of ``core_clk``, which is 80 MHz at the top of their
-ranges.
+ranges, and 94 MHz for the 1.0 GHz speed grade's ``core_clk``.
 
 Hold uncertainty is 0.010 ns on every clock. All functional clocks are
 asynchronous to each other. The modes are func, shift and capture, each
@@ -513,17 +518,21 @@ because the rate buffers and the frame writer's counts must agree with the
 engines. ``px_rst_n`` alone only holds ``px_ready`` low: the FIFO keeps the
 beats that it has accepted, and its pointers clear only with the datapath,
 so no accepted beat is lost and no load in progress loses its ``px_sof``
-beat. The toggles that carry events to the register file belong to the
+beat. It clears ``px_ready`` at a ``px_clk`` edge, never between edges,
+because the write side that ``px_ready`` gates is not in that reset. The toggles that carry events to the register file belong to the
 register file's reset, so a datapath reset raises no event and an APB reset
 restarts both ends of every event crossing together. The sending toggles
-clear at an edge of their own clock, and the register file must see them
-clear before its release, so ``apb_rst_n`` must stay low until ``core_clk``
-and ``fm_clk`` have each given an edge and ``apb_clk`` an edge after that.
+clear at the first edge of their own clock after ``apb_rst_n`` falls, and
+the register file's synchronizers stay clear until its release, so
+``core_clk`` and ``fm_clk`` must run while ``apb_rst_n`` is asserted.
 Logic behind the synchronizers uses synchronous reset. Both pointers of
-every crossing and the handshake outputs ``px_ready``, ``fm_valid`` and
-``apb_pready`` clear asynchronously, so no port accepts a transfer after a
-reset asserts and no pointer pair is left half reset, even with a clock
-stopped. What each reset does alone, seen at the ports, is given in the
+every crossing and the handshake outputs ``fm_valid`` and ``apb_pready``
+clear asynchronously, as does ``px_ready`` on a datapath reset, so no port
+accepts a transfer after a reset asserts and no pointer pair is left half
+reset, even with a clock stopped. A flop cleared asynchronously reaches
+through logic only flops that the same reset pin clears, or data
+registers that no reset clears and that cleared state qualifies.
+Otherwise one edge could take part of a transfer. What each reset does alone, seen at the ports, is given in the
 interface specification, section 5.
 
 10.3 Clock gates

@@ -192,7 +192,6 @@ module capricorn_fbc
   settings_t                committed;
   settings_t                pending;
   logic                     pending_generation;
-  logic                     pending_buffer;
   logic                     load_request;
   logic                     load_done;
   logic                     apb_request;
@@ -204,7 +203,6 @@ module capricorn_fbc
   logic [2:0]               error_toggle;
   logic                     frame_done_toggle;
   logic                     last_buffer;
-  logic                     displayed_buffer;
 
   fbc_settings u_settings (
     .clk                (core_clock),
@@ -214,14 +212,12 @@ module capricorn_fbc
     .apb_request        (apb_request),
     .apb_acknowledge    (apb_acknowledge),
     .committed          (committed),
-    .displayed_buffer   (displayed_buffer),
     .framer_generation  (framer_generation),
     .output_generation  (output_generation),
     .engine_generation  (engine_generation),
     .writer_generation  (writer_generation),
     .pending            (pending),
-    .pending_generation (pending_generation),
-    .pending_buffer     (pending_buffer)
+    .pending_generation (pending_generation)
   );
 
   fbc_registers u_registers (
@@ -237,7 +233,6 @@ module capricorn_fbc
     .apb_pslverr       (apb_pslverr),
     .apb_irq           (apb_irq),
     .committed         (committed),
-    .displayed_buffer  (displayed_buffer),
     .load_request      (apb_request),
     .load_acknowledge  (apb_acknowledge),
     .error_toggle      (error_toggle),
@@ -330,7 +325,6 @@ module capricorn_fbc
     .word_ready         (stored_ready),
     .pending            (pending),
     .pending_generation (pending_generation),
-    .pending_buffer     (pending_buffer),
     .writer_generation  (writer_generation),
     .fm_valid           (fm_valid),
     .fm_addr            (fm_addr),

@@ -13,7 +13,6 @@ module fbc_frame_writer
   output logic [ENGINE_COUNT-1:0]       word_ready,
   input  settings_t                     pending,
   input  logic                          pending_generation,
-  input  logic                          pending_buffer,
   output logic [ENGINE_COUNT-1:0]       writer_generation,
   output logic                          fm_valid,
   output logic [23:0]                   fm_addr,
@@ -50,6 +49,8 @@ module fbc_frame_writer
   logic                                capture;
   logic [4:0]                          setup_stage;
   logic                                frame_generation;
+  logic                                first_frame;
+  logic                                next_buffer;
   logic [23:0]                         frame_base;
   logic                                frame_buffer;
   logic [23:0]                         frame_pitch;
@@ -99,6 +100,7 @@ module fbc_frame_writer
   logic [BACKLOG_BITS-1:0]             done_backlog;
   logic [SPACING_BITS-1:0]             spacing;
   logic                                emit;
+  logic                                finished_buffer;
   logic [7:0]                          done_buffers;
   logic [7:0]                          done_buffers_shifted;
 
@@ -126,20 +128,30 @@ module fbc_frame_writer
       generation_seen  <= 1'b0;
       setup_stage      <= '0;
       frame_generation <= 1'b0;
+      first_frame      <= 1'b1;
     end else begin
       generation_seen <= generation_sync;
       setup_stage     <= {setup_stage[3:0], capture};
       if (setup_stage[4]) begin
         frame_generation <= generation_seen;
       end
+      if (capture) begin
+        first_frame <= 1'b0;
+      end
     end
   end
+
+  // Buffer choice
+  // The first frame after a datapath reset avoids the buffer of the last
+  // completed frame, which is known here before its event reaches the
+  // register file. Later frames alternate.
+  assign next_buffer = first_frame ? ~finished_buffer : ~frame_buffer;
 
   // Capture from the core domain
   always_ff @(posedge clk) begin
     if (capture) begin
-      frame_base    <= pending_buffer ? pending.base1 : pending.base0;
-      frame_buffer  <= pending_buffer;
+      frame_base    <= next_buffer ? pending.base1 : pending.base0;
+      frame_buffer  <= next_buffer;
       frame_pitch   <= pending.line_pitch;
       frame_height  <= pending.height;
       frame_quarter <= pending.width[11:2];
@@ -326,19 +338,35 @@ module fbc_frame_writer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      finished     <= '0;
-      done_backlog <= '0;
-      spacing      <= '0;
+      finished <= '0;
     end else begin
       for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
         finished[engine] <= finished[engine] + {1'b0, finish[engine]} - {1'b0, frame_finished};
       end
+    end
+  end
+
+  // Completed frames
+  // A frame counts once its last word is written, so the backlog, the
+  // spacing and the buffer of the last frame belong to the register file's
+  // reset. A datapath reset asserted after the last write cannot drop the
+  // event, and frame_finished comes from registers only, so its assertion
+  // cannot catch these flops half way.
+  always_ff @(posedge clk) begin
+    if (!event_rst_n) begin
+      done_backlog    <= '0;
+      spacing         <= '0;
+      finished_buffer <= 1'b1;
+    end else begin
       done_backlog <= done_backlog + {{(BACKLOG_BITS-1){1'b0}}, frame_finished}
                                    - {{(BACKLOG_BITS-1){1'b0}}, emit};
       if (emit) begin
         spacing <= SPACING_BITS'(DONE_SPACING - 1);
       end else if (spacing != '0) begin
         spacing <= spacing - 1'b1;
+      end
+      if (frame_finished) begin
+        finished_buffer <= presented_buffer;
       end
     end
   end
@@ -354,13 +382,11 @@ module fbc_frame_writer
     end
   end
 
-  // The toggle and its buffer bit belong to the register file's reset, so a
-  // datapath reset raises no event there.
   always_ff @(posedge clk) begin
     if (!event_rst_n) begin
       frame_done_toggle <= 1'b0;
       last_buffer       <= 1'b1;
-    end else if (emit & rst_n) begin
+    end else if (emit) begin
       frame_done_toggle <= ~frame_done_toggle;
       last_buffer       <= done_buffers[0];
     end
@@ -376,7 +402,7 @@ module fbc_frame_writer
                      finished[engine] != 2'd3);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!event_rst_n)
                    !(frame_finished & ~emit & (done_backlog == '1)));
 
   // Port registers held while a word waits for its grant

@@ -88,8 +88,13 @@ module fbc_pixel_fifo (
     end
   end
 
-  always_ff @(posedge px_clk or negedge px_rst_n) begin
-    if (!px_rst_n) begin
+  // px_rst_n alone clears px_ready at an edge, so the host and the write
+  // side see one px_ready at every edge and a beat is taken whole or not at
+  // all. A datapath reset clears it at once, with the pointers.
+  always_ff @(posedge px_clk or negedge px_fifo_rst_n) begin
+    if (!px_fifo_rst_n) begin
+      px_ready <= 1'b0;
+    end else if (!px_rst_n) begin
       px_ready <= 1'b0;
     end else begin
       px_ready <= !full_next;

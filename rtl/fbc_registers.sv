@@ -273,13 +273,13 @@ module fbc_registers
   // ===========================================================================
 
   // Event synchronizers
-  // They are never cleared, so they follow the other domains through a
-  // reset of this one, and every change after the release is an event.
+  // The sending toggles are cleared by the same pin, so both ends of each
+  // crossing restart at zero and no change is left over after the release.
   fbc_sync #(
     .WIDTH (3)
   ) u_error_sync (
     .clk   (clk),
-    .rst_n (1'b1),
+    .rst_n (rst_n),
     .d     (error_toggle),
     .q     (error_sync)
   );
@@ -288,21 +288,25 @@ module fbc_registers
     .WIDTH (2)
   ) u_done_sync (
     .clk   (clk),
-    .rst_n (1'b1),
+    .rst_n (rst_n),
     .d     ({last_buffer, frame_done_toggle}),
     .q     ({buffer_sync, done_sync})
   );
 
   // Frame done
-  // The writer's toggle and buffer bit restart only with this register file,
-  // so every change of the toggle is a frame. It is counted a cycle late,
+  // A change of the writer's toggle is a frame. It is counted a cycle late,
   // once the buffer bit beside it has settled.
   assign error_events     = error_sync ^ error_seen;
   assign frame_done_event = done_changed;
 
   always_ff @(posedge clk) begin
-    error_seen <= error_sync;
-    done_seen  <= done_sync;
+    if (!rst_n) begin
+      error_seen <= '0;
+      done_seen  <= 1'b0;
+    end else begin
+      error_seen <= error_sync;
+      done_seen  <= done_sync;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -401,8 +405,6 @@ module fbc_registers
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(load_acknowledge & $past(load_acknowledge)) | (committed == $past(committed)));
 
-  // The loader reads the buffer on display only for the first frame after a
-  // datapath reset, when no frame is in flight to change it.
   assign displayed_buffer = last_buffer_q;
 
 endmodule

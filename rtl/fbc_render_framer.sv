@@ -169,10 +169,22 @@ module fbc_render_framer (
   // ---------------------------------------------------------------------------
 
   logic [2:0] error_event;
+  logic [2:0] error_taken;
 
   assign error_event[0] = stray_beat;
   assign error_event[1] = early_sof;
   assign error_event[2] = take_beat & (beat_eol != at_last_word);
+
+  // An error counts once it has been registered here. Past this register
+  // the events belong to the register file's reset, so a datapath reset
+  // neither drops one that is waiting nor meets the beat logic half way.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_taken <= '0;
+    end else begin
+      error_taken <= error_event;
+    end
+  end
 
   // Events closer together than the hold-off are merged into one toggle, so
   // that the slow register clock never sees two toggles cancel out.
@@ -184,29 +196,23 @@ module fbc_render_framer (
     logic       waiting;
     logic       fire;
 
-    assign fire = (error_event[kind] | waiting) & (hold_off == 5'd0);
+    assign fire = (error_taken[kind] | waiting) & (hold_off == 5'd0);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        hold_off <= '0;
-        waiting <= 1'b0;
+      if (!event_rst_n) begin
+        hold_off          <= '0;
+        waiting           <= 1'b0;
+        error_toggle[kind] <= 1'b0;
       end else begin
         if (fire) begin
           hold_off <= 5'(HOLD_OFF);
         end else if (hold_off != 5'd0) begin
           hold_off <= hold_off - 5'd1;
         end
-        waiting <= (error_event[kind] | waiting) & !fire;
-      end
-    end
-
-    // The toggle belongs to the register file's reset, so a datapath reset
-    // raises no event at the far end.
-    always_ff @(posedge clk) begin
-      if (!event_rst_n) begin
-        error_toggle[kind] <= 1'b0;
-      end else if (fire & rst_n) begin
-        error_toggle[kind] <= !error_toggle[kind];
+        waiting <= (error_taken[kind] | waiting) & !fire;
+        if (fire) begin
+          error_toggle[kind] <= !error_toggle[kind];
+        end
       end
     end
 

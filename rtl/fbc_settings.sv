@@ -12,14 +12,12 @@ module fbc_settings
   output logic                    apb_request,
   input  logic                    apb_acknowledge,
   input  settings_t               committed,
-  input  logic                    displayed_buffer,
   input  logic                    framer_generation,
   input  logic                    output_generation,
   input  logic [ENGINE_COUNT-1:0] engine_generation,
   input  logic [ENGINE_COUNT-1:0] writer_generation,
   output settings_t               pending,
-  output logic                    pending_generation,
-  output logic                    pending_buffer
+  output logic                    pending_generation
 );
 
   typedef enum logic [1:0] {
@@ -37,9 +35,7 @@ module fbc_settings
   logic [1:0]              quiet_count;
   logic                    sample;
   logic                    copy;
-  logic                    first_frame;
   settings_t               sampled;
-  logic                    sampled_buffer;
 
   // ===========================================================================
   // Crossings
@@ -153,12 +149,10 @@ module fbc_settings
   // Pending set
   // ===========================================================================
 
-  // The committed set and the buffer on display are held still by the
-  // register file while acknowledged.
+  // The register file holds the committed set still while acknowledged.
   always_ff @(posedge clk) begin
     if (sample) begin
-      sampled        <= committed;
-      sampled_buffer <= displayed_buffer;
+      sampled <= committed;
     end
   end
 
@@ -168,17 +162,11 @@ module fbc_settings
     end
   end
 
-  // The first enabled frame after a datapath reset goes to the buffer that
-  // is not on display, and later frames alternate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_generation <= 1'b0;
-      pending_buffer     <= 1'b1;
-      first_frame        <= 1'b1;
     end else if (copy & sampled.enable) begin
       pending_generation <= ~pending_generation;
-      pending_buffer     <= first_frame ? ~sampled_buffer : ~pending_buffer;
-      first_frame        <= 1'b0;
     end
   end
 

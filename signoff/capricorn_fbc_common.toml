@@ -195,10 +195,10 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.committed", "u_registers.last_buffer_q"]
+from = ["u_registers.committed"]
 reason = "committed settings, held while the synchronized load acknowledge lets the loader sample them"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_settings.pending", "u_settings.pending_buffer"]
+from = ["u_settings.pending"]
 reason = "pending settings, held until the frame writer's synchronized generation takes them"

@@ -178,16 +178,19 @@ module capricorn_fbc_tb;
   logic test_grant;
   bit   test_session;
   bit   chain_state;
+  bit   grant_hold;
 
   // The tester grants frame-memory writes from test entry until the
-  // functional reset that follows the exit
-  assign fm_grant = test_session ? test_grant : store_grant;
+  // functional reset that follows the exit. The store can also hold back
+  // its grants for a while, which keeps at most one grant in four cycles.
+  assign fm_grant = test_session ? test_grant : store_grant & !grant_hold;
 
   initial begin
     grant_pattern = GRANT_FULL;
     armed         = 1'b0;
     test_session  = 1'b0;
     chain_state   = 1'b0;
+    grant_hold    = 1'b0;
     #1.0;
     armed         = 1'b1;
   end
@@ -545,9 +548,11 @@ module capricorn_fbc_tb;
   int           entry_alternative[MAX_ENTRIES];
   bit           entry_resolved   [MAX_ENTRIES];
   bit           entry_waited     [MAX_ENTRIES];
+  logic [23:0]  entry_shift      [MAX_ENTRIES];
 
   initial begin
     entry_count = 0;
+    foreach (entry_shift[k]) entry_shift[k] = '0;
     foreach (entry_ready[k]) entry_ready[k] = 1'b0;
     foreach (entry_stop_px[k]) entry_stop_px[k] = 1'b0;
     foreach (entry_pushed[k]) entry_pushed[k] = 1'b0;
@@ -582,13 +587,18 @@ module capricorn_fbc_tb;
     return k;
   endfunction
 
+  // Addresses move by the entry's shift, which is 0 unless the entry was
+  // placed in a buffer of its own
   function automatic void push_expected(input int k);
-    int f;
+    int          f;
+    logic [87:0] word;
     f = entry_frame[k];
     for (int e = 0; e < ENGINES; e++) begin
       entry_queue_first[k][e] = queue_tail[e];
       for (int i = 0; i < frame_write_count[f][e]; i++) begin
-        queue_word[e][queue_tail[e] % QUEUE_DEPTH]  = write_file[e * MAX_WRITES + frame_write_first[f][e] + i];
+        word        = write_file[e * MAX_WRITES + frame_write_first[f][e] + i];
+        word[87:64] = word[87:64] + entry_shift[k];
+        queue_word[e][queue_tail[e] % QUEUE_DEPTH]  = word;
         queue_check[e][queue_tail[e] % QUEUE_DEPTH] = 1'b1;
         queue_entry[e][queue_tail[e] % QUEUE_DEPTH] = k;
         queue_tail[e]++;
@@ -1236,6 +1246,7 @@ module capricorn_fbc_tb;
       entry_waited[k]      = 1'b0;
       entry_store[k]       = 1'b0;
       entry_first_ns[k]    = -1.0;
+      entry_shift[k]       = '0;
     end
     store_word.delete();
     store_writes.delete();
@@ -2667,10 +2678,513 @@ module capricorn_fbc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Sweep points
+  // ---------------------------------------------------------------------------
+
+  // All four resets asserted and released, one set committed and the
+  // interrupts enabled, so that every point of a sweep starts alike
+  task automatic point_restart(input logic [383:0] line, input logic [31:0] enable);
+    restart_bench();
+    grant_hold  = 1'b0;
+    range_watch = 1'b0;
+    repeat (4) @(posedge apb_bus_clk);
+    #1.0;
+    apb_rst_n = 1'b1;
+    #0.7;
+    fm_rst_n = 1'b1;
+    #3.1;
+    core_rst_n = 1'b1;
+    #2.3;
+    px_rst_n = 1'b1;
+    first_apb_cycle();
+    program_settings(line);
+    apb_write(ADDR_IRQ_ENABLE, enable);
+  endtask
+
+  // Buffer that a frame of the loaded case took in the case itself
+  function automatic logic [23:0] case_base(input int frame);
+    int used;
+    used = 0;
+    for (int f = 0; f < frame; f++) begin
+      used += int'(set_word(settings_file[f], REG_CTRL) & 32'h1);
+    end
+    return set_word(settings_file[frame], used % 2 == 0 ? REG_BASE0 : REG_BASE1);
+  endfunction
+
+  // Frame of the loaded case under a set of the same geometry and coding,
+  // expected in the buffer that parity names
+  function automatic int add_placed_entry(input int frame, input logic [383:0] line, input int parity);
+    int k;
+    k = add_plain_entry(frame);
+    entry_settings[k] = line;
+    entry_shift[k]    = set_word(line, parity == 0 ? REG_BASE0 : REG_BASE1) - case_base(frame);
+    return k;
+  endfunction
+
+  // Words of entry k still to be written, on all engines together
+  function automatic int entry_words_total(input int k);
+    int total;
+    total = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      total += entry_queue_end[k][e] - (queue_head[e] > entry_queue_first[k][e] ? queue_head[e] : entry_queue_first[k][e]);
+    end
+    return total;
+  endfunction
+
+  // Address of the one word of entry k still to be written
+  function automatic logic [23:0] entry_last_address(input int k);
+    logic [87:0] word;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (queue_head[e] < entry_queue_end[k][e]) begin
+        word = queue_word[e][queue_head[e] % QUEUE_DEPTH];
+        return word[87:64];
+      end
+    end
+    return 'x;
+  endfunction
+
+  // Returns at the fm_clk edge at which the store writes the last word of
+  // entry k. The word is found one cycle ahead, presented with fm_grant
+  // high for that edge.
+  task automatic wait_last_word_edge(input int k, output real edge_ns, input string what);
+    real started;
+    edge_ns = -1.0;
+    started = $realtime;
+    while (edge_ns < 0.0 && $realtime - started < 20000.0) begin
+      @(posedge fm_clk);
+      #0.05;
+      if (entry_words_total(k) == 1 && fm_valid === 1'b1 && fm_grant === 1'b1
+          && fm_addr === entry_last_address(k)) begin
+        @(posedge fm_clk);
+        edge_ns = $realtime;
+      end
+    end
+    if (edge_ns < 0.0) begin
+      fail($sformatf("%s: the last word of frame entry %0d was never presented with a grant (next:%s)",
+                     what, k, queue_heads()));
+    end
+  endtask
+
+  // Entry k written, or a failure and the queues cleared for the next point
+  task automatic wait_written(input int k, input real limit_ns, input string what);
+    real started;
+    started = $realtime;
+    while (!entry_done(k) && $realtime - started < limit_ns) begin
+      @(posedge fm_clk);
+    end
+    if (!entry_done(k)) begin
+      fail($sformatf("%s: frame entry %0d not written within %0.0f ns (next:%s)", what, k, limit_ns, queue_heads()));
+      clear_queues();
+    end
+  endtask
+
+  // Writes inside and outside one buffer's range of addresses
+  bit          range_watch;
+  logic [23:0] range_low;
+  logic [23:0] range_end;
+  int          range_inside;
+  int          range_outside;
+  logic [23:0] range_stray;
+
+  initial begin
+    range_watch   = 1'b0;
+    range_inside  = 0;
+    range_outside = 0;
+  end
+
+  always @(posedge fm_clk) begin
+    if (range_watch && armed && !test_session && fm_valid === 1'b1 && fm_grant === 1'b1) begin
+      if (fm_addr >= range_low && fm_addr < range_end) begin
+        range_inside++;
+      end
+      else begin
+        if (range_outside == 0) begin
+          range_stray = fm_addr;
+        end
+        range_outside++;
+      end
+    end
+  end
+
+  // Range of the frame of a set in the buffer that parity names
+  function automatic void watch_buffer(input logic [383:0] line, input int parity);
+    range_low     = set_word(line, parity == 0 ? REG_BASE0 : REG_BASE1);
+    range_end     = range_low + (frame_height(line) - 1) * set_word(line, REG_LINE_PITCH) + ENGINES * slice_words(line);
+    range_inside  = 0;
+    range_outside = 0;
+    range_watch   = 1'b1;
+  endfunction
+
+  // Every write of the watched frame in its buffer
+  function automatic void check_buffer(input int parity, input int words, input string what);
+    range_watch = 1'b0;
+    if (range_outside != 0 || range_inside != words) begin
+      fail($sformatf("%s: %0d writes in buffer %0d (%06h to %06h) and %0d outside it, the first at %06h; expected %0d in it",
+                     what, range_inside, parity, range_low, range_end - 24'd1, range_outside,
+                     range_outside != 0 ? range_stray : 24'h0, words));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Frame completed just before a datapath reset
+  // ---------------------------------------------------------------------------
+
+  // Frame 0 of the minimum case: 12 x 2 pixels at LINE_PITCH 3, with BASE0
+  // at 0x000800 and BASE1 at 0x400000
+  localparam int          DONE_FRAME    = 0;
+  localparam logic [31:0] DONE_BASE0    = 32'h0000_0800;
+  localparam logic [31:0] DONE_BASE1    = 32'h0040_0000;
+  localparam real         DONE_RESET_NS = 50.0;
+  localparam real         FM_PERIOD     = 1.0;
+
+  function automatic logic [383:0] done_set();
+    return set_with(set_with(settings_file[DONE_FRAME], REG_BASE0, DONE_BASE0), REG_BASE1, DONE_BASE1);
+  endfunction
+
+  function automatic logic [31:0] status_value(input int frames, input int loads, input int last_buffer);
+    return {16'(frames), 8'(loads), 6'b0, last_buffer[0], 1'b0};
+  endfunction
+
+  // Reported frames after a datapath reset, and apb_irq from FRAME_DONE
+  task automatic expect_done_report(input int frames, input int last_buffer, input string what);
+    logic [31:0] status;
+    logic [31:0] irq;
+    logic [31:0] expected;
+    expected = status_value(frames, frames, last_buffer);
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_IRQ_STATUS, irq);
+    if (status !== expected || irq !== IRQ_FRAME_DONE || apb_irq !== 1'b1) begin
+      fail($sformatf("%s: STATUS %08h (FRAME_COUNT %0d, LAST_BUFFER %b), IRQ_STATUS %08h, apb_irq %b; expected STATUS %08h (FRAME_COUNT %0d, LAST_BUFFER %0d), IRQ_STATUS 00000001 and apb_irq 1",
+                     what, status, status[31:16], status[1], irq, apb_irq, expected, frames, last_buffer));
+    end
+  endtask
+
+  // Frame after the reset, in the buffer that LAST_BUFFER does not name
+  task automatic send_after_done_reset(input int frames, input int parity, input string what);
+    int k;
+    k = add_placed_entry(DONE_FRAME, done_set(), parity);
+    entry_ready[k] = 1'b1;
+    watch_buffer(done_set(), parity);
+    send_entries(k, k);
+    wait_written(k, 5000.0, {"frame after ", what});
+    #100.0;
+    check_buffer(parity, ENGINES * frame_words(done_set()), {"frame after ", what});
+    expect_done_report(frames + 1, parity, {"frame after ", what});
+  endtask
+
+  // One frame to BASE0, and the reset a chosen time after the edge that
+  // writes its last word. A delay of 0 asserts the reset in the time step
+  // of that edge, once the bench has woken on it.
+  task automatic done_then_reset(input string which, input real delay);
+    int    k;
+    real   edge_ns;
+    string what;
+
+    what = $sformatf("%s %0.2f ns after a frame's last word", which, delay);
+    point_restart(done_set(), IRQ_FRAME_DONE);
+    k = add_placed_entry(DONE_FRAME, done_set(), 0);
+    entry_ready[k] = 1'b1;
+    fork
+      send_entries(k, k);
+      wait_last_word_edge(k, edge_ns, what);
+    join
+    if (edge_ns < 0.0) begin
+      clear_queues();
+      return;
+    end
+    if (delay > 0.0) begin
+      #(delay);
+    end
+    set_reset(which, 1'b0);
+    $display("RESET %s asserted at %0.3f ns, %0.3f ns after the last word of frame entry %0d at %0.3f ns",
+             which, $realtime, $realtime - edge_ns, k, edge_ns);
+    #(DONE_RESET_NS);
+    if (!entry_done(k)) begin
+      fail($sformatf("%s: the bench did not see the last word written at %0.3f ns", what, edge_ns));
+      clear_queues();
+    end
+    set_reset(which, 1'b1);
+
+    #300.0;
+    expect_done_report(1, 0, what);
+    send_after_done_reset(1, 1, what);
+  endtask
+
+  // Two frames whose last words come within 40 fm_clk cycles of each
+  // other, so that the second frame's report waits, and the reset a chosen
+  // time after the second's last word. The grants are held back until both
+  // frames are coded, so that the second frame follows the first at the
+  // port without a gap.
+  task automatic pair_then_reset(input string which, input real delay);
+    int    first;
+    int    second;
+    int    writes_before;
+    real   first_ns;
+    real   second_ns;
+    string what;
+
+    what = $sformatf("%s %0.2f ns after the second of two close frames", which, delay);
+    point_restart(done_set(), IRQ_FRAME_DONE);
+    first  = add_placed_entry(DONE_FRAME, done_set(), 0);
+    second = add_placed_entry(DONE_FRAME, done_set(), 1);
+    entry_ready[first]  = 1'b1;
+    entry_ready[second] = 1'b1;
+    writes_before = writes_seen;
+    grant_hold    = 1'b1;
+    send_entries(first, second);
+    #2000.0;
+    if (writes_seen != writes_before) begin
+      fail($sformatf("%s: %0d words written while the grants were held back", what, writes_seen - writes_before));
+    end
+    grant_hold = 1'b0;
+
+    wait_last_word_edge(first, first_ns, what);
+    if (first_ns >= 0.0) begin
+      wait_last_word_edge(second, second_ns, what);
+    end
+    if (first_ns < 0.0 || second_ns < 0.0) begin
+      clear_queues();
+      return;
+    end
+    if (second_ns - first_ns >= 40.0 * FM_PERIOD) begin
+      fail($sformatf("%s: the two frames ended %0.0f fm_clk cycles apart, so the step missed its aim", what,
+                     (second_ns - first_ns) / FM_PERIOD));
+    end
+    if (delay > 0.0) begin
+      #(delay);
+    end
+    set_reset(which, 1'b0);
+    $display("RESET %s asserted at %0.3f ns, %0.3f ns after the last word of frame entry %0d, %0.0f fm_clk cycles after that of entry %0d",
+             which, $realtime, $realtime - second_ns, second, (second_ns - first_ns) / FM_PERIOD, first);
+    #(DONE_RESET_NS);
+    set_reset(which, 1'b1);
+
+    #300.0;
+    expect_done_report(2, 1, what);
+    send_after_done_reset(2, 0, what);
+  endtask
+
+  // Delays of the sweep: 0, every 0.25 ns from 20 ps, 2 ns and 8 ns
+  function automatic real done_delay(input int step);
+    if (step == 0) begin
+      return 0.0;
+    end
+    if (step <= 8) begin
+      return 0.02 + 0.25 * (step - 1);
+    end
+    if (step == 9) begin
+      return 2.0;
+    end
+    if (step <= 33) begin
+      return 0.02 + 0.25 * (step - 2);
+    end
+    return 8.0;
+  endfunction
+
+  localparam int DONE_STEPS = 35;
+
+  task automatic test_reset_done();
+    load_case("minimum");
+    for (int step = 0; step < DONE_STEPS; step++) begin
+      done_then_reset("core_rst_n", done_delay(step));
+    end
+    for (int step = 0; step < DONE_STEPS; step++) begin
+      done_then_reset("fm_rst_n", done_delay(step));
+    end
+    pair_then_reset("core_rst_n", 0.52);
+    pair_then_reset("fm_rst_n", 0.52);
+    pair_then_reset("core_rst_n", 5.02);
+    pair_then_reset("fm_rst_n", 5.02);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Short apb_rst_n pulse after events
+  // ---------------------------------------------------------------------------
+
+  localparam int  EVENT_FRAME       = 0;
+  localparam int  EVENT_SOF_MISSING = 1;
+  localparam int  EVENT_EOL_ERROR   = 2;
+  localparam int  EVENT_SOF_EARLY   = 3;
+  localparam int  PULSE_WIDTHS      = 8;
+  localparam real APB_PERIOD        = 10.0;
+  localparam real EVENT_GAP_NS      = 200.0;
+
+  function automatic real pulse_width(input int step);
+    case (step)
+      0:       return 0.5;
+      1:       return 1.0;
+      2:       return 2.0;
+      3:       return 3.3;
+      4:       return 5.0;
+      5:       return 6.5;
+      6:       return 7.0;
+      default: return 10.0;
+    endcase
+  endfunction
+
+  function automatic string event_name(input int kind);
+    case (kind)
+      EVENT_FRAME:       return "frame";
+      EVENT_SOF_MISSING: return "SOF_MISSING";
+      EVENT_EOL_ERROR:   return "EOL_ERROR";
+      default:           return "SOF_EARLY";
+    endcase
+  endfunction
+
+  // Events of one kind, then the datapath idle. Returns the STATUS and
+  // IRQ_STATUS that they give. A beat with px_sof inside a frame cuts it
+  // after two beats, and the last frame is sent whole. A misplaced px_eol
+  // is set on the first beat of a frame.
+  task automatic raise_events(input int kind, input int count, output logic [31:0] status,
+                              output logic [31:0] irq);
+    int k;
+    int frames;
+    int beat;
+
+    frames = 0;
+    case (kind)
+      EVENT_SOF_MISSING: begin
+        for (int i = 0; i < count; i++) begin
+          #(EVENT_GAP_NS);
+          offer_stray_beats(1);
+        end
+        irq = IRQ_SOF_MISSING;
+      end
+
+      EVENT_SOF_EARLY: begin
+        for (int i = 0; i <= count; i++) begin
+          k = add_placed_entry(DONE_FRAME, done_set(), i % 2);
+          entry_ready[k] = 1'b1;
+          if (i < count) begin
+            entry_beat_end[k] = entry_beat_first[k] + 2;
+          end
+          if (i > 0) begin
+            #(EVENT_GAP_NS);
+          end
+          send_entries(k, k);
+          if (i < count) begin
+            forget_queued_data();
+          end
+        end
+        wait_written(k, 5000.0, "SOF_EARLY before an apb_rst_n pulse");
+        frames = count + 1;
+        irq    = IRQ_FRAME_DONE | IRQ_SOF_EARLY;
+      end
+
+      default: begin
+        for (int i = 0; i < count; i++) begin
+          k    = add_placed_entry(DONE_FRAME, done_set(), i % 2);
+          beat = entry_beat_first[k];
+          entry_ready[k] = 1'b1;
+          if (kind == EVENT_EOL_ERROR) begin
+            beat_file[beat][121] = ~beat_file[beat][121];
+          end
+          send_entries(k, k);
+          if (kind == EVENT_EOL_ERROR) begin
+            beat_file[beat][121] = ~beat_file[beat][121];
+          end
+          wait_written(k, 5000.0, {event_name(kind), " before an apb_rst_n pulse"});
+          #(EVENT_GAP_NS);
+        end
+        frames = count;
+        irq    = kind == EVENT_EOL_ERROR ? IRQ_FRAME_DONE | IRQ_EOL_ERROR : IRQ_FRAME_DONE;
+      end
+    endcase
+    status = frames == 0 ? 32'h0000_0002 : status_value(frames, frames, (frames - 1) % 2);
+  endtask
+
+  // Events, then an apb_rst_n pulse of a chosen width with or without an
+  // apb_clk rising edge inside it. From the release until the next event,
+  // STATUS and IRQ_STATUS hold their reset values.
+  task automatic apb_pulse_after_events(input int kind, input int count, input real width, input bit edge_inside);
+    logic [31:0] status;
+    logic [31:0] irq;
+    logic [31:0] expected_status;
+    logic [31:0] expected_irq;
+    int          edges;
+    int          irq_high;
+    real         start;
+    real         release_ns;
+    string       events;
+    string       place;
+    string       what;
+
+    events = "events";
+    if (count == 1) begin
+      events = "event";
+    end
+    place = "between apb_clk edges";
+    if (edge_inside) begin
+      place = "across an apb_clk edge";
+    end
+    what = $sformatf("%0d %s %s, then apb_rst_n low for %0.1f ns %s", count, event_name(kind), events, width, place);
+    point_restart(done_set(), IRQ_ALL);
+    raise_events(kind, count, expected_status, expected_irq);
+
+    // Events reported before the pulse
+    #300.0;
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_IRQ_STATUS, irq);
+    if (status[31:16] !== expected_status[31:16] || status[1] !== expected_status[1] || irq !== expected_irq) begin
+      fail($sformatf("%s: before the pulse STATUS %08h and IRQ_STATUS %08h, expected FRAME_COUNT %0d, LAST_BUFFER %b and IRQ_STATUS %08h",
+                     what, status, irq, expected_status[31:16], expected_status[1], expected_irq));
+    end
+
+    // Pulse centred on an apb_clk rising edge, or between two
+    wait (!apb_busy);
+    apb_busy = 1'b1;
+    @(posedge apb_bus_clk);
+    start = edge_inside ? APB_PERIOD - width / 2.0 : (APB_PERIOD - width) / 2.0;
+    #(start);
+    edges     = apb_edges;
+    apb_rst_n = 1'b0;
+    #(width);
+    apb_rst_n  = 1'b1;
+    release_ns = $realtime;
+    edges      = apb_edges - edges;
+    if (edges != int'(edge_inside)) begin
+      fail($sformatf("%s: %0d apb_clk edges inside the pulse, so the step missed its aim", what, edges));
+    end
+    first_apb_cycle();
+    apb_busy = 1'b0;
+
+    // Reset values and apb_irq low until the reads 300 ns after the release
+    apb_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+    irq_high = 0;
+    while ($realtime < release_ns + 300.0) begin
+      @(posedge apb_bus_clk);
+      irq_high += apb_irq === 1'b1;
+    end
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_IRQ_STATUS, irq);
+    irq_high += apb_irq === 1'b1;
+    $display("NOTE %s: STATUS %08h, IRQ_STATUS %08h after 300 ns", what, status, irq);
+    if (status !== STATUS_RESET || irq !== 32'h0 || irq_high != 0) begin
+      fail($sformatf("%s: STATUS %08h and IRQ_STATUS %08h 300 ns after the release, apb_irq high in %0d cycles; expected %08h, 00000000 and apb_irq low",
+                     what, status, irq, irq_high, STATUS_RESET));
+    end
+  endtask
+
+  task automatic test_reset_apb_pulse();
+    load_case("minimum");
+    for (int kind = EVENT_FRAME; kind <= EVENT_SOF_EARLY; kind++) begin
+      for (int count = 1; count <= 2; count++) begin
+        for (int step = 0; step < PULSE_WIDTHS; step++) begin
+          apb_pulse_after_events(kind, count, pulse_width(step), 1'b1);
+          if (pulse_width(step) < APB_PERIOD) begin
+            apb_pulse_after_events(kind, count, pulse_width(step), 1'b0);
+          end
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
-  localparam real WATCHDOG_NS = 200000.0;
+  localparam real WATCHDOG_NS       = 200000.0;
+  localparam real SWEEP_WATCHDOG_NS = 1000000.0;
 
   task automatic run_selected();
     case (test_name)
@@ -2700,6 +3214,8 @@ module capricorn_fbc_tb;
       "reset_datapath": test_reset_datapath();
       "reset_px":       test_reset_px();
       "reset_apb":      test_reset_apb();
+      "reset_done":     test_reset_done();
+      "reset_apb_pulse": test_reset_apb_pulse();
       default:          fail({"unknown run ", test_name});
     endcase
   endtask
@@ -2714,9 +3230,13 @@ module capricorn_fbc_tb;
     finish_run();
   end
 
+  // The reset sweeps restart the bench at every point, so they get longer
   initial begin
     #(WATCHDOG_NS);
-    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, WATCHDOG_NS));
+    if (test_name == "reset_done" || test_name == "reset_apb_pulse") begin
+      #(SWEEP_WATCHDOG_NS - WATCHDOG_NS);
+    end
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, $realtime));
     finish_run();
   end
 

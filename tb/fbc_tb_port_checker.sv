@@ -58,11 +58,15 @@ module fbc_tb_port_checker (
   // Edges since the last release
   int  px_edges_since_release;
   bit  px_ready_seen;
+  int  px_edges_in_reset;
 
   initial begin
     px_edges_since_release = 100;
     px_ready_seen          = 1'b1;
+    px_edges_in_reset      = 0;
   end
+
+  always @(negedge px_side_reset_n) px_edges_in_reset = 0;
 
   always @(posedge px_side_reset_n) begin
     if (!test_session) begin
@@ -76,9 +80,15 @@ module fbc_tb_port_checker (
       if (px_side_reset_n && $isunknown(px_ready)) begin
         fail("px_ready is unknown");
       end
-      if (!px_side_reset_n && !test_session && px_ready !== 1'b0) begin
+      // px_rst_n alone clears px_ready at the first edge after it asserts,
+      // so px_ready may still be high at that edge
+      if (!px_side_reset_n && !test_session && px_ready !== 1'b0
+          && !(datapath_reset_n && px_edges_in_reset == 0)) begin
         fail($sformatf("px_ready high while in reset (px_rst_n %b core_rst_n %b fm_rst_n %b)",
                        px_rst_n, core_rst_n, fm_rst_n));
+      end
+      if (!px_side_reset_n) begin
+        px_edges_in_reset++;
       end
       if (px_side_reset_n && px_edges_since_release < 100) begin
         px_edges_since_release++;
@@ -224,11 +234,12 @@ module fbc_tb_port_checker (
   // ---------------------------------------------------------------------------
 
   // Asynchronous clears act at once, so each output is checked 50 ps after
-  // the reset falls, with its clock possibly stopped.
-  always @(negedge px_side_reset_n) begin
+  // the reset falls, with its clock possibly stopped. px_rst_n alone clears
+  // px_ready at a px_clk edge instead, which the check above covers.
+  always @(negedge datapath_reset_n) begin
     #0.05;
-    if (armed && !test_session && !px_side_reset_n && px_ready !== 1'b0) begin
-      fail("px_ready still high 50 ps after a reset asserted");
+    if (armed && !test_session && !datapath_reset_n && px_ready !== 1'b0) begin
+      fail("px_ready still high 50 ps after a datapath reset asserted");
     end
   end
 

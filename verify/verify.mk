@@ -39,3 +39,41 @@ xcheck-open-gates:
 	status=$$?; \
 	$(call bench_judge,$$log,$(SIM_OWN_LINES),XCHECK PASS); \
 	exit $$failed
+
+# =============================================================================
+# Reset paths
+# =============================================================================
+
+RESET_DIR   := build/verify/reset-paths
+RESET_CELLS := verify/reset_paths_cells.sv
+
+# RTL to single-bit gates and flops, then the path check
+# $(call reset_netlist,RTL-FILES,JSON)
+reset_netlist = yosys -q -l $(2:.json=.log) \
+                  -p "read_slang --ignore-assertions $(1) $(RESET_CELLS) --top capricorn_fbc; \
+                      hierarchy -top capricorn_fbc; proc; flatten; opt_clean; memory; opt_clean; \
+                      techmap; opt_clean; write_json $(2)"
+
+.PHONY: reset-paths reset-paths-bad
+
+reset-paths: $(BENCH_RTL) $(RESET_CELLS) verify/reset_paths.py
+	@mkdir -p $(RESET_DIR)
+	@$(call reset_netlist,$(BENCH_RTL),$(RESET_DIR)/rtl.json)
+	@python3 verify/reset_paths.py $(RESET_DIR)/rtl.json > $(RESET_DIR)/report.txt; status=$$?; \
+	  grep -v '^  async' $(RESET_DIR)/report.txt; exit $$status
+
+# Seen to fail: px_ready cleared at once by px_rst_n again
+reset-paths-bad: $(BENCH_RTL) $(RESET_CELLS) verify/reset_paths.py
+	@mkdir -p $(RESET_DIR)/bad
+	@python3 -c "import sys; s = open('rtl/fbc_pixel_fifo.sv').read(); \
+	  old = 'negedge px_fifo_rst_n) begin\n    if (!px_fifo_rst_n) begin\n      px_ready <= 1\'b0;\n    end else if (!px_rst_n) begin'; \
+	  new = 'negedge px_rst_n) begin\n    if (!px_rst_n) begin'; \
+	  sys.exit('reset-paths-bad: pattern not found') if s.count(old) != 1 else None; \
+	  open('$(RESET_DIR)/bad/fbc_pixel_fifo.sv', 'w').write(s.replace(old, new))"
+	@$(call reset_netlist,$(filter-out rtl/fbc_pixel_fifo.sv,$(BENCH_RTL)) $(RESET_DIR)/bad/fbc_pixel_fifo.sv,$(RESET_DIR)/bad/rtl.json)
+	@if python3 verify/reset_paths.py $(RESET_DIR)/bad/rtl.json > $(RESET_DIR)/bad/report.txt; then \
+	  echo "reset-paths-bad: the check passed a bad pixel FIFO"; exit 1; fi
+	@grep -q 'FAULT  reaches u_pixel_fifo.write_pointer' $(RESET_DIR)/bad/report.txt \
+	  || { echo "reset-paths-bad: failed without naming the write pointer"; exit 1; }
+	@grep 'FAIL\|FAULT' $(RESET_DIR)/bad/report.txt
+	@echo "reset-paths-bad: the check fails as it should"
