@@ -195,40 +195,43 @@ from the end of that frame to the next frame's first write.
 ======
 
 The runs are given in the following table. Each is selected by ``+test=``
-with the name in the first column. All twelve take about 4 s together in
+with the name in the first column. All fourteen take about 8 s together in
 Verilator.
 
-==============  ============  =======  ==========================================================
-Run             Case          Grant    Checks
-==============  ============  =======  ==========================================================
-workload        workload      full     a 2,880 x 6 frame at full input rate, the throughput
-                                       figure (section 4) and the activity for power
-frames          frames, then  full     back-to-back frames in which every register changes,
-                overlap                then three full-width frames without blanking,
-                                       reported in frame order (section 2.6), STATUS read
-                                       against six frame reports (section 2.5), then two
-                                       frames with overlapping slices (section 2.3)
-minimum         minimum       full     eight back-to-back frames of 4E x 2 pixels, then a
-                                       4E x 200 frame whose slice lines are mostly pad pairs
-malformed       malformed     full     stray beats, ``px_eol`` errors, a frame with ENABLE = 0,
-                                       a frame cut short by an early ``px_sof``, then an
-                                       IRQ_STATUS clear against an event (section 2.5)
-text            text          full     text groups and the colour history, TEXT_EN on and off
-stress          stress        full     noise, clamping kernels and the rate control's limits
-reset_datapath  after_reset   full     ``core_rst_n`` and ``fm_rst_n`` alone (section 6)
-reset_px        after_reset   full     ``px_rst_n`` alone, also with ``px_clk`` stopped
-reset_apb       after_reset   full     ``apb_rst_n`` alone, register field rules, settings
-                                       loads that meet ``apb_rst_n`` or a COMMIT (section 2.5),
-                                       frames that end during and after ``apb_rst_n``
-px_stop         minimum       full     ``px_clk`` stopped right after the last beat of every
-                                       frame until the frame is written
-grant           stress, then  starved  back-pressure from the frame store through the rate
-                text          bursty   buffers, engines and FIFO to ``px_ready``, then long
-                                       gaps in the grant between bursts at full rate
-test_mode       minimum       tester   a frame written in captures alone, then shift and
-                                       capture on the tester's protocol, with a restart
-                                       after each form of exit (section 7)
-==============  ============  =======  ==========================================================
+===============  ============  =======  ==========================================================
+Run              Case          Grant    Checks
+===============  ============  =======  ==========================================================
+workload         workload      full     a 2,880 x 6 frame at full input rate, the throughput
+                                        figure (section 4) and the activity for power
+frames           frames, then  full     back-to-back frames in which every register changes,
+                 overlap                then three full-width frames without blanking,
+                                        reported in frame order (section 2.6), STATUS read
+                                        against six frame reports (section 2.5), then two
+                                        frames with overlapping slices (section 2.3)
+minimum          minimum       full     eight back-to-back frames of 4E x 2 pixels, then a
+                                        4E x 200 frame whose slice lines are mostly pad pairs
+malformed        malformed     full     stray beats, ``px_eol`` errors, a frame with ENABLE = 0,
+                                        a frame cut short by an early ``px_sof``, then an
+                                        IRQ_STATUS clear against an event (section 2.5)
+text             text          full     text groups and the colour history, TEXT_EN on and off
+stress           stress        full     noise, clamping kernels and the rate control's limits
+reset_datapath   after_reset   full     ``core_rst_n`` and ``fm_rst_n`` alone (section 6)
+reset_px         after_reset   full     ``px_rst_n`` alone, also with ``px_clk`` stopped
+reset_apb        after_reset   full     ``apb_rst_n`` alone, register field rules, settings
+                                        loads that meet ``apb_rst_n`` or a COMMIT (section 2.5),
+                                        frames that end during and after ``apb_rst_n``
+reset_done       minimum       1 in 4   ``core_rst_n`` or ``fm_rst_n`` just after a frame's last
+                                        word is written (section 6)
+reset_apb_pulse  after_reset   full     short ``apb_rst_n`` pulses after events (section 6)
+px_stop          minimum       full     ``px_clk`` stopped right after the last beat of every
+                                        frame until the frame is written
+grant            stress, then  starved  back-pressure from the frame store through the rate
+                 text          bursty   buffers, engines and FIFO to ``px_ready``, then long
+                                        gaps in the grant between bursts at full rate
+test_mode        minimum       tester   a frame written in captures alone, then shift and
+                                        capture on the tester's protocol, with a restart
+                                        after each form of exit (section 7)
+===============  ============  =======  ==========================================================
 
 Every run starts in the same way. All four resets are asserted 10 ps after
 time 0. ``apb_rst_n`` is released 1 ns after a rising edge of ``apb_clk``,
@@ -309,51 +312,62 @@ the next frame to BASE0 regardless of LAST_BUFFER, therefore writes to a
 moved base. The expected outcomes are those of the interface
 specification, section 5. The steps are given in the following table.
 
-==============  =========================================================  ==================================================
-Run             Step                                                       Expected
-==============  =========================================================  ==================================================
-reset_datapath  ``core_rst_n`` at the 24th of 48 beats of a frame          The frame is lost. No IRQ_STATUS bit is set and
-                                                                           FRAME_COUNT and LAST_BUFFER stay as they were.
-                                                                           The next four frames start from the buffer that
-                                                                           LAST_BUFFER does not name.
-reset_datapath  ``fm_rst_n`` after the third write of a frame whose        As above, with three frames following.
-                beats are all accepted
-reset_datapath  ``core_rst_n`` 30 ns after a frame's ``px_sof`` is         As above, with two frames following. LOAD_COUNT
-                accepted, while its settings load runs                     is taken as it reads, which the interface
-                                                                           specification, section 4.2, leaves free.
-reset_px        ``px_rst_n`` at the 24th beat, the host holding the        The frame completes with its exact data.
-                next beat through the reset
-reset_px        ``px_rst_n`` 10 ns after a ``px_sof`` is accepted, during  The frame completes with its exact data.
-                its settings load
-reset_px        ``px_rst_n`` at the 24th beat, the host restarting with    SOF_EARLY is set. The cut frame completes and is
-                the next frame's ``px_sof``                                checked by address, and the next frame goes to
-                                                                           the other buffer.
-reset_px        ``px_rst_n`` pulse with ``px_clk`` stopped right after     The frame completes with its exact data without
-                a frame's last beat                                        ``px_clk``, and two more frames follow once it
-                                                                           restarts.
-reset_apb       ``apb_rst_n`` at the 24th beat of a frame, with a          The transfer does not complete, the registers
-                transfer set up and held during the reset                  read their reset values, the frame keeps its
-                                                                           settings and the counts restart from 0.
-reset_apb       ``apb_rst_n`` held while a frame's ``px_sof`` and          1 to 8 beats are accepted during the reset and
-                following beats are offered                                more after it. The frame loads the reset set
-                                                                           (2,880 x 1,800) and is given up with
-                                                                           ``core_rst_n``, and the next frame goes to BASE0.
-reset_apb       ``apb_rst_n`` for two ``apb_clk`` cycles 0 to 91 ns after  The frame takes the old set and completes, and two
-                a ``px_sof`` is accepted, in 12 steps of 8.3 ns            stray beats then set SOF_MISSING, or it takes the
-                                                                           reset set, whose ``px_eol`` flags are misplaced
-                                                                           (EOL_ERROR), writes nothing and is given up with
-                                                                           ``core_rst_n``. Both outcomes must occur.
-reset_apb       ``apb_rst_n`` at the 24th of 48 beats of a frame, held     From the first transfer after the release, STATUS
-                until the frame's last word is written on every engine,    and IRQ_STATUS read their reset values, and
-                and released 0.3, 0.55 or 0.8 ns after the ``fm_clk``      FRAME_COUNT, LAST_BUFFER and IRQ_STATUS keep them
-                edge of that write (three frames)                          until the next frame is written, with ``apb_irq``
-                                                                           low once IRQ_ENABLE is 0xF. That frame is
-                                                                           counted alone, with FRAME_DONE set and
-                                                                           LAST_BUFFER naming its buffer.
-reset_apb       ``apb_rst_n`` at the 24th of 48 beats of a frame,          The frame is counted, with FRAME_COUNT 1,
-                released 0.55 ns after the ``fm_clk`` edge after which     FRAME_DONE set and LAST_BUFFER naming its buffer.
-                the engine furthest behind has two words of it left
-==============  =========================================================  ==================================================
+===============  =========================================================  ==================================================
+Run              Step                                                       Expected
+===============  =========================================================  ==================================================
+reset_datapath   ``core_rst_n`` at the 24th of 48 beats of a frame          The frame is lost. No IRQ_STATUS bit is set and
+                                                                            FRAME_COUNT and LAST_BUFFER stay as they were.
+                                                                            The next four frames start from the buffer that
+                                                                            LAST_BUFFER does not name.
+reset_datapath   ``fm_rst_n`` after the third write of a frame whose        As above, with three frames following.
+                 beats are all accepted
+reset_datapath   ``core_rst_n`` 30 ns after a frame's ``px_sof`` is         As above, with two frames following. LOAD_COUNT
+                 accepted, while its settings load runs                     is taken as it reads, which the interface
+                                                                            specification, section 4.2, leaves free.
+reset_px         ``px_rst_n`` at the 24th beat, the host holding the        The frame completes with its exact data.
+                 next beat through the reset
+reset_px         ``px_rst_n`` 10 ns after a ``px_sof`` is accepted, during  The frame completes with its exact data.
+                 its settings load
+reset_px         ``px_rst_n`` at the 24th beat, the host restarting with    SOF_EARLY is set. The cut frame completes and is
+                 the next frame's ``px_sof``                                checked by address, and the next frame goes to
+                                                                            the other buffer.
+reset_px         ``px_rst_n`` pulse with ``px_clk`` stopped right after     The frame completes with its exact data without
+                 a frame's last beat                                        ``px_clk``, and two more frames follow once it
+                                                                            restarts.
+reset_apb        ``apb_rst_n`` at the 24th beat of a frame, with a          The transfer does not complete, the registers
+                 transfer set up and held during the reset                  read their reset values, the frame keeps its
+                                                                            settings and the counts restart from 0.
+reset_apb        ``apb_rst_n`` held while a frame's ``px_sof`` and          1 to 8 beats are accepted during the reset and
+                 following beats are offered                                more after it. The frame loads the reset set
+                                                                            (2,880 x 1,800) and is given up with
+                                                                            ``core_rst_n``, and the next frame goes to BASE0.
+reset_apb        ``apb_rst_n`` for two ``apb_clk`` cycles 0 to 91 ns after  The frame takes the old set and completes, and two
+                 a ``px_sof`` is accepted, in 12 steps of 8.3 ns            stray beats then set SOF_MISSING, or it takes the
+                                                                            reset set, whose ``px_eol`` flags are misplaced
+                                                                            (EOL_ERROR), writes nothing and is given up with
+                                                                            ``core_rst_n``. Both outcomes must occur.
+reset_apb        ``apb_rst_n`` at the 24th of 48 beats of a frame, held     From the first transfer after the release, STATUS
+                 until the frame's last word is written on every engine,    and IRQ_STATUS read their reset values, and
+                 and released 0.3, 0.55 or 0.8 ns after the ``fm_clk``      FRAME_COUNT, LAST_BUFFER and IRQ_STATUS keep them
+                 edge of that write (three frames)                          until the next frame is written, with ``apb_irq``
+                                                                            low once IRQ_ENABLE is 0xF. That frame is
+                                                                            counted alone, with FRAME_DONE set and
+                                                                            LAST_BUFFER naming its buffer.
+reset_apb        ``apb_rst_n`` at the 24th of 48 beats of a frame,          The frame is counted, with FRAME_COUNT 1,
+                 released 0.55 ns after the ``fm_clk`` edge after which     FRAME_DONE set and LAST_BUFFER naming its buffer.
+                 the engine furthest behind has two words of it left
+reset_done       A 12 x 2 frame (LINE_PITCH 3, BASE1 0x400000), then        The frame is counted, FRAME_DONE is set with
+                 ``core_rst_n`` or ``fm_rst_n`` for 50 ns from 0 to 8 ns    ``apb_irq`` high, LAST_BUFFER names its buffer,
+                 after the ``fm_clk`` edge that writes its last word (0,    and the next frame goes to the other buffer.
+                 every 0.25 ns from 20 ps, 2 and 8 ns)
+reset_done       Two frames whose last words come within 40 ``fm_clk``      Both frames are counted, LAST_BUFFER names the
+                 cycles, the reset 0.52 or 5.02 ns after the second's,      second's buffer, and the next frame goes to the
+                 while its report waits                                     other buffer.
+reset_apb_pulse  One or two events of one kind (a frame, a beat without     STATUS reads 0x00000002 and IRQ_STATUS 0 300 ns
+                 ``px_sof``, a misplaced ``px_eol``, an early ``px_sof``),  after the pulse, with ``apb_irq`` low, until a new
+                 then ``apb_rst_n`` for 0.5 to 10 ns, with and without an   event.
+                 ``apb_clk`` edge inside
+===============  =========================================================  ==================================================
 
 In the datapath and ``px_rst_n`` steps a beat is already offered when the
 reset ends (the next frame's first beat, or the beat that the host holds),
@@ -366,6 +380,20 @@ The reset_apb run also checks the field rules of the interface
 specification, section 4.2: refused FRAME_SIZE values with
 ``apb_pslverr``, bits that no field names, and addresses outside the
 register map.
+
+A zero-delay simulation cannot show a reset that asserts within the setup
+time of an edge and reaches flops through paths of different delays, so
+``make reset-paths`` checks the structure instead. It elaborates the RTL
+to single-bit gates and flops and, for each reset pin alone with the test
+inputs low, lists the flops that the pin clears asynchronously and that
+can change. It fails where such a flop reaches, through logic, a flop or
+macro that another reset clears but this pin does not, since one edge can
+then catch a transfer half way. Data registers and macros that no reset
+clears are counted, not failed, because cleared state qualifies them (the
+FIFO entries behind the write pointer, for example). ``make
+reset-paths-bad`` runs the check on a pixel FIFO whose ``px_ready`` is
+cleared at once by ``px_rst_n``, and passes only if the check fails there
+and names the write pointer.
 
 7 Test mode
 ===========
