@@ -41,7 +41,10 @@ if {[info exists ::env(SYNTH_KEEP_ALSO)] && $::env(SYNTH_KEEP_ALSO) ne ""} {
     set_register_policy keep
 }
 set_keep_registers
-set_design_rules -same_polarity
+
+# No gates copied after mapping for late signals: the proof's ladder of
+# stages cannot follow them, and layout repair closes what they gained.
+set_design_rules -same_polarity -no_late_forms
 
 # Register enables become clock gates; a gate's test enable is tied low
 # here and joins scan_en in the scan swap.
