@@ -110,8 +110,6 @@
       "+test=reset_datapath",
       "+test=reset_px",
       "+test=reset_apb",
-      "+test=reset_done",
-      "+test=reset_apb_pulse",
       "+test=px_stop",
       "+test=grant",
       "+test=test_mode"

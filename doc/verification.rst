@@ -195,8 +195,9 @@ from the end of that frame to the next frame's first write.
 ======
 
 The runs are given in the following table. Each is selected by ``+test=``
-with the name in the first column. All fourteen take about 8 s together in
-Verilator.
+with the name in the first column. All twelve take about 8 s together in
+Verilator. The steps of reset_datapath and reset_apb that sweep a reset
+across an edge can also be run alone, as reset_done and reset_apb_pulse.
 
 ===============  ============  =======  ==========================================================
 Run              Case          Grant    Checks
@@ -215,14 +216,13 @@ malformed        malformed     full     stray beats, ``px_eol`` errors, a frame 
                                         IRQ_STATUS clear against an event (section 2.5)
 text             text          full     text groups and the colour history, TEXT_EN on and off
 stress           stress        full     noise, clamping kernels and the rate control's limits
-reset_datapath   after_reset   full     ``core_rst_n`` and ``fm_rst_n`` alone (section 6)
+reset_datapath   after_reset,  full,    ``core_rst_n`` and ``fm_rst_n`` alone, then either just
+                 then minimum  1 in 4   after a frame's last word is written (section 6)
 reset_px         after_reset   full     ``px_rst_n`` alone, also with ``px_clk`` stopped
 reset_apb        after_reset   full     ``apb_rst_n`` alone, register field rules, settings
                                         loads that meet ``apb_rst_n`` or a COMMIT (section 2.5),
-                                        frames that end during and after ``apb_rst_n``
-reset_done       minimum       1 in 4   ``core_rst_n`` or ``fm_rst_n`` just after a frame's last
-                                        word is written (section 6)
-reset_apb_pulse  after_reset   full     short ``apb_rst_n`` pulses after events (section 6)
+                                        frames that end during and after ``apb_rst_n``, short
+                                        ``apb_rst_n`` pulses after events (section 6)
 px_stop          minimum       full     ``px_clk`` stopped right after the last beat of every
                                         frame until the frame is written
 grant            stress, then  starved  back-pressure from the frame store through the rate
@@ -244,9 +244,11 @@ The beat is therefore offered in the first cycle in which ``px_ready`` is
 high. The grant run asserts all four resets again after its first case and
 starts its second case in the same way.
 
-Each run has a watchdog of 200 us of simulated time and ends after 20
-errors. A run passes when its last line is ``BENCH PASS``. A failing run
-prints ``BENCH FAIL`` with its error count after its first 20 errors.
+Each run has a watchdog of 200 us of simulated time (1 ms for
+reset_datapath and reset_apb, whose sweeps restart the bench at every
+point) and ends after 20 errors. A run passes when its last line is
+``BENCH PASS``. A failing run prints ``BENCH FAIL`` with its error count
+after its first 20 errors.
 
 4 Throughput
 ============
@@ -356,14 +358,14 @@ reset_apb        ``apb_rst_n`` at the 24th of 48 beats of a frame, held     From
 reset_apb        ``apb_rst_n`` at the 24th of 48 beats of a frame,          The frame is counted, with FRAME_COUNT 1,
                  released 0.55 ns after the ``fm_clk`` edge after which     FRAME_DONE set and LAST_BUFFER naming its buffer.
                  the engine furthest behind has two words of it left
-reset_done       A 12 x 2 frame (LINE_PITCH 3, BASE1 0x400000), then        The frame is counted, FRAME_DONE is set with
+reset_datapath   A 12 x 2 frame (LINE_PITCH 3, BASE1 0x400000), then        The frame is counted, FRAME_DONE is set with
                  ``core_rst_n`` or ``fm_rst_n`` for 50 ns from 0 to 8 ns    ``apb_irq`` high, LAST_BUFFER names its buffer,
                  after the ``fm_clk`` edge that writes its last word (0,    and the next frame goes to the other buffer.
                  every 0.25 ns from 20 ps, 2 and 8 ns)
-reset_done       Two frames whose last words come within 40 ``fm_clk``      Both frames are counted, LAST_BUFFER names the
+reset_datapath   Two frames whose last words come within 40 ``fm_clk``      Both frames are counted, LAST_BUFFER names the
                  cycles, the reset 0.52 or 5.02 ns after the second's,      second's buffer, and the next frame goes to the
                  while its report waits                                     other buffer.
-reset_apb_pulse  One or two events of one kind (a frame, a beat without     STATUS reads 0x00000002 and IRQ_STATUS 0 300 ns
+reset_apb        One or two events of one kind (a frame, a beat without     STATUS reads 0x00000002 and IRQ_STATUS 0 300 ns
                  ``px_sof``, a misplaced ``px_eol``, an early ``px_sof``),  after the pulse, with ``apb_irq`` low, until a new
                  then ``apb_rst_n`` for 0.5 to 10 ns, with and without an   event.
                  ``apb_clk`` edge inside

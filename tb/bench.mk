@@ -13,8 +13,7 @@ BENCH_PERIOD  := 1.176
 BENCH_LOG_BLOCKS := 200000
 
 BENCH_RUNS := workload frames minimum malformed text stress \
-              reset_datapath reset_px reset_apb reset_done reset_apb_pulse \
-              px_stop grant test_mode
+              reset_datapath reset_px reset_apb px_stop grant test_mode
 
 # Sources: kit cell models, the package ahead of the rest of the RTL, macro models
 BENCH_CELLS   := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))

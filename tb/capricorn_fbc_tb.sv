@@ -3211,9 +3211,15 @@ module capricorn_fbc_tb;
         run_case("text", 1'b0, 1'b0);
       end
       "test_mode":      test_scan_mode();
-      "reset_datapath": test_reset_datapath();
+      "reset_datapath": begin
+        test_reset_datapath();
+        test_reset_done();
+      end
       "reset_px":       test_reset_px();
-      "reset_apb":      test_reset_apb();
+      "reset_apb": begin
+        test_reset_apb();
+        test_reset_apb_pulse();
+      end
       "reset_done":     test_reset_done();
       "reset_apb_pulse": test_reset_apb_pulse();
       default:          fail({"unknown run ", test_name});
@@ -3230,10 +3236,11 @@ module capricorn_fbc_tb;
     finish_run();
   end
 
-  // The reset sweeps restart the bench at every point, so they get longer
+  // The reset sweeps restart the bench at every point, so the runs that hold
+  // them get longer
   initial begin
     #(WATCHDOG_NS);
-    if (test_name == "reset_done" || test_name == "reset_apb_pulse") begin
+    if (test_name inside {"reset_datapath", "reset_apb", "reset_done", "reset_apb_pulse"}) begin
       #(SWEEP_WATCHDOG_NS - WATCHDOG_NS);
     end
     fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, $realtime));
