@@ -75,6 +75,39 @@ foreach inst [$block getInsts] {
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels {*}$cts_options
 
+# PLL clock into each OCC
+# The tree builder hangs the OCC's mode switch below a small tree of the
+# PLL net, which serves the OCC's own control flops, and so adds two or
+# three buffer delays to every register of the domain. The switch is moved
+# up to the buffer at the port, and buffers left without a load go.
+foreach occ {u_core_occ u_fm_occ} {
+    set switch_input [[$block findInst $occ.u_mode_switch] findITerm A1]
+    set net [$switch_input getNet]
+    set chain {}
+    while {[llength [$net getBTerms]] == 0} {
+        set buffer [[net_driver $net] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            error "$occ.u_mode_switch/A1 is reached through [$buffer getName], not a buffer"
+        }
+        lappend chain $buffer
+        set net [[$buffer findITerm A] getNet]
+    }
+    if {[llength $chain] < 2} {
+        continue
+    }
+    $switch_input disconnect
+    $switch_input connect [[[lindex $chain end] findITerm Y] getNet]
+    foreach buffer [lrange $chain 0 end-1] {
+        set output [[$buffer findITerm Y] getNet]
+        if {[llength [$output getITerms]] > 1} {
+            break
+        }
+        puts "OCC entry: removed [$buffer getName] ahead of $occ"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+
 # Each memory gate stands at its pin and drives it through a clock buffer
 # of the tree's size; a gate on the pin itself would give about 170 ps and
 # 200 ps of slew at SS. The gate is first tapped from the net that feeds
