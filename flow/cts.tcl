@@ -76,36 +76,52 @@ set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels {*}$cts_options
 
 # PLL clock into each OCC
-# The tree builder hangs the OCC's mode switch below a small tree of the
-# PLL net, which serves the OCC's own control flops, and so adds two or
-# three buffer delays to every register of the domain. The switch is moved
-# up to the buffer at the port, and buffers left without a load go.
-foreach occ {u_core_occ u_fm_occ} {
-    set switch_input [[$block findInst $occ.u_mode_switch] findITerm A1]
-    set net [$switch_input getNet]
-    set chain {}
-    while {[llength [$net getBTerms]] == 0} {
-        set buffer [[net_driver $net] getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} {
-            error "$occ.u_mode_switch/A1 is reached through [$buffer getName], not a buffer"
+# The tree builder gives each PLL net a small tree of its own, two or three
+# buffers deep, for the OCC's mode switch, pulse gate and control flops, so
+# every register of the domain comes that much later in every mode. These
+# few loads sit together in the OCC and are driven from the buffer at the
+# port instead, and the buffers between go.
+foreach port {core_clk fm_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set root ""
+    foreach iterm [$port_net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set root [$iterm getInst]
         }
-        lappend chain $buffer
-        set net [[$buffer findITerm A] getNet]
     }
-    if {[llength $chain] < 2} {
-        continue
+    if {$root eq "" || [llength [$port_net getITerms]] != 1} {
+        error "$port does not drive a single buffer after the tree"
     }
-    $switch_input disconnect
-    $switch_input connect [[[lindex $chain end] findITerm Y] getNet]
-    foreach buffer [lrange $chain 0 end-1] {
+    set root_net [[$root findITerm Y] getNet]
+    set loads {}
+    set buffers {}
+    set nets [list $root_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {$net ne $root_net} {
+                lappend loads $iterm
+            }
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    foreach buffer $buffers {
         set output [[$buffer findITerm Y] getNet]
-        if {[llength [$output getITerms]] > 1} {
-            break
-        }
-        puts "OCC entry: removed [$buffer getName] ahead of $occ"
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
     }
+    puts "OCC entry: $port drives [llength [$root_net getITerms]] pins from [$root getName], [llength $buffers] buffers removed"
 }
 
 # Each memory gate stands at its pin and drives it through a clock buffer
