@@ -179,38 +179,38 @@ The trees of ``core_clk`` and ``fm_clk`` must be balanced with the
 controller's other blocks on the same PLLs. Their insertion delay, the
 latest arrival at a register or memory clock pin measured from the block
 pin through the OCC and the clock gates on the extracted layout, and their
-skew are given in the following table (run R23, the project's own clock
-check). The figures that release 1.2 gave were read without wire delay
-(run R20) and were about 90 ps too low.
+skew are given in the following table (run R33, the project's own clock
+check). The capture figure of ``core_clk`` at SS misses the 350 ps of the
+specification (see the README's open items).
 
 ============  =======  ===============  ============  ===============  ============
 Clock         Mode     SS latest (ps)   SS skew (ps)  FF latest (ps)   FF skew (ps)
 ============  =======  ===============  ============  ===============  ============
-``core_clk``  func     328.2            36.1          210.8            38.2
-``core_clk``  capture  333.4            36.1          210.0            38.2
-``fm_clk``    func     229.0            13.1          145.3            11.8
-``fm_clk``    capture  236.5            13.1          145.3            11.8
+``core_clk``  func     322.5            58.0          204.3            43.4
+``core_clk``  capture  366.5            58.0          227.6            43.4
+``fm_clk``    func     192.6            19.8          121.1            23.0
+``fm_clk``    capture  232.9            19.8          142.8            23.0
 ============  =======  ===============  ============  ===============  ============
 
 The port budgets of every clock count from the mean clock arrival at the
 registers behind the ports. That arrival, as the sign-off reads it with
 the block's port drivers and its 5% OCV derate, is given in the following
-table for each clock, mode and corner (run R23). The models carry the
+table for each clock, mode and corner (run R33). The models carry the
 earliest and the latest arrival of each tree at SS and FF.
 
 ============  =======  ==========  ==========  ==========
 Clock         Mode     SS (ps)     TT (ps)     FF (ps)
 ============  =======  ==========  ==========  ==========
-``core_clk``  func     283.8       216.3       180.2
-``core_clk``  shift    288.4       218.8       180.9
-``core_clk``  capture  288.1       217.2       179.3
-``fm_clk``    func     203.1       156.0       131.1
-``fm_clk``    shift    214.9       163.1       134.7
-``fm_clk``    capture  209.7       158.2       131.0
-``px_clk``    func     126.2       96.5        80.6
-``apb_clk``   func     147.5       112.3       94.0
-``scan_clk``  shift    251.5       188.4       155.1
-``scan_clk``  capture  154.6       116.1       95.8
+``core_clk``  func     266.7       204.7       172.0
+``core_clk``  shift    41.4        31.2        26.1
+``core_clk``  capture  307.6       233.4       194.0
+``fm_clk``    func     168.7       128.8       107.4
+``fm_clk``    shift    21.2        15.9        13.2
+``fm_clk``    capture  205.8       155.0       127.6
+``px_clk``    func     105.9       79.5        65.3
+``apb_clk``   func     143.5       110.0       92.2
+``scan_clk``  shift    263.7       199.1       165.3
+``scan_clk``  capture  154.7       115.9       95.6
 ============  =======  ==========  ==========  ==========
 
 For ``core_clk`` and ``fm_clk`` in func and capture, the design
@@ -313,20 +313,20 @@ against 40 to 43 at the best offsets.
 The static drop is limited by the specification to 3% of the rail for the
 block alone. The drops of the block and of the chip add, so the chip's
 drop up to the contacts must stay within the share of the rail that the
-block leaves. Both figures are given in the following table (run R23, VDD
+block leaves. Both figures are given in the following table (run R33, VDD
 fed at the worst offset (54.70, 12.00) um and VSS at (14.70, 12.00) um,
 the position of the first VDD contact from the die origin). Both peaks
-stand at a clock buffer beside the rate buffers, at (225.0, 53.7) um.
-Release 1.2 dropped 0.58% and 0.64% and release 1.1 1.62% and 1.83% at
-the same offsets.
+stand at clock buffers beside the rate buffers, at (225.1, 58.6) um for
+VDD and (225.6, 40.0) um for VSS. Release 1.2 dropped 0.58% and 0.64% and
+release 1.1 1.62% and 1.83% at the same offsets.
 
 ===============================================  ==========  ==========
 Figure                                           VDD         VSS
 ===============================================  ==========  ==========
-Worst drop of the block at the worst offset      0.71%       0.73%
-                                                 (4.5 mV)    (4.6 mV)
-Share of the rail left to the chip               2.29%       2.27%
-                                                 (14.4 mV)   (14.3 mV)
+Worst drop of the block at the worst offset      0.70%       0.79%
+                                                 (4.4 mV)    (5.0 mV)
+Share of the rail left to the chip               2.30%       2.21%
+                                                 (14.5 mV)   (13.9 mV)
 ===============================================  ==========  ==========
 
 The speed grade at 1.0 GHz (``capricorn_fbc_fast``, run R29) has the
@@ -377,7 +377,7 @@ Total                               85.78         47.55         80.95         39
 Total without the fixed figures     54.28         16.05         49.45         8.32
 ==================================  ============  ============  ============  ============
 
-Release 1.3 draws 47.96 mW on the same workload (run R23), the spare
+Release 1.5 draws 47.79 mW on the same workload (run R33), the spare
 islands and their clocked spare flops included. Leakage is included in
 every group (2.0 mW in all at workload). The
 memories' clock pins are charged only in cycles with an access, and the
