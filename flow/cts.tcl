@@ -124,6 +124,35 @@ foreach port {core_clk fm_clk} {
     puts "OCC entry: $port drives [llength [$root_net getITerms]] pins from [$root getName], [llength $buffers] buffers removed"
 }
 
+# Clock ports without a buffer
+# The tree builder can take a port's buffer into its tree and leave the
+# port wired straight to logic, as seen for scan_clk, which feeds only
+# clock multiplexers. Such a port gets a buffer of its own again.
+foreach port {core_clk fm_clk px_clk apb_clk scan_clk} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    set buffered 0
+    foreach iterm $loads {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {$buffered || [llength $loads] == 0} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] "u_port_buffer_$port"]
+    set buffered_net [odb::dbNet_create $block "${port}_buffered"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    place_near $buffer [$bterm getBBox]
+    puts "port buffer: $port drives [llength $loads] pins through u_port_buffer_$port"
+}
+
 # Each memory gate stands at its pin and drives it through a clock buffer
 # of the tree's size; a gate on the pin itself would give about 170 ps and
 # 200 ps of slew at SS. The gate is first tapped from the net that feeds
