@@ -570,7 +570,7 @@ level must take each bit's position from the compact LEF.
 ----------
 
 The insertion delay and skew of the PLL trees, measured as in section 3,
-are given in the following table (run R17, the project's own clock check).
+are given in the following table (run R34, the project's own clock check).
 The rate buffers' read clocks lie up to 100 um further from the
 ``fm_clk`` pin than in the release, and ``fm_clk`` arrives about 50 ps
 later at the port reference.
@@ -578,29 +578,29 @@ later at the port reference.
 ============  =======  ===============  ============  ===============  ============
 Clock         Mode     SS latest (ps)   SS skew (ps)  FF latest (ps)   FF skew (ps)
 ============  =======  ===============  ============  ===============  ============
-``core_clk``  func     220.2            32.4          133.8            20.2
-``core_clk``  capture  231.5            32.4          137.5            20.2
-``fm_clk``    func     187.4            29.0          113.6            13.7
-``fm_clk``    capture  197.0            29.0          115.9            13.7
+``core_clk``  func     282.5            41.0          175.4            30.9
+``core_clk``  capture  325.7            41.0          198.5            30.9
+``fm_clk``    func     249.8            32.7          165.5            26.7
+``fm_clk``    capture  295.5            32.7          189.3            26.7
 ============  =======  ===============  ============  ===============  ============
 
 The mean clock arrival at the registers behind the ports, against which
 the port budgets count, is given in the following table for each clock,
-mode and corner (run R17).
+mode and corner (run R34).
 
 ============  =======  ==========  ==========  ==========
 Clock         Mode     SS (ps)     TT (ps)     FF (ps)
 ============  =======  ==========  ==========  ==========
-``core_clk``  func     266.0       200.4       165.3
-``core_clk``  shift    277.7       210.2       173.4
-``core_clk``  capture  278.8       207.7       169.6
-``fm_clk``    func     242.4       186.7       157.8
-``fm_clk``    shift    248.6       189.9       158.4
-``fm_clk``    capture  254.0       192.9       161.0
-``px_clk``    func     106.1       79.8        65.4
-``apb_clk``   func     124.1       92.9        76.1
-``scan_clk``  shift    234.3       176.2       144.9
-``scan_clk``  capture  146.2       112.1       93.6
+``core_clk``  func     245.5       184.1       151.2
+``core_clk``  shift    39.4        29.3        24.3
+``core_clk``  capture  285.4       212.2       172.8
+``fm_clk``    func     217.4       168.8       143.4
+``fm_clk``    shift    48.5        38.4        33.5
+``fm_clk``    capture  259.7       198.7       165.7
+``px_clk``    func     104.8       78.5        64.2
+``apb_clk``   func     115.0       86.4        70.9
+``scan_clk``  shift    238.6       178.3       145.6
+``scan_clk``  capture  142.5       108.2       89.6
 ============  =======  ==========  ==========  ==========
 
 8.3 Power feed and drop
@@ -612,25 +612,25 @@ those of VSS at x = 3.62 + 6n um (n = 0 to 37), 38 for each net. The chip
 feeds them through the same contacts of 16 um at 40 um as the release
 (section 5.2). At the worst offset each net has 28 landings, against 32 in
 the release. The block's drop at that offset and the share that it leaves
-to the chip are given in the following table (run R17, VDD fed at the
+to the chip are given in the following table (run R34, VDD fed at the
 worst offset (0.00, 24.00) um and VSS at (33.70, 24.00) um, the position
 of the first VDD contact from the die origin). The VDD peak stands at a
-clock buffer beside the rate buffer column (220.9, 93.7) um, and the VSS
-peak at a buffer of ``core_clk`` ahead of the OCC, under the macro row
-(123.6, 69.1) um. Release 1.1 dropped 2.07% and 2.00% at the same offsets.
+clock buffer beside the rate buffer column (190.2, 93.2) um, and the VSS
+peak at a ``core_clk`` leaf buffer under the macro row (124.0, 69.1) um.
+Release 1.1 dropped 2.07% and 2.00% at the same offsets.
 
 ===============================================  ==========  ==========
 Figure                                           VDD         VSS
 ===============================================  ==========  ==========
-Worst drop of the block at the worst offset      0.75%       2.05%
-                                                 (4.8 mV)    (12.9 mV)
-Share of the rail left to the chip               2.25%       0.95%
-                                                 (14.1 mV)   (6.0 mV)
+Worst drop of the block at the worst offset      0.80%       1.16%
+                                                 (5.0 mV)    (7.3 mV)
+Share of the rail left to the chip               2.20%       1.84%
+                                                 (13.9 mV)   (11.6 mV)
 ===============================================  ==========  ==========
 
-The compact outline draws 47.67 mW on the workload and 8.39 mW while it
-waits (39.89 mW with the memories' fixed figures), against 85.82 mW and
-80.93 mW in release 1.1 (run R17, measured as in section 5.4).
+The compact outline draws 47.89 mW on the workload and 8.62 mW while it
+waits (40.12 mW with the memories' fixed figures), against 85.82 mW and
+80.93 mW in release 1.1 (runs R34 and R17, measured as in section 5.4).
 
 8.4 Test and memories
 ---------------------
