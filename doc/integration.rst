@@ -329,30 +329,31 @@ Share of the rail left to the chip               2.30%       2.21%
                                                  (14.5 mV)   (13.9 mV)
 ===============================================  ==========  ==========
 
-The speed grade at 1.0 GHz (``capricorn_fbc_fast``, run R29) has the
+The speed grade at 1.0 GHz (``capricorn_fbc_fast``, run R35) has the
 release outline, abstract and feed pattern, with the memory figures
 scaled to their clocks (3.53 mW for each 256x128 macro, 1.63 mW for each
 128x64 macro). At the same worst offsets its drop and the share it leaves
 to the chip are as follows. A chip that may take either grade budgets the
-smaller share of each rail: 2.29% VDD and 2.20% VSS.
+smaller share of each rail: 2.30% VDD and 2.12% VSS.
 
 ===============================================  ==========  ==========
-Figure, speed grade (R29)                        VDD         VSS
+Figure, speed grade (R35)                        VDD         VSS
 ===============================================  ==========  ==========
-Worst drop of the block at the worst offset      0.68%       0.80%
-                                                 (4.3 mV)    (5.04 mV)
-Share of the rail left to the chip               2.32%       2.20%
-                                                 (14.6 mV)   (13.9 mV)
+Worst drop of the block at the worst offset      0.69%       0.88%
+                                                 (4.4 mV)    (5.5 mV)
+Share of the rail left to the chip               2.31%       2.12%
+                                                 (14.5 mV)   (13.4 mV)
 ===============================================  ==========  ==========
 
 The speed grade takes ``core_clk`` at 1.0 ns from the same PLL tree, with
 30 ps of setup uncertainty in func, shift and capture and two capture
-pulses at 1.0 GHz; its insertion from the pin through the OCC is 347.7 ps
-at SS (capture) and its skew 48.1 ps. The other four clocks, the port
+pulses at 1.0 GHz; its insertion from the pin through the OCC is 312.1 ps
+at SS in func and 354.3 ps in capture, which misses the 350 ps of the
+specification, and its skew 49.6 ps. The other four clocks, the port
 budgets and the pins are those of the release outline. Its workload power
-at SS is 54.28 mW. Its hand-off views (``make handoff OUTLINE=fast``, in
+at SS is 54.43 mW. Its hand-off views (``make handoff OUTLINE=fast``, in
 ``build/handoff-fast``) take the grade's constraint settings, and their
-check (``make check-handoff OUTLINE=fast``) passes (run R32).
+check (``make check-handoff OUTLINE=fast``) passes (run R36).
 
 5.4 Consumption
 ---------------

@@ -13,8 +13,8 @@ worst over all modes and corners, setup and hold alike. Area is the
 standard-cell area. runs/signoff.csv holds the figures that the sign-off
 command wrote with ``--record``, in R21 and R23 (again in R27) for the
 release outline and its ECO, in R22 and R24 (again in R28) for the compact
-one and its ECO and in R29 for the speed grade, against
-which it compares later runs. From R11 to
+one and its ECO, in R29 for the speed grade and in R33 to R35 for the
+three levels of release 1.5, against which it compares later runs. From R11 to
 R13 the runs are of the compact outline unless they say otherwise.
 
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
@@ -88,6 +88,16 @@ R31    speed grade, clean clone:    9098f33           +38.3      0         +14.6
        SIGNOFF PASS, release bars
 R32    hand-off views checked at    22d8e47           n/a        n/a       n/a        n/a       n/a    n/a
        all three levels
+R33    release 1.5, release         bc044be           +122.6     0         +14.7      25        0      9,108
+       outline: SIGNOFF PASS,
+       release bars
+R34    release 1.5, compact         bc044be           +65.2      0         +14.4      51        0      9,154
+       outline: SIGNOFF PASS,
+       release bars
+R35    release 1.5, speed grade:    1766538           +48.7      0         +12.1      31        0      9,106
+       SIGNOFF PASS, release bars
+R36    hand-off views checked at    bc044be           n/a        n/a       n/a        n/a       n/a    n/a
+       all three levels (1.5)
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 
 From R14 on, the overflow is the global route's last count of tracks over
