@@ -204,8 +204,8 @@ Each run ends ``hand-off check PASSED``; every figure lies within the
 check's tolerance of the sign-off's. The grade's hold views read up to
 0.8 ps above the sign-off (capture at FF, 12.9 against 12.1 ps).
 
-``.ci/run`` from a clean clone at 7177478, with an empty build folder,
-passed in 807 s.
+``.ci/run`` from a clean clone with an empty build folder passed in 807 s
+at 7177478 and in 788 s at 0ef153a.
 
 6 What failed or went unchecked
 ===============================
