@@ -233,8 +233,11 @@ ports is specified in the Capricorn-FBC interface specification, section 5.
 ==============  ==========================  ==================================================
 Reset           Released on                 Alone
 ==============  ==========================  ==================================================
-``px_rst_n``    px_clk                      ``px_ready`` is low until the release. Accepted
-                                            beats are kept and processed
+``px_rst_n``    px_clk                      ``px_ready`` is low from the first rising
+                                            ``px_clk`` edge after assertion until the release;
+                                            a beat offered at that edge is taken if
+                                            ``px_ready`` was high before it. Accepted beats
+                                            are kept and processed
 ``core_rst_n``  px_clk, core_clk, fm_clk    The datapath is reset. Frames in flight and the
                                             FIFO content are lost, ``px_ready`` and
                                             ``fm_valid`` are low, and the registers keep their

@@ -501,8 +501,10 @@ The synchronizers are given in the following table.
 =========================  ===========  ======================================  ============================================
 Synchronizer               Clock        Asserted by                             Clears
 =========================  ===========  ======================================  ============================================
-u_px_reset_sync            px_clk       px_rst_n, core_rst_n, fm_rst_n          px_ready and the FIFO's write control
-u_px_fifo_reset_sync       px_clk       core_rst_n, fm_rst_n                    FIFO write pointer
+u_px_reset_sync            px_clk       px_rst_n, core_rst_n, fm_rst_n          px_ready alone, at a px_clk edge
+u_px_fifo_reset_sync       px_clk       core_rst_n, fm_rst_n                    FIFO write pointer, its Gray copy, the
+                                                                                read pointer's synchronizer and
+                                                                                px_ready, at once
 u_core_reset_sync          core_clk     core_rst_n, fm_rst_n                    FIFO read side and its pointer, framer,
                                                                                 renderer, engines, settings loader,
                                                                                 rate-buffer write sides

@@ -284,7 +284,8 @@ because logic behind the reset synchronizers clears on a clock edge.
 Assertion                                                              Checked
 =====================================================================  ==================================
 ``px_ready`` is 0 while ``px_rst_n``, ``core_rst_n`` or ``fm_rst_n``   every ``px_clk`` edge, and 50 ps
-is 0                                                                   after any of them falls
+is 0, except at the first ``px_clk`` edge after ``px_rst_n`` alone     after ``core_rst_n`` or ``fm_rst_n``
+falls (interface specification, section 5)                             falls
 ``px_ready`` is high by the fifth edge after the last of those         ``px_clk`` edges after a release
 resets is released (within four cycles)
 ``fm_valid`` is 0 while ``core_rst_n`` or ``fm_rst_n`` is 0            every ``fm_clk`` edge, and 50 ps
