@@ -511,7 +511,10 @@ u_core_reset_sync          core_clk     core_rst_n, fm_rst_n                    
 u_fm_reset_sync            fm_clk       core_rst_n, fm_rst_n                    frame writer, rate-buffer read sides,
                                                                                 fm_valid
 u_core_event_reset_sync    core_clk     apb_rst_n                               error event toggles
-u_fm_event_reset_sync      fm_clk       apb_rst_n                               frame-done toggle and its buffer bit
+u_fm_event_reset_sync      fm_clk       apb_rst_n                               frame writer's completed-frame backlog,
+                                                                                done spacing, buffer of the last
+                                                                                completed frame, frame-done toggle and
+                                                                                its buffer bit
 u_apb_reset_sync           apb_clk      apb_rst_n                               register file, apb_pready
 =========================  ===========  ======================================  ============================================
 
@@ -527,6 +530,13 @@ restarts both ends of every event crossing together. The sending toggles
 clear at the first edge of their own clock after ``apb_rst_n`` falls, and
 the register file's synchronizers stay clear until its release, so
 ``core_clk`` and ``fm_clk`` must run while ``apb_rst_n`` is asserted.
+Those clears end at the second rising edge after the pin rises. A frame's
+completion passes one register more before it enters the frame writer's
+backlog, so a frame whose last word is written at the first ``fm_clk``
+edge after the release, or later, is counted, and one written at an edge
+before it is not. An input error registered at the second ``core_clk``
+edge after the release, or later, reaches its toggle after the clear
+(interface specification, section 5).
 Logic behind the synchronizers uses synchronous reset. Both pointers of
 every crossing and the handshake outputs ``fm_valid`` and ``apb_pready``
 clear asynchronously, as does ``px_ready`` on a datapath reset, so no port

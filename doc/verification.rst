@@ -197,7 +197,8 @@ from the end of that frame to the next frame's first write.
 The runs are given in the following table. Each is selected by ``+test=``
 with the name in the first column. All twelve take about 8 s together in
 Verilator. The steps of reset_datapath and reset_apb that sweep a reset
-across an edge can also be run alone, as reset_done and reset_apb_pulse.
+across an edge can also be run alone, as reset_done, reset_apb_pulse and
+reset_apb_release.
 
 ===============  ============  =======  ==========================================================
 Run              Case          Grant    Checks
@@ -222,7 +223,8 @@ reset_px         after_reset   full     ``px_rst_n`` alone, also with ``px_clk``
 reset_apb        after_reset   full     ``apb_rst_n`` alone, register field rules, settings
                                         loads that meet ``apb_rst_n`` or a COMMIT (section 2.5),
                                         frames that end during and after ``apb_rst_n``, short
-                                        ``apb_rst_n`` pulses after events (section 6)
+                                        ``apb_rst_n`` pulses after events, frames and input
+                                        errors at the edges around a release (section 6)
 px_stop          minimum       full     ``px_clk`` stopped right after the last beat of every
                                         frame until the frame is written
 grant            stress, then  starved  back-pressure from the frame store through the rate
@@ -370,6 +372,14 @@ reset_apb        One or two events of one kind (a frame, a beat without     STAT
                  ``px_sof``, a misplaced ``px_eol``, an early ``px_sof``),  after the pulse, with ``apb_irq`` low, until a new
                  then ``apb_rst_n`` for 0.5 to 10 ns, with and without an   event.
                  ``apb_clk`` edge inside
+reset_apb        A 12 x 2 frame whose last word waits for its grant while   Written at an edge after the release: STATUS
+                 ``apb_rst_n`` is low for 50 to 146 ns; the pin rises       0x00010000 (FRAME_COUNT 1, LAST_BUFFER 0) and
+                 halfway between two ``fm_clk`` edges and the word is       IRQ_STATUS 0x1 300 ns later. Written at or before
+                 written at one of the three edges before or the four       the last edge before it: STATUS 0x00000002 and
+                 after it                                                   IRQ_STATUS 0.
+reset_apb        A beat without ``px_sof`` accepted at one of the three     Accepted three or more ``core_clk`` cycles after
+                 ``px_clk`` edges before or the five after an               the release: SOF_MISSING set 300 ns later. Earlier
+                 ``apb_rst_n`` release                                      beats are only noted.
 ===============  =========================================================  ==================================================
 
 In the datapath and ``px_rst_n`` steps a beat is already offered when the

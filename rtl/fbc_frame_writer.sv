@@ -97,6 +97,8 @@ module fbc_frame_writer
   logic [ENGINE_COUNT-1:0]             finished_any;
   logic [ENGINE_COUNT-1:0][1:0]        finished;
   logic                                frame_finished;
+  logic                                frame_written;
+  logic                                written_buffer;
   logic [BACKLOG_BITS-1:0]             done_backlog;
   logic [SPACING_BITS-1:0]             spacing;
   logic                                emit;
@@ -352,21 +354,34 @@ module fbc_frame_writer
   // reset. A datapath reset asserted after the last write cannot drop the
   // event, and frame_finished comes from registers only, so its assertion
   // cannot catch these flops half way.
+  //
+  // The register file's reset is released here at the second rising edge
+  // after its pin rises, and a write at the first edge is seen at the
+  // second through grant_q. frame_written carries the event one edge
+  // further, so that every frame whose last word is written at an edge
+  // after the pin's release reaches the backlog once the clear has ended,
+  // and one written at an edge before the release meets the clear. It has
+  // no reset of its own: either reset would drop a frame on one side of it.
+  always_ff @(posedge clk) begin
+    frame_written  <= frame_finished;
+    written_buffer <= presented_buffer;
+  end
+
   always_ff @(posedge clk) begin
     if (!event_rst_n) begin
       done_backlog    <= '0;
       spacing         <= '0;
       finished_buffer <= 1'b1;
     end else begin
-      done_backlog <= done_backlog + {{(BACKLOG_BITS-1){1'b0}}, frame_finished}
+      done_backlog <= done_backlog + {{(BACKLOG_BITS-1){1'b0}}, frame_written}
                                    - {{(BACKLOG_BITS-1){1'b0}}, emit};
       if (emit) begin
         spacing <= SPACING_BITS'(DONE_SPACING - 1);
       end else if (spacing != '0) begin
         spacing <= spacing - 1'b1;
       end
-      if (frame_finished) begin
-        finished_buffer <= presented_buffer;
+      if (frame_written) begin
+        finished_buffer <= written_buffer;
       end
     end
   end
@@ -377,8 +392,8 @@ module fbc_frame_writer
 
   always_ff @(posedge clk) begin
     done_buffers <= done_buffers_shifted;
-    if (frame_finished) begin
-      done_buffers[done_backlog - BACKLOG_BITS'(emit)] <= presented_buffer;
+    if (frame_written) begin
+      done_buffers[done_backlog - BACKLOG_BITS'(emit)] <= written_buffer;
     end
   end
 
@@ -403,7 +418,7 @@ module fbc_frame_writer
   end
 
   assert property (@(posedge clk) disable iff (!event_rst_n)
-                   !(frame_finished & ~emit & (done_backlog == '1)));
+                   !(frame_written & ~emit & (done_backlog == '1)));
 
   // Port registers held while a word waits for its grant
   assert property (@(posedge clk) disable iff (!rst_n)

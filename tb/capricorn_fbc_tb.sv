@@ -3180,6 +3180,169 @@ module capricorn_fbc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Events at the release of apb_rst_n
+  // ---------------------------------------------------------------------------
+
+  localparam real PX_PERIOD = 3.333;
+
+  // A frame whose last word waits at the port while apb_rst_n is low, and
+  // that the store writes at the fm_clk edge that offset names: edge 0 is
+  // the last rising edge before the release, edge 1 the first after it.
+  // A frame written at an edge after the release is reported, one written
+  // while apb_rst_n is low is not (interface specification, section 5).
+  task automatic write_at_apb_release(input int offset, input real low_ns);
+    int          k;
+    real         base_ns;
+    real         aim_ns;
+    real         edge_ns;
+    real         started;
+    logic [31:0] status;
+    logic [31:0] irq;
+    logic [31:0] expected_status;
+    logic [31:0] expected_irq;
+    string       what;
+
+    what = $sformatf("last word written at fm_clk edge %0d from the apb_rst_n release, low %0.0f ns", offset, low_ns);
+    point_restart(done_set(), IRQ_FRAME_DONE);
+    k = add_placed_entry(DONE_FRAME, done_set(), 0);
+    entry_ready[k] = 1'b1;
+
+    // The store grants every word but the last, which waits with fm_grant low
+    fork
+      send_entries(k, k);
+      begin
+        started = $realtime;
+        while (!grant_hold && $realtime - started < 20000.0) begin
+          @(posedge fm_clk);
+          #0.05;
+          if (entry_words_total(k) == 1 && fm_valid === 1'b1 && fm_addr === entry_last_address(k)) begin
+            grant_hold = 1'b1;
+          end
+        end
+      end
+    join
+    if (!grant_hold) begin
+      fail($sformatf("%s: the last word was never presented alone (next:%s)", what, queue_heads()));
+      clear_queues();
+      return;
+    end
+
+    // apb_rst_n low while the word waits, released halfway between the
+    // edges 0 and 1, and the grant given back just before the aimed edge.
+    // The store grants at most one edge in four, so the aim is an edge at
+    // which it grants and the release is placed from it.
+    wait (!apb_busy);
+    apb_busy  = 1'b1;
+    apb_rst_n = 1'b0;
+    #(low_ns);
+    do begin
+      @(posedge fm_clk);
+      base_ns = $realtime;
+      #0.05;
+    end while (store_grant !== 1'b1);
+    aim_ns = base_ns + 9.0 * FM_PERIOD;
+    fork
+      begin
+        #(aim_ns - (offset - 0.5) * FM_PERIOD - $realtime);
+        apb_rst_n = 1'b1;
+      end
+      begin
+        #(aim_ns - 0.25 - $realtime);
+        grant_hold = 1'b0;
+        @(posedge fm_clk);
+        edge_ns = $realtime;
+      end
+    join
+    first_apb_cycle();
+    apb_busy = 1'b0;
+    #0.05;
+    if (!entry_done(k) || edge_ns - aim_ns > 0.01 || aim_ns - edge_ns > 0.01) begin
+      fail($sformatf("%s: the last word %s at %0.3f ns, aimed at %0.3f ns, so the step missed its aim",
+                     what, entry_done(k) ? "written" : "not written", edge_ns, aim_ns));
+      clear_queues();
+    end
+
+    while ($realtime < edge_ns + 300.0) begin
+      @(posedge apb_bus_clk);
+    end
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_IRQ_STATUS, irq);
+    expected_status = offset >= 1 ? status_value(1, 0, 0) : STATUS_RESET;
+    expected_irq    = offset >= 1 ? IRQ_FRAME_DONE : 32'h0;
+    $display("NOTE %s: STATUS %08h, IRQ_STATUS %08h", what, status, irq);
+    if (status !== expected_status || irq !== expected_irq) begin
+      fail($sformatf("%s: STATUS %08h (FRAME_COUNT %0d, LAST_BUFFER %b) and IRQ_STATUS %08h 300 ns later; expected %08h and %08h",
+                     what, status, status[31:16], status[1], irq, expected_status, expected_irq));
+    end
+  endtask
+
+  // A beat without px_sof accepted at the px_clk edge that offset names,
+  // counted as for the frame above. An input error found three or more
+  // core_clk cycles after the release is reported, and the framer finds a
+  // beat no earlier than the edge that accepts it (interface
+  // specification, section 5), so a beat accepted that late must set
+  // SOF_MISSING. Earlier beats are only noted.
+  task automatic stray_at_apb_release(input int offset);
+    real         base_ns;
+    real         release_ns;
+    real         aim_ns;
+    logic [31:0] irq;
+    bit          ready_before;
+    string       what;
+
+    what = $sformatf("stray beat accepted at px_clk edge %0d from the apb_rst_n release", offset);
+    point_restart(done_set(), IRQ_ALL);
+    wait (!apb_busy);
+    apb_busy  = 1'b1;
+    apb_rst_n = 1'b0;
+    #100.0;
+    @(posedge px_bus_clk);
+    base_ns = $realtime;
+    aim_ns  = base_ns + (3 + offset) * PX_PERIOD;
+    fork
+      begin
+        #(3.5 * PX_PERIOD);
+        apb_rst_n  = 1'b1;
+        release_ns = $realtime;
+      end
+      begin
+        #(aim_ns - base_ns - 1.0);
+        px_valid = 1'b1;
+        px_data  = beat_file[0][119:0];
+        px_sof   = 1'b0;
+        px_eol   = 1'b0;
+        @(posedge px_bus_clk);
+        ready_before = px_ready === 1'b1;
+        #(DRIVE_SKEW);
+        px_valid = 1'b0;
+      end
+    join
+    first_apb_cycle();
+    apb_busy = 1'b0;
+    if (!ready_before) begin
+      fail($sformatf("%s: px_ready low at the aimed edge, so the step missed its aim", what));
+    end
+
+    #300.0;
+    apb_read(ADDR_IRQ_STATUS, irq);
+    $display("NOTE %s (%0.3f ns after it): IRQ_STATUS %08h", what, aim_ns - release_ns, irq);
+    if (aim_ns - release_ns >= 3.0 * core_period && (irq & IRQ_SOF_MISSING) == 0) begin
+      fail($sformatf("%s, %0.3f ns after it: IRQ_STATUS %08h 300 ns later, expected SOF_MISSING set",
+                     what, aim_ns - release_ns, irq));
+    end
+  endtask
+
+  task automatic test_reset_apb_release();
+    load_case("minimum");
+    for (int offset = -2; offset <= 4; offset++) begin
+      write_at_apb_release(offset, 50.0 + 16.0 * (offset + 2));
+    end
+    for (int offset = -2; offset <= 5; offset++) begin
+      stray_at_apb_release(offset);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -3219,9 +3382,11 @@ module capricorn_fbc_tb;
       "reset_apb": begin
         test_reset_apb();
         test_reset_apb_pulse();
+        test_reset_apb_release();
       end
       "reset_done":     test_reset_done();
       "reset_apb_pulse": test_reset_apb_pulse();
+      "reset_apb_release": test_reset_apb_release();
       default:          fail({"unknown run ", test_name});
     endcase
   endtask
@@ -3240,7 +3405,7 @@ module capricorn_fbc_tb;
   // them get longer
   initial begin
     #(WATCHDOG_NS);
-    if (test_name inside {"reset_datapath", "reset_apb", "reset_done", "reset_apb_pulse"}) begin
+    if (test_name inside {"reset_datapath", "reset_apb", "reset_done", "reset_apb_pulse", "reset_apb_release"}) begin
       #(SWEEP_WATCHDOG_NS - WATCHDOG_NS);
     end
     fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, $realtime));
