@@ -3196,6 +3196,8 @@ module capricorn_fbc_tb;
     real         aim_ns;
     real         edge_ns;
     real         started;
+    bit          written_early;
+    bit          written_at_aim;
     logic [31:0] status;
     logic [31:0] irq;
     logic [31:0] expected_status;
@@ -3248,17 +3250,19 @@ module capricorn_fbc_tb;
       end
       begin
         #(aim_ns - 0.25 - $realtime);
-        grant_hold = 1'b0;
+        written_early = entry_done(k);
+        grant_hold    = 1'b0;
         @(posedge fm_clk);
         edge_ns = $realtime;
+        #0.05;
+        written_at_aim = entry_done(k);
       end
     join
     first_apb_cycle();
     apb_busy = 1'b0;
-    #0.05;
-    if (!entry_done(k) || edge_ns - aim_ns > 0.01 || aim_ns - edge_ns > 0.01) begin
-      fail($sformatf("%s: the last word %s at %0.3f ns, aimed at %0.3f ns, so the step missed its aim",
-                     what, entry_done(k) ? "written" : "not written", edge_ns, aim_ns));
+    if (written_early || !written_at_aim || edge_ns - aim_ns > 0.01 || aim_ns - edge_ns > 0.01) begin
+      fail($sformatf("%s: the last word %s at the edge at %0.3f ns, aimed at %0.3f ns, so the step missed its aim",
+                     what, written_early ? "written before" : written_at_aim ? "written" : "not written", edge_ns, aim_ns));
       clear_queues();
     end
 
