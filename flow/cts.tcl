@@ -71,6 +71,25 @@ foreach inst [$block getInsts] {
 # Clock trees
 # =============================================================================
 
+# Faster clock gates ahead of the tree builder, which balances them
+foreach {pattern from to} $fast_clock_gates {
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL"} {
+        error "no cell $to"
+    }
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $from && [string match $pattern [plain_name $inst]]} {
+            $inst swapMaster $master
+            incr swapped
+        }
+    }
+    if {$swapped == 0} {
+        error "no $from matches $pattern"
+    }
+    puts "clock gates: $swapped $from to $to ($pattern)"
+}
+
 # Tool options that bound the skew come from the tools' make include.
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels {*}$cts_options

@@ -47,6 +47,37 @@ foreach group [$block getGroups] {
 }
 global_placement -incremental -timing_driven -density $place_density
 
+# OCCs beside their clock ports
+# The placer puts the core_clk OCC beside the fm_clk OCC, with which it
+# shares its test nets, some 85 um from its own port, and the PLL clock
+# then crosses that distance to the OCC and the tree crosses it back to
+# the register area. Each OCC's cells move together, keeping their
+# arrangement, until their centre stands above the port; legalization
+# follows with the repairs.
+foreach {port pattern} $occ_port_cells {
+    set members {}
+    set sum_x 0.0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [plain_name $inst]]} {
+            lappend members $inst
+            set sum_x [expr {$sum_x + [lindex [$inst getLocation] 0]}]
+        }
+    }
+    if {[llength $members] == 0} {
+        error "no cell matches $pattern"
+    }
+    set port_box [[$block findBTerm $port] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set shift [expr {round($port_x - $sum_x / [llength $members])}]
+    set core [$block getCoreArea]
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set x [expr {min(max($x + $shift, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+        $inst setLocation $x $y
+    }
+    puts [format "OCC of %s: %d cells moved %.1f um" $port [llength $members] [expr {$shift / 1000.0}]]
+}
+
 # =============================================================================
 # Repair and legalization
 # =============================================================================

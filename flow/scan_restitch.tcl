@@ -24,13 +24,31 @@ proc tree_input {inst} {
     return [$inst findITerm A]
 }
 
-# Input pins and their nets of a cell, which name a clock tree's root
-# driver and its clones alike
+# Input pins of a cell and the nets that feed them, each traced up
+# through buffers to its source, which name a clock tree's root driver and
+# its clones alike: the tree builder can give a clone its clock from
+# another leaf of the port's own tree.
+proc source_net {net} {
+    for {set step 0} {$step < 64} {incr step} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] || [$inst findITerm A] eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
 proc input_nets {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+            lappend pins [[$iterm getMTerm] getName] [source_net [$iterm getNet]]
         }
     }
     return $pins
@@ -113,11 +131,13 @@ proc restitch_scan_chains {report} {
         if {![dict exists $tree_of_leaf $name]} {
             set net $leaf
             set tree ""
+            set walk {}
             for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
                 set driver [net_driver $net]
                 if {$driver eq "NULL"} {
                     break
                 }
+                lappend walk "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
                 set key [input_nets [$driver getInst]]
                 if {[dict exists $tree_of_root $key]} {
                     set tree [dict get $tree_of_root $key]
@@ -130,7 +150,7 @@ proc restitch_scan_chains {report} {
                 set net [$input getNet]
             }
             if {$tree eq ""} {
-                error "scan flop [$inst getName] is clocked by $name, which reaches no tree root"
+                error "scan flop [$inst getName] is clocked by $name, which reaches no tree root (drivers: $walk; last inputs: [input_nets [$driver getInst]]; roots: [dict keys $tree_of_root])"
             }
             dict set tree_of_leaf $name $tree
         }

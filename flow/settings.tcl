@@ -263,6 +263,21 @@ set memory_clock_pins    {clk wclk rclk}
 set memory_clock_buffer  BUFx12f_ASAP7_75t_SL
 # Lead of a memory clock pin on its leaf's flops at SS, in ps
 set memory_clock_lead    15
+# Clock gates on the path to the registers take the SLVT flavour before
+# the trees are built: the register gates of synthesis, and the OCC pulse
+# gates, which lie on the capture-mode path alone. Instance pattern, cell
+# in the netlist, cell in the layout. The memory port gates keep theirs,
+# since their taps are sized for them.
+set fast_clock_gates {
+    {clockgate*}             ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_SL
+    {u_*_occ.u_pulse_gate.*} ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL
+}
+# Each OCC's cells, by instance pattern, lie beside the clock port that
+# feeds them (place.tcl).
+set occ_port_cells {
+    core_clk {u_core_occ.*}
+    fm_clk   {u_fm_occ.*}
+}
 # Branch buffers ahead of the memory gates, fastest first. The slower Vt
 # fill the gap between two tree levels, and they stand ahead of a memory
 # gate alone, off the registers' insertion delay.
