@@ -360,11 +360,17 @@ module fbc_frame_writer
   // second through grant_q. frame_written carries the event one edge
   // further, so that every frame whose last word is written at an edge
   // after the pin's release reaches the backlog once the clear has ended,
-  // and one written at an edge before the release meets the clear. It has
-  // no reset of its own: either reset would drop a frame on one side of it.
+  // and one written at an edge before the release meets the clear. They
+  // clear only while both resets are asserted, as at power-up: either reset
+  // alone would drop a frame on one side of them.
   always_ff @(posedge clk) begin
-    frame_written  <= frame_finished;
-    written_buffer <= presented_buffer;
+    if (!rst_n & !event_rst_n) begin
+      frame_written  <= 1'b0;
+      written_buffer <= 1'b0;
+    end else begin
+      frame_written  <= frame_finished;
+      written_buffer <= presented_buffer;
+    end
   end
 
   always_ff @(posedge clk) begin
