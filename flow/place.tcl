@@ -48,34 +48,45 @@ foreach group [$block getGroups] {
 global_placement -incremental -timing_driven -density $place_density
 
 # OCCs beside their clock ports
-# The placer puts the core_clk OCC beside the fm_clk OCC, with which it
-# shares its test nets, some 85 um from its own port, and the PLL clock
+# The placer puts an OCC where its test nets pull it: beside the other OCC,
+# some 85 um from its own port, or up among the macros, and the PLL clock
 # then crosses that distance to the OCC and the tree crosses it back to
 # the register area. Each OCC's cells move together, keeping their
-# arrangement, until their centre stands above the port; legalization
-# follows with the repairs.
+# arrangement, until their centre stands above the port, occ_port_rise
+# into the core; legalization follows with the repairs.
 foreach {port pattern} $occ_port_cells {
     set members {}
     set sum_x 0.0
+    set sum_y 0.0
     foreach inst [$block getInsts] {
         if {[string match $pattern [plain_name $inst]]} {
             lappend members $inst
-            set sum_x [expr {$sum_x + [lindex [$inst getLocation] 0]}]
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
         }
     }
     if {[llength $members] == 0} {
         error "no cell matches $pattern"
     }
+    set core [$block getCoreArea]
     set port_box [[$block findBTerm $port] getBBox]
     set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set shift [expr {round($port_x - $sum_x / [llength $members])}]
-    set core [$block getCoreArea]
+    if {[$port_box yMax] > [$core yMin]} {
+        error "$port is not on the south edge"
+    }
+    set aim_y [expr {[$core yMin] + round($occ_port_rise * [$block getDbUnitsPerMicron])}]
+    set shift_x [expr {round($port_x - $sum_x / [llength $members])}]
+    set shift_y [expr {round($aim_y - $sum_y / [llength $members])}]
     foreach inst $members {
         lassign [$inst getLocation] x y
-        set x [expr {min(max($x + $shift, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+        set master [$inst getMaster]
+        set x [expr {min(max($x + $shift_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y + $shift_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
         $inst setLocation $x $y
     }
-    puts [format "OCC of %s: %d cells moved %.1f um" $port [llength $members] [expr {$shift / 1000.0}]]
+    puts [format "OCC of %s: %d cells moved %.1f um, %.1f um" $port [llength $members] \
+        [expr {$shift_x / 1000.0}] [expr {$shift_y / 1000.0}]]
 }
 
 # =============================================================================

@@ -273,11 +273,12 @@ set fast_clock_gates {
     {u_*_occ.u_pulse_gate.*} ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL
 }
 # Each OCC's cells, by instance pattern, lie beside the clock port that
-# feeds them (place.tcl).
+# feeds them (place.tcl), their centre this far into the core, in um.
 set occ_port_cells {
     core_clk {u_core_occ.*}
     fm_clk   {u_fm_occ.*}
 }
+set occ_port_rise 5.0
 # Branch buffers ahead of the memory gates, fastest first. The slower Vt
 # fill the gap between two tree levels, and they stand ahead of a memory
 # gate alone, off the registers' insertion delay.
