@@ -179,38 +179,37 @@ The trees of ``core_clk`` and ``fm_clk`` must be balanced with the
 controller's other blocks on the same PLLs. Their insertion delay, the
 latest arrival at a register or memory clock pin measured from the block
 pin through the OCC and the clock gates on the extracted layout, and their
-skew are given in the following table (run R33, the project's own clock
-check). The capture figure of ``core_clk`` at SS misses the 350 ps of the
-specification (see the README's open items).
+skew are given in the following table (run R37, the project's own clock
+check).
 
 ============  =======  ===============  ============  ===============  ============
 Clock         Mode     SS latest (ps)   SS skew (ps)  FF latest (ps)   FF skew (ps)
 ============  =======  ===============  ============  ===============  ============
-``core_clk``  func     322.5            58.0          204.3            43.4
-``core_clk``  capture  366.5            58.0          227.6            43.4
-``fm_clk``    func     192.6            19.8          121.1            23.0
-``fm_clk``    capture  232.9            19.8          142.8            23.0
+``core_clk``  func     273.4            49.2          173.8            35.1
+``core_clk``  capture  307.2            49.2          193.0            35.1
+``fm_clk``    func     185.9            24.7          118.1            24.5
+``fm_clk``    capture  218.3            24.7          136.9            24.5
 ============  =======  ===============  ============  ===============  ============
 
 The port budgets of every clock count from the mean clock arrival at the
 registers behind the ports. That arrival, as the sign-off reads it with
 the block's port drivers and its 5% OCV derate, is given in the following
-table for each clock, mode and corner (run R33). The models carry the
+table for each clock, mode and corner (run R37). The models carry the
 earliest and the latest arrival of each tree at SS and FF.
 
 ============  =======  ==========  ==========  ==========
 Clock         Mode     SS (ps)     TT (ps)     FF (ps)
 ============  =======  ==========  ==========  ==========
-``core_clk``  func     266.7       204.7       172.0
-``core_clk``  shift    41.4        31.2        26.1
-``core_clk``  capture  307.6       233.4       194.0
-``fm_clk``    func     168.7       128.8       107.4
-``fm_clk``    shift    21.2        15.9        13.2
-``fm_clk``    capture  205.8       155.0       127.6
-``px_clk``    func     105.9       79.5        65.3
-``apb_clk``   func     143.5       110.0       92.2
-``scan_clk``  shift    263.7       199.1       165.3
-``scan_clk``  capture  154.7       115.9       95.6
+``core_clk``  func     229.3       175.0       146.0
+``core_clk``  shift    20.7        15.5        12.7
+``core_clk``  capture  260.6       197.9       164.1
+``fm_clk``    func     160.1       122.4       102.1
+``fm_clk``    shift    21.4        16.2        13.4
+``fm_clk``    capture  189.9       144.3       119.6
+``px_clk``    func     108.7       82.2        68.0
+``apb_clk``   func     123.5       92.3        75.6
+``scan_clk``  shift    235.0       176.6       145.5
+``scan_clk``  capture  155.4       119.8       100.6
 ============  =======  ==========  ==========  ==========
 
 For ``core_clk`` and ``fm_clk`` in func and capture, the design
@@ -316,47 +315,47 @@ against 40 to 43 at the best offsets.
 The static drop is limited by the specification to 3% of the rail for the
 block alone. The drops of the block and of the chip add, so the chip's
 drop up to the contacts must stay within the share of the rail that the
-block leaves. Both figures are given in the following table (run R33, VDD
+block leaves. Both figures are given in the following table (run R37, VDD
 fed at the worst offset (54.70, 12.00) um and VSS at (14.70, 12.00) um,
 the position of the first VDD contact from the die origin). Both peaks
-stand at clock buffers beside the rate buffers, at (225.1, 58.6) um for
-VDD and (225.6, 40.0) um for VSS. Release 1.2 dropped 0.58% and 0.64% and
-release 1.1 1.62% and 1.83% at the same offsets.
+stand at clock buffers and cells beside the rate buffers, at (225.7, 60.2) um
+for VDD and (225.6, 60.5) um for VSS. Release 1.2 dropped 0.58% and 0.64%
+and release 1.1 1.62% and 1.83% at the same offsets.
 
 ===============================================  ==========  ==========
 Figure                                           VDD         VSS
 ===============================================  ==========  ==========
-Worst drop of the block at the worst offset      0.70%       0.79%
-                                                 (4.4 mV)    (5.0 mV)
-Share of the rail left to the chip               2.30%       2.21%
-                                                 (14.5 mV)   (13.9 mV)
+Worst drop of the block at the worst offset      0.85%       0.99%
+                                                 (5.4 mV)    (6.2 mV)
+Share of the rail left to the chip               2.15%       2.01%
+                                                 (13.5 mV)   (12.7 mV)
 ===============================================  ==========  ==========
 
-The speed grade at 1.0 GHz (``capricorn_fbc_fast``, run R35) has the
+The speed grade at 1.0 GHz (``capricorn_fbc_fast``, run R39) has the
 release outline, abstract and feed pattern, with the memory figures
 scaled to their clocks (3.53 mW for each 256x128 macro, 1.63 mW for each
 128x64 macro). At the same worst offsets its drop and the share it leaves
 to the chip are as follows. A chip that may take either grade budgets the
-smaller share of each rail: 2.30% VDD and 2.12% VSS.
+smaller share of each rail: 2.11% VDD and 2.01% VSS.
 
 ===============================================  ==========  ==========
-Figure, speed grade (R35)                        VDD         VSS
+Figure, speed grade (R39)                        VDD         VSS
 ===============================================  ==========  ==========
-Worst drop of the block at the worst offset      0.69%       0.88%
-                                                 (4.4 mV)    (5.5 mV)
-Share of the rail left to the chip               2.31%       2.12%
-                                                 (14.5 mV)   (13.4 mV)
+Worst drop of the block at the worst offset      0.89%       0.87%
+                                                 (5.6 mV)    (5.5 mV)
+Share of the rail left to the chip               2.11%       2.13%
+                                                 (13.3 mV)   (13.4 mV)
 ===============================================  ==========  ==========
 
 The speed grade takes ``core_clk`` at 1.0 ns from the same PLL tree, with
 30 ps of setup uncertainty in func, shift and capture and two capture
-pulses at 1.0 GHz; its insertion from the pin through the OCC is 312.1 ps
-at SS in func and 354.3 ps in capture, which misses the 350 ps of the
-specification, and its skew 49.6 ps. The other four clocks, the port
-budgets and the pins are those of the release outline. Its workload power
-at SS is 54.43 mW. Its hand-off views (``make handoff OUTLINE=fast``, in
+pulses at 1.0 GHz; its insertion from the pin through the OCC is 267.0 ps
+at SS in func and 300.1 ps in capture, and its skew 46.5 ps (run R39, the
+project's own clock check). The other four clocks, the port budgets and
+the pins are those of the release outline. Its workload power at SS is
+54.40 mW. Its hand-off views (``make handoff OUTLINE=fast``, in
 ``build/handoff-fast``) take the grade's constraint settings, and their
-check (``make check-handoff OUTLINE=fast``) passes (run R36).
+check (``make check-handoff OUTLINE=fast``) passes (run R40).
 
 5.4 Consumption
 ---------------
@@ -381,7 +380,7 @@ Total                               85.78         47.55         80.95         39
 Total without the fixed figures     54.28         16.05         49.45         8.32
 ==================================  ============  ============  ============  ============
 
-Release 1.5 draws 47.79 mW on the same workload (run R33), the spare
+Release 1.6 draws 48.09 mW on the same workload (run R37), the spare
 islands and their clocked spare flops included. Leakage is included in
 every group (2.0 mW in all at workload). The
 memories' clock pins are charged only in cycles with an access, and the
@@ -574,37 +573,37 @@ level must take each bit's position from the compact LEF.
 ----------
 
 The insertion delay and skew of the PLL trees, measured as in section 3,
-are given in the following table (run R34, the project's own clock check).
+are given in the following table (run R38, the project's own clock check).
 The rate buffers' read clocks lie up to 100 um further from the
-``fm_clk`` pin than in the release, and ``fm_clk`` arrives about 50 ps
+``fm_clk`` pin than in the release, and ``fm_clk`` arrives about 30 ps
 later at the port reference.
 
 ============  =======  ===============  ============  ===============  ============
 Clock         Mode     SS latest (ps)   SS skew (ps)  FF latest (ps)   FF skew (ps)
 ============  =======  ===============  ============  ===============  ============
-``core_clk``  func     282.5            41.0          175.4            30.9
-``core_clk``  capture  325.7            41.0          198.5            30.9
-``fm_clk``    func     249.8            32.7          165.5            26.7
-``fm_clk``    capture  295.5            32.7          189.3            26.7
+``core_clk``  func     284.5            42.8          175.4            29.5
+``core_clk``  capture  317.5            42.8          194.4            29.5
+``fm_clk``    func     212.6            30.6          138.3            26.8
+``fm_clk``    capture  251.4            30.6          159.7            26.8
 ============  =======  ===============  ============  ===============  ============
 
 The mean clock arrival at the registers behind the ports, against which
 the port budgets count, is given in the following table for each clock,
-mode and corner (run R34).
+mode and corner (run R38).
 
 ============  =======  ==========  ==========  ==========
 Clock         Mode     SS (ps)     TT (ps)     FF (ps)
 ============  =======  ==========  ==========  ==========
-``core_clk``  func     245.5       184.1       151.2
-``core_clk``  shift    39.4        29.3        24.3
-``core_clk``  capture  285.4       212.2       172.8
-``fm_clk``    func     217.4       168.8       143.4
-``fm_clk``    shift    48.5        38.4        33.5
-``fm_clk``    capture  259.7       198.7       165.7
-``px_clk``    func     104.8       78.5        64.2
-``apb_clk``   func     115.0       86.4        70.9
-``scan_clk``  shift    238.6       178.3       145.6
-``scan_clk``  capture  142.5       108.2       89.6
+``core_clk``  func     243.0       183.0       150.9
+``core_clk``  shift    32.1        24.3        20.2
+``core_clk``  capture  273.7       205.5       168.8
+``fm_clk``    func     188.7       146.2       123.6
+``fm_clk``    shift    22.5        16.8        13.9
+``fm_clk``    capture  224.8       172.1       143.6
+``px_clk``    func     103.3       78.3        65.1
+``apb_clk``   func     126.1       94.9        78.3
+``scan_clk``  shift    245.2       183.2       150.1
+``scan_clk``  capture  145.3       110.3       91.7
 ============  =======  ==========  ==========  ==========
 
 8.3 Power feed and drop
@@ -616,25 +615,24 @@ those of VSS at x = 3.62 + 6n um (n = 0 to 37), 38 for each net. The chip
 feeds them through the same contacts of 16 um at 40 um as the release
 (section 5.2). At the worst offset each net has 28 landings, against 32 in
 the release. The block's drop at that offset and the share that it leaves
-to the chip are given in the following table (run R34, VDD fed at the
+to the chip are given in the following table (run R38, VDD fed at the
 worst offset (0.00, 24.00) um and VSS at (33.70, 24.00) um, the position
-of the first VDD contact from the die origin). The VDD peak stands at a
-clock buffer beside the rate buffer column (190.2, 93.2) um, and the VSS
-peak at a ``core_clk`` leaf buffer under the macro row (124.0, 69.1) um.
+of the first VDD contact from the die origin). Both peaks stand at a
+clock leaf buffer beside the rate buffer column, at (221.7, 108.8) um.
 Release 1.1 dropped 2.07% and 2.00% at the same offsets.
 
 ===============================================  ==========  ==========
 Figure                                           VDD         VSS
 ===============================================  ==========  ==========
-Worst drop of the block at the worst offset      0.80%       1.16%
-                                                 (5.0 mV)    (7.3 mV)
-Share of the rail left to the chip               2.20%       1.84%
-                                                 (13.9 mV)   (11.6 mV)
+Worst drop of the block at the worst offset      0.87%       0.78%
+                                                 (5.5 mV)    (4.9 mV)
+Share of the rail left to the chip               2.13%       2.22%
+                                                 (13.5 mV)   (14.0 mV)
 ===============================================  ==========  ==========
 
-The compact outline draws 47.89 mW on the workload and 8.62 mW while it
-waits (40.12 mW with the memories' fixed figures), against 85.82 mW and
-80.93 mW in release 1.1 (runs R34 and R17, measured as in section 5.4).
+The compact outline draws 48.34 mW on the workload and 8.92 mW while it
+waits (40.42 mW with the memories' fixed figures), against 85.82 mW and
+80.93 mW in release 1.1 (runs R38 and R17, measured as in section 5.4).
 
 8.4 Test and memories
 ---------------------

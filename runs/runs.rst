@@ -13,8 +13,9 @@ worst over all modes and corners, setup and hold alike. Area is the
 standard-cell area. runs/signoff.csv holds the figures that the sign-off
 command wrote with ``--record``, in R21 and R23 (again in R27) for the
 release outline and its ECO, in R22 and R24 (again in R28) for the compact
-one and its ECO, in R29 for the speed grade and in R33 to R35 for the
-three levels of release 1.5, against which it compares later runs. From R11 to
+one and its ECO, in R29 for the speed grade, in R33 to R35 for the
+three levels of release 1.5 and in R37 to R39 for those of release 1.6,
+against which it compares later runs. From R11 to
 R13 the runs are of the compact outline unless they say otherwise.
 
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
@@ -98,6 +99,16 @@ R35    release 1.5, speed grade:    1766538           +48.7      0         +12.1
        SIGNOFF PASS, release bars
 R36    hand-off views checked at    bc044be           n/a        n/a       n/a        n/a       n/a    n/a
        all three levels (1.5)
+R37    release 1.6, release         185316b           +120.3     0         +12.9      14        0      9,074
+       outline: SIGNOFF PASS,
+       release bars
+R38    release 1.6, compact         185316b           +16.3      0         +14.4      33        0      9,198
+       outline: SIGNOFF PASS,
+       release bars
+R39    release 1.6, speed grade:    185316b           +68.2      0         +12.3      37        0      9,122
+       SIGNOFF PASS, release bars
+R40    hand-off views checked at    185316b           n/a        n/a       n/a        n/a       n/a    n/a
+       all three levels (1.6)
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 
 From R14 on, the overflow is the global route's last count of tracks over
