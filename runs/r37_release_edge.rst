@@ -30,8 +30,8 @@ the register file's reset are asserted, as at power-up, since either
 reset alone would drop a frame on one side of them. Without any reset
 the RTL proof of the release outline's synthesis ended ``INCONCLUSIVE``
 (budget exhausted at 300 s, 27,334 of 52,541 goals of the first ladder
-step proved); with the joint clear it proves again. What release 1.5 mended still holds: the
-reset_done sweep (a frame just before a datapath reset is reported) and
+step proved); with the joint clear it proves again. What release 1.5
+mended still holds: the reset_done sweep (a frame just before a datapath reset is reported) and
 the reset_apb_pulse sweep (a short ``apb_rst_n`` pulse reports nothing)
 pass on the mended RTL.
 
@@ -69,8 +69,9 @@ stray beat, edges      SOF_MISSING set from edge 0 on              the same
 -2 to 5
 =====================  ==========================================  ================
 
-Both simulators give the same verdicts (the four-state simulator and
-Verilator). The aim check was seen to fail on a bench that released the
+These verdicts are the four-state simulator's. Release 1.5's RTL was not
+run in Verilator; the mended RTL passes there too, in the sign-off's
+bench runs of reset_apb at all three levels. The aim check was seen to fail on a bench that released the
 grant without regard to the store's grant phase: four of seven points
 reported that the word was not written at the aimed edge.
 
@@ -137,7 +138,9 @@ at commit 185316b. Each level had a ``--record`` run of the figure checks
 (size, placement, routing, bench, power, slack, constrained, exceptions),
 then ``make signoff SIGNOFF_FLAGS=--release``: both equivalence proofs,
 the whole sign-off with the release bars and the own checks, one level at
-a time.
+a time. For the grade the same three steps ran as separate commands
+(``make equiv equiv-final``, ``signoff run ... --release``, ``make
+own-checks``).
 
 =============================  ======================  ======================  ======================
 Result                         Release outline (R37)   Compact outline (R38)   Speed grade (R39)
@@ -226,3 +229,9 @@ at 185316b.
 - The grade's direct RTL proof was not run again; its proof goes through
   the release netlist, as in release 1.5.
 - The metal-only ECO rehearsals were not repeated on the new layouts.
+- The message of commit 0876dcf says that the sweep fails on release
+  1.5's RTL in Verilator as well; it was run on that RTL in the
+  four-state simulator only (section 2).
+- The compact outline's setup margin is +16.3 ps, on a half-cycle path
+  inside the ``fm_clk`` OCC that the move to the port lengthened
+  (section 4).
