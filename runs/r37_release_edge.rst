@@ -212,7 +212,7 @@ above the sign-off (the release outline's func at FF, 14.3 against
 12.9 ps).
 
 ``.ci/run`` from a clean clone with an empty build folder passed in 759 s
-at 185316b.
+at 185316b and in 735 s at 9258bd8.
 
 6 What failed or went unchecked
 ===============================
