@@ -377,6 +377,12 @@ reset_apb        A 12 x 2 frame whose last word waits for its grant while   Writ
                  halfway between two ``fm_clk`` edges and the word is       IRQ_STATUS 0x1 300 ns later. Written at or before
                  written at one of the three edges before or the four       the last edge before it: STATUS 0x00000002 and
                  after it                                                   IRQ_STATUS 0.
+reset_apb        The same frame written at the last edge before or the      Written after the release: STATUS 0x00010000 and
+                 first two after the release, then ``fm_rst_n`` or          IRQ_STATUS 0x1 300 ns after the reset ends; with
+                 ``core_rst_n`` low for 20 to 100 ns from 0.13 to 1.88 ns   the settings written again the next frame goes to
+                 after that edge (every 0.25 ns, both pins, 48 points)      BASE1 and FRAME_COUNT reads 2. Written before it:
+                                                                            STATUS 0x00000002 and IRQ_STATUS 0, and the next
+                                                                            frame goes to BASE0.
 reset_apb        A beat without ``px_sof`` accepted at one of the three     Accepted three or more ``core_clk`` cycles after
                  ``px_clk`` edges before or the five after an               the release: SOF_MISSING set 300 ns later. Earlier
                  ``apb_rst_n`` release                                      beats are only noted.

@@ -2846,11 +2846,14 @@ module capricorn_fbc_tb;
   endfunction
 
   // Reported frames after a datapath reset, and apb_irq from FRAME_DONE
-  task automatic expect_done_report(input int frames, input int last_buffer, input string what);
+  // Loads counts the settings loaded since the register file's reset; a
+  // negative figure stands for frames.
+  task automatic expect_done_report(input int frames, input int last_buffer, input string what,
+                                    input int loads = -1);
     logic [31:0] status;
     logic [31:0] irq;
     logic [31:0] expected;
-    expected = status_value(frames, frames, last_buffer);
+    expected = status_value(frames, loads < 0 ? frames : loads, last_buffer);
     apb_read(ADDR_STATUS, status);
     apb_read(ADDR_IRQ_STATUS, irq);
     if (status !== expected || irq !== IRQ_FRAME_DONE || apb_irq !== 1'b1) begin
@@ -2860,7 +2863,8 @@ module capricorn_fbc_tb;
   endtask
 
   // Frame after the reset, in the buffer that LAST_BUFFER does not name
-  task automatic send_after_done_reset(input int frames, input int parity, input string what);
+  task automatic send_after_done_reset(input int frames, input int parity, input string what,
+                                       input int loads = -1);
     int k;
     k = add_placed_entry(DONE_FRAME, done_set(), parity);
     entry_ready[k] = 1'b1;
@@ -2869,7 +2873,7 @@ module capricorn_fbc_tb;
     wait_written(k, 5000.0, {"frame after ", what});
     #100.0;
     check_buffer(parity, ENGINES * frame_words(done_set()), {"frame after ", what});
-    expect_done_report(frames + 1, parity, {"frame after ", what});
+    expect_done_report(frames + 1, parity, {"frame after ", what}, loads < 0 ? -1 : loads + 1);
   endtask
 
   // One frame to BASE0, and the reset a chosen time after the edge that
@@ -3190,7 +3194,13 @@ module capricorn_fbc_tb;
   // the last rising edge before the release, edge 1 the first after it.
   // A frame written at an edge after the release is reported, one written
   // while apb_rst_n is low is not (interface specification, section 5).
-  task automatic write_at_apb_release(input int offset, input real low_ns);
+  // Where which names a datapath reset pin, that reset is asserted delay ns
+  // after the edge that writes the last word and held for reset_ns. It
+  // drops no frame written before it (interface specification, section 5,
+  // row core_rst_n), so the frame is reported as without it, and the next
+  // frame goes to the buffer that LAST_BUFFER does not name.
+  task automatic write_at_apb_release(input int offset, input real low_ns, input string which = "",
+                                      input real delay = 0.0, input real reset_ns = 50.0);
     int          k;
     real         base_ns;
     real         aim_ns;
@@ -3205,6 +3215,9 @@ module capricorn_fbc_tb;
     string       what;
 
     what = $sformatf("last word written at fm_clk edge %0d from the apb_rst_n release, low %0.0f ns", offset, low_ns);
+    if (which != "") begin
+      what = $sformatf("%s, %s low %0.2f ns after that edge for %0.0f ns", what, which, delay, reset_ns);
+    end
     point_restart(done_set(), IRQ_FRAME_DONE);
     k = add_placed_entry(DONE_FRAME, done_set(), 0);
     entry_ready[k] = 1'b1;
@@ -3257,6 +3270,14 @@ module capricorn_fbc_tb;
         #0.05;
         written_at_aim = entry_done(k);
       end
+      if (which != "") begin
+        #(aim_ns + delay - $realtime);
+        set_reset(which, 1'b0);
+        $display("RESET %s asserted at %0.3f ns, %0.3f ns after the aimed edge at %0.3f ns",
+                 which, $realtime, $realtime - aim_ns, aim_ns);
+        #(reset_ns);
+        set_reset(which, 1'b1);
+      end
     join
     first_apb_cycle();
     apb_busy = 1'b0;
@@ -3266,7 +3287,7 @@ module capricorn_fbc_tb;
       clear_queues();
     end
 
-    while ($realtime < edge_ns + 300.0) begin
+    while ($realtime < edge_ns + (which != "" ? delay + reset_ns : 0.0) + 300.0) begin
       @(posedge apb_bus_clk);
     end
     apb_read(ADDR_STATUS, status);
@@ -3277,6 +3298,13 @@ module capricorn_fbc_tb;
     if (status !== expected_status || irq !== expected_irq) begin
       fail($sformatf("%s: STATUS %08h (FRAME_COUNT %0d, LAST_BUFFER %b) and IRQ_STATUS %08h 300 ns later; expected %08h and %08h",
                      what, status, status[31:16], status[1], irq, expected_status, expected_irq));
+    end
+    if (which != "") begin
+      // The register file's reset cleared the settings: they are written
+      // again for the next frame
+      program_settings(done_set());
+      apb_write(ADDR_IRQ_ENABLE, IRQ_FRAME_DONE);
+      send_after_done_reset(offset >= 1 ? 1 : 0, offset >= 1 ? 1 : 0, what, 0);
     end
   endtask
 
@@ -3336,10 +3364,21 @@ module capricorn_fbc_tb;
     end
   endtask
 
+  // Points of the datapath reset after the last word: every 0.25 ns from
+  // 0.13 ns to 1.88 ns after its edge, so within the two fm_clk cycles that
+  // follow it, with either pin
+  localparam int RELEASE_RESET_STEPS = 16;
+
   task automatic test_reset_apb_release();
     load_case("minimum");
     for (int offset = -2; offset <= 4; offset++) begin
       write_at_apb_release(offset, 50.0 + 16.0 * (offset + 2));
+    end
+    for (int offset = 0; offset <= 2; offset++) begin
+      for (int step = 0; step < RELEASE_RESET_STEPS; step++) begin
+        write_at_apb_release(offset, 50.0 + 12.0 * (step % 9), step % 2 == 0 ? "fm_rst_n" : "core_rst_n",
+                             0.13 + 0.25 * (step / 2), 20.0 + 10.0 * (step % 9));
+      end
     end
     for (int offset = -2; offset <= 5; offset++) begin
       stray_at_apb_release(offset);
