@@ -533,7 +533,8 @@ the register file's synchronizers stay clear until its release, so
 Those clears end at the second rising edge after the pin rises. A frame's
 completion passes one register more before it enters the frame writer's
 backlog, so a frame whose last word is written at the first ``fm_clk``
-edge after the release, or later, is counted, and one written at an edge
+edge after the release, or later, is counted, also when a datapath reset
+follows it within the next ``fm_clk`` cycle, and one written at an edge
 before it is not. An input error registered at the second ``core_clk``
 edge after the release, or later, reaches its toggle after the clear
 (interface specification, section 5).

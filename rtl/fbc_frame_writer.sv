@@ -361,10 +361,12 @@ module fbc_frame_writer
   // further, so that every frame whose last word is written at an edge
   // after the pin's release reaches the backlog once the clear has ended,
   // and one written at an edge before the release meets the clear. They
-  // clear only while both resets are asserted, as at power-up: either reset
-  // alone would drop a frame on one side of them.
+  // clear only while both resets are asserted and no frame finishes, as at
+  // power-up: either reset alone, or a datapath reset asserted after a
+  // frame's last word while the register file's reset is being released,
+  // would otherwise drop that frame.
   always_ff @(posedge clk) begin
-    if (!rst_n & !event_rst_n) begin
+    if (!rst_n & !event_rst_n & !frame_finished) begin
       frame_written  <= 1'b0;
       written_buffer <= 1'b0;
     end else begin
