@@ -544,6 +544,32 @@ switch -glob $view {
         puts "SDC READ END"
         read_spef $handoff_dir/${design_top}_$corner.spef
 
+        # OpenROAD's timer passes no clock edge through a clock gate whose
+        # test enable is held at 1, so with scan_en held on its port the
+        # gated registers go untimed in shift mode, while the sign-off times
+        # them. The read-back holds scan_en on the pins that it feeds except
+        # the gates' test enables, as the view was written, so that it times
+        # the registers that the sign-off times.
+        if {$mode eq "shift"} {
+            set held_file [write_flow_shift_sdc $check_dir/${view}_held.sdc]
+            set input [open $held_file]
+            set held_lines {}
+            foreach line [split [read $input] \n] {
+                if {[regexp {^set_case_analysis [01] \[get_pins \{.*\}\]$} $line]} {
+                    lappend held_lines $line
+                }
+            }
+            close $input
+            if {[llength $held_lines] == 0} {
+                error "$held_file holds scan_en on no pin"
+            }
+            unset_case_analysis [get_ports $scan_enable_port]
+            foreach line $held_lines {
+                eval $line
+            }
+            puts "scan_en held on [llength $held_lines] pin lists in place of its port"
+        }
+
         set setup [sta::worst_slack -max]
         set hold  [sta::worst_slack -min]
         write_result $check_dir/$view.txt [list \
