@@ -90,7 +90,12 @@ the sign-off times them, and the SDC then holds ``scan_en`` on its port.
 Read with the netlist and
 the SPEF of a corner, an SDC times the block as the sign-off does, and
 ``make check-handoff`` reports its slack beside the sign-off's for every
-mode and corner.
+mode and corner. A timer that passes no clock edge through a clock gate
+whose test enable is held at 1, as OpenROAD's does, leaves the gated
+registers untimed in shift mode with ``scan_en`` held on its port. The
+check therefore holds ``scan_en`` on the pins that it feeds except the
+gates' test enables when it reads the shift SDC back, and a top level
+timed with such a timer must do the same.
 
 The top level must give each port the budget of the interface
 specification, section 1, and no more. The port drivers and loads in the
@@ -179,37 +184,37 @@ The trees of ``core_clk`` and ``fm_clk`` must be balanced with the
 controller's other blocks on the same PLLs. Their insertion delay, the
 latest arrival at a register or memory clock pin measured from the block
 pin through the OCC and the clock gates on the extracted layout, and their
-skew are given in the following table (run R37, the project's own clock
+skew are given in the following table (run R41, the project's own clock
 check).
 
 ============  =======  ===============  ============  ===============  ============
 Clock         Mode     SS latest (ps)   SS skew (ps)  FF latest (ps)   FF skew (ps)
 ============  =======  ===============  ============  ===============  ============
-``core_clk``  func     273.4            49.2          173.8            35.1
-``core_clk``  capture  307.2            49.2          193.0            35.1
-``fm_clk``    func     185.9            24.7          118.1            24.5
-``fm_clk``    capture  218.3            24.7          136.9            24.5
+``core_clk``  func     268.6            45.4          171.8            43.7
+``core_clk``  capture  301.2            45.4          190.5            43.7
+``fm_clk``    func     182.0            25.0          116.6            27.2
+``fm_clk``    capture  215.1            25.0          135.6            27.2
 ============  =======  ===============  ============  ===============  ============
 
 The port budgets of every clock count from the mean clock arrival at the
 registers behind the ports. That arrival, as the sign-off reads it with
 the block's port drivers and its 5% OCV derate, is given in the following
-table for each clock, mode and corner (run R37). The models carry the
+table for each clock, mode and corner (run R41). The models carry the
 earliest and the latest arrival of each tree at SS and FF.
 
 ============  =======  ==========  ==========  ==========
 Clock         Mode     SS (ps)     TT (ps)     FF (ps)
 ============  =======  ==========  ==========  ==========
-``core_clk``  func     229.3       175.0       146.0
-``core_clk``  shift    20.7        15.5        12.7
-``core_clk``  capture  260.6       197.9       164.1
-``fm_clk``    func     160.1       122.4       102.1
-``fm_clk``    shift    21.4        16.2        13.4
-``fm_clk``    capture  189.9       144.3       119.6
-``px_clk``    func     108.7       82.2        68.0
-``apb_clk``   func     123.5       92.3        75.6
-``scan_clk``  shift    235.0       176.6       145.5
-``scan_clk``  capture  155.4       119.8       100.6
+``core_clk``  func     227.3       173.5       145.1
+``core_clk``  shift    21.7        16.3        13.5
+``core_clk``  capture  257.5       195.7       162.7
+``fm_clk``    func     159.6       122.3       102.2
+``fm_clk``    shift    20.8        15.6        12.8
+``fm_clk``    capture  190.2       144.6       119.9
+``px_clk``    func     108.3       81.6        67.2
+``apb_clk``   func     139.8       104.8       86.3
+``scan_clk``  shift    232.2       175.1       145.0
+``scan_clk``  capture  156.3       120.4       100.9
 ============  =======  ==========  ==========  ==========
 
 For ``core_clk`` and ``fm_clk`` in func and capture, the design
@@ -315,47 +320,47 @@ against 40 to 43 at the best offsets.
 The static drop is limited by the specification to 3% of the rail for the
 block alone. The drops of the block and of the chip add, so the chip's
 drop up to the contacts must stay within the share of the rail that the
-block leaves. Both figures are given in the following table (run R37, VDD
+block leaves. Both figures are given in the following table (run R41, VDD
 fed at the worst offset (54.70, 12.00) um and VSS at (14.70, 12.00) um,
 the position of the first VDD contact from the die origin). Both peaks
-stand at clock buffers and cells beside the rate buffers, at (225.7, 60.2) um
-for VDD and (225.6, 60.5) um for VSS. Release 1.2 dropped 0.58% and 0.64%
+stand at a clock leaf buffer beside the rate buffers, at (226.2, 53.2) um
+for VDD and (226.2, 53.5) um for VSS. Release 1.2 dropped 0.58% and 0.64%
 and release 1.1 1.62% and 1.83% at the same offsets.
 
 ===============================================  ==========  ==========
 Figure                                           VDD         VSS
 ===============================================  ==========  ==========
-Worst drop of the block at the worst offset      0.85%       0.99%
-                                                 (5.4 mV)    (6.2 mV)
-Share of the rail left to the chip               2.15%       2.01%
-                                                 (13.5 mV)   (12.7 mV)
+Worst drop of the block at the worst offset      0.63%       0.66%
+                                                 (4.0 mV)    (4.2 mV)
+Share of the rail left to the chip               2.37%       2.34%
+                                                 (14.9 mV)   (14.8 mV)
 ===============================================  ==========  ==========
 
-The speed grade at 1.0 GHz (``capricorn_fbc_fast``, run R39) has the
+The speed grade at 1.0 GHz (``capricorn_fbc_fast``, run R43) has the
 release outline, abstract and feed pattern, with the memory figures
 scaled to their clocks (3.53 mW for each 256x128 macro, 1.63 mW for each
 128x64 macro). At the same worst offsets its drop and the share it leaves
 to the chip are as follows. A chip that may take either grade budgets the
-smaller share of each rail: 2.11% VDD and 2.01% VSS.
+smaller share of each rail: 2.19% VDD and 2.17% VSS.
 
 ===============================================  ==========  ==========
-Figure, speed grade (R39)                        VDD         VSS
+Figure, speed grade (R43)                        VDD         VSS
 ===============================================  ==========  ==========
-Worst drop of the block at the worst offset      0.89%       0.87%
-                                                 (5.6 mV)    (5.5 mV)
-Share of the rail left to the chip               2.11%       2.13%
-                                                 (13.3 mV)   (13.4 mV)
+Worst drop of the block at the worst offset      0.81%       0.83%
+                                                 (5.1 mV)    (5.2 mV)
+Share of the rail left to the chip               2.19%       2.17%
+                                                 (13.8 mV)   (13.7 mV)
 ===============================================  ==========  ==========
 
 The speed grade takes ``core_clk`` at 1.0 ns from the same PLL tree, with
 30 ps of setup uncertainty in func, shift and capture and two capture
-pulses at 1.0 GHz; its insertion from the pin through the OCC is 267.0 ps
-at SS in func and 300.1 ps in capture, and its skew 46.5 ps (run R39, the
+pulses at 1.0 GHz; its insertion from the pin through the OCC is 279.0 ps
+at SS in func and 310.9 ps in capture, and its skew 47.6 ps (run R43, the
 project's own clock check). The other four clocks, the port budgets and
 the pins are those of the release outline. Its workload power at SS is
-54.40 mW. Its hand-off views (``make handoff OUTLINE=fast``, in
+54.35 mW. Its hand-off views (``make handoff OUTLINE=fast``, in
 ``build/handoff-fast``) take the grade's constraint settings, and their
-check (``make check-handoff OUTLINE=fast``) passes (run R40).
+check (``make check-handoff OUTLINE=fast``) passes (run R44).
 
 5.4 Consumption
 ---------------
@@ -380,7 +385,7 @@ Total                               85.78         47.55         80.95         39
 Total without the fixed figures     54.28         16.05         49.45         8.32
 ==================================  ============  ============  ============  ============
 
-Release 1.6 draws 48.09 mW on the same workload (run R37), the spare
+Release 1.7 draws 47.89 mW on the same workload (run R41), the spare
 islands and their clocked spare flops included. Leakage is included in
 every group (2.0 mW in all at workload). The
 memories' clock pins are charged only in cycles with an access, and the
@@ -573,37 +578,37 @@ level must take each bit's position from the compact LEF.
 ----------
 
 The insertion delay and skew of the PLL trees, measured as in section 3,
-are given in the following table (run R38, the project's own clock check).
+are given in the following table (run R42, the project's own clock check).
 The rate buffers' read clocks lie up to 100 um further from the
-``fm_clk`` pin than in the release, and ``fm_clk`` arrives about 30 ps
+``fm_clk`` pin than in the release, and ``fm_clk`` arrives 20 to 30 ps
 later at the port reference.
 
 ============  =======  ===============  ============  ===============  ============
 Clock         Mode     SS latest (ps)   SS skew (ps)  FF latest (ps)   FF skew (ps)
 ============  =======  ===============  ============  ===============  ============
-``core_clk``  func     284.5            42.8          175.4            29.5
-``core_clk``  capture  317.5            42.8          194.4            29.5
-``fm_clk``    func     212.6            30.6          138.3            26.8
-``fm_clk``    capture  251.4            30.6          159.7            26.8
+``core_clk``  func     274.9            40.6          175.1            35.5
+``core_clk``  capture  307.4            40.6          193.5            35.5
+``fm_clk``    func     204.3            19.7          134.5            21.7
+``fm_clk``    capture  244.9            19.7          157.2            21.7
 ============  =======  ===============  ============  ===============  ============
 
 The mean clock arrival at the registers behind the ports, against which
 the port budgets count, is given in the following table for each clock,
-mode and corner (run R38).
+mode and corner (run R42).
 
 ============  =======  ==========  ==========  ==========
 Clock         Mode     SS (ps)     TT (ps)     FF (ps)
 ============  =======  ==========  ==========  ==========
-``core_clk``  func     243.0       183.0       150.9
-``core_clk``  shift    32.1        24.3        20.2
-``core_clk``  capture  273.7       205.5       168.8
-``fm_clk``    func     188.7       146.2       123.6
-``fm_clk``    shift    22.5        16.8        13.9
-``fm_clk``    capture  224.8       172.1       143.6
-``px_clk``    func     103.3       78.3        65.1
-``apb_clk``   func     126.1       94.9        78.3
-``scan_clk``  shift    245.2       183.2       150.1
-``scan_clk``  capture  145.3       110.3       91.7
+``core_clk``  func     234.0       179.1       150.1
+``core_clk``  shift    20.8        15.6        12.9
+``core_clk``  capture  264.2       201.1       167.6
+``fm_clk``    func     181.4       140.7       119.1
+``fm_clk``    shift    22.3        16.7        13.8
+``fm_clk``    capture  219.2       167.9       140.4
+``px_clk``    func     101.2       77.0        64.0
+``apb_clk``   func     136.6       104.3       87.0
+``scan_clk``  shift    248.1       185.2       152.2
+``scan_clk``  capture  150.8       112.9       92.9
 ============  =======  ==========  ==========  ==========
 
 8.3 Power feed and drop
@@ -615,24 +620,25 @@ those of VSS at x = 3.62 + 6n um (n = 0 to 37), 38 for each net. The chip
 feeds them through the same contacts of 16 um at 40 um as the release
 (section 5.2). At the worst offset each net has 28 landings, against 32 in
 the release. The block's drop at that offset and the share that it leaves
-to the chip are given in the following table (run R38, VDD fed at the
+to the chip are given in the following table (run R42, VDD fed at the
 worst offset (0.00, 24.00) um and VSS at (33.70, 24.00) um, the position
-of the first VDD contact from the die origin). Both peaks stand at a
-clock leaf buffer beside the rate buffer column, at (221.7, 108.8) um.
+of the first VDD contact from the die origin). Both peaks stand at clock
+leaf buffers beside the rate buffer column, at (220.5, 96.4) um for VDD
+and (218.5, 82.1) um for VSS.
 Release 1.1 dropped 2.07% and 2.00% at the same offsets.
 
 ===============================================  ==========  ==========
 Figure                                           VDD         VSS
 ===============================================  ==========  ==========
-Worst drop of the block at the worst offset      0.87%       0.78%
-                                                 (5.5 mV)    (4.9 mV)
-Share of the rail left to the chip               2.13%       2.22%
-                                                 (13.5 mV)   (14.0 mV)
+Worst drop of the block at the worst offset      0.78%       0.75%
+                                                 (4.9 mV)    (4.7 mV)
+Share of the rail left to the chip               2.22%       2.25%
+                                                 (14.0 mV)   (14.2 mV)
 ===============================================  ==========  ==========
 
-The compact outline draws 48.34 mW on the workload and 8.92 mW while it
-waits (40.42 mW with the memories' fixed figures), against 85.82 mW and
-80.93 mW in release 1.1 (runs R38 and R17, measured as in section 5.4).
+The compact outline draws 48.21 mW on the workload and 8.78 mW while it
+waits (40.28 mW with the memories' fixed figures), against 85.82 mW and
+80.93 mW in release 1.1 (runs R42 and R17, measured as in section 5.4).
 
 8.4 Test and memories
 ---------------------

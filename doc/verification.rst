@@ -195,7 +195,7 @@ from the end of that frame to the next frame's first write.
 ======
 
 The runs are given in the following table. Each is selected by ``+test=``
-with the name in the first column. All twelve take about 8 s together in
+with the name in the first column. All twelve take about 9 s together in
 Verilator. The steps of reset_datapath and reset_apb that sweep a reset
 across an edge can also be run alone, as reset_done, reset_apb_pulse and
 reset_apb_release.

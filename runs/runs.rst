@@ -14,8 +14,9 @@ standard-cell area. runs/signoff.csv holds the figures that the sign-off
 command wrote with ``--record``, in R21 and R23 (again in R27) for the
 release outline and its ECO, in R22 and R24 (again in R28) for the compact
 one and its ECO, in R29 for the speed grade, in R33 to R35 for the
-three levels of release 1.5 and in R37 to R39 for those of release 1.6,
-against which it compares later runs. From R11 to
+three levels of release 1.5, in R37 to R39 for those of release 1.6 and
+in R41 to R43 for those of release 1.7, against which it compares later
+runs. From R11 to
 R13 the runs are of the compact outline unless they say otherwise.
 
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
@@ -109,11 +110,22 @@ R39    release 1.6, speed grade:    185316b           +68.2      0         +12.3
        SIGNOFF PASS, release bars
 R40    hand-off views checked at    185316b           n/a        n/a       n/a        n/a       n/a    n/a
        all three levels (1.6)
+R41    release 1.7, release         33bc0f3           +117.6     0         +14.5      19        0      9,066
+       outline: SIGNOFF PASS,
+       release bars
+R42    release 1.7, compact         33bc0f3           +76.2      0         +14.5      35        0      9,158
+       outline: SIGNOFF PASS,
+       release bars
+R43    release 1.7, speed grade:    33bc0f3           +59.0      0         +14.4      41        0      9,152
+       SIGNOFF PASS, release bars
+R44    hand-off views checked at    33bc0f3, e70276c  n/a        n/a       n/a        n/a       n/a    n/a
+       all three levels (1.7)
 =====  ===========================  ================  =========  ========  =========  ========  =====  ========
 
-From R14 on, the overflow is the global route's last count of tracks over
-capacity (release 1.1 left 14), which the detailed router cleared with no
-violation. The slacks of R14, R18 and R19 are the layout tool's, on its own
+From R14 on, the overflow is the count of tracks over capacity at the end
+of the route stage's full global route, before the repair and its
+incremental update (release 1.1 left 14), which the detailed router
+cleared with no violation. The slacks of R14, R18 and R19 are the layout tool's, on its own
 extraction, and R20's the sign-off command's slack group alone. The ECO
 rows route only the changed nets, so they have no global route of their
 own.
