@@ -187,6 +187,9 @@ held on the pins that it feeds except the gates' test enables (commit
 e70276c), and all three levels were checked again with it; the table
 gives that second run. The written views did not change.
 
+``.ci/run`` from a clean clone with an empty build folder passed in 708 s
+at 2b208b4.
+
 5 What failed or went unchecked
 ===============================
 
